@@ -33,7 +33,7 @@ model:
 	model/run_cases.sh
 
 include flow/port/port.mk
--include flow/port/views.mk
+include flow/port/views.mk
 include flow/top/top.mk
 include scripts/checks.mk
 

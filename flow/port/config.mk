@@ -62,9 +62,14 @@ export POST_DETAIL_PLACE_TCL = $(PORT_FLOW_DIR)/post_place.tcl
 # clock tree
 # port budgets count from the tree's mean arrival, so the SDC is read again before timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
+# No non-default rule on the clock nets: with the stock double spacing, the resize tracker's
+# gated row clocks north of the keep-out took up to 200 tracks in a gcell of 4 in global
+# route (runs/05). The stock arguments are repeated, since CTS_ARGS replaces them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export POST_CTS_TCL = $(PORT_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
+export FASTROUTE_TCL = $(PORT_FLOW_DIR)/fastroute.tcl
 export MAX_ROUTING_LAYER = M6

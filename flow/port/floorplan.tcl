@@ -28,11 +28,14 @@ proc snap_down {value pitch {offset 0.0}} {
 lassign $::plan_keepout keep_x1 keep_y1 keep_x2 keep_y2
 odb::dbBlockage_create $block [um $keep_x1 $core_x] [um $keep_y1 $core_y] [um $keep_x2 $core_x] [um $keep_y2 $core_y]
 
-# Rows under the keep-out are split around it, so that no tap or endcap lands inside
-# and no rail is drawn there.
+# Rows under the keep-out and its halo are split around them, so that no tap or endcap lands
+# inside and no rail is drawn there.
+set halo $::plan_keepout_halo
+set keep_x1 [expr {$keep_x1 - $halo}]
+set keep_x2 [expr {$keep_x2 + $halo}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [um $keep_y1 $core_y] || [$box yMin] >= [um $keep_y2 $core_y]} continue
+  if {[$box yMax] <= [um [expr {$keep_y1 - $halo}] $core_y] || [$box yMin] >= [um [expr {$keep_y2 + $halo}] $core_y]} continue
   set site [$row getSite]
   set site_step [$site getWidth]
   set name [$row getName]

@@ -1,6 +1,9 @@
 # monitor keep-out, x1 y1 x2 y2 in um
 set ::plan_keepout {100.0 38.0 120.0 62.0}
 set ::plan_keepout_layers {M1 M2 M3 M4 M5 M6}
+# Placement stays this far off the keep-out, in um: the gcells on its edge keep only a few
+# tracks, and cells there could not reach their pins (runs/05). Two gcells of 0.57 um.
+set ::plan_keepout_halo 1.14
 
 # deskew register files, two rows of four between these x
 # The stripe reaches 42 to 95 um rather than 48 to 96, which widens each pin channel from
@@ -11,7 +14,10 @@ set ::plan_rf_pattern {u_dsk_buffer.*}
 set ::plan_rf_x {42.0 95.0}
 
 # soft placement blockage between the two rows of register files, x1 y1 x2 y2 in um
-set ::plan_rf_middle {48.0 30.0 95.0 61.0}
+# It reaches east to the keep-out's halo: the column between the stripe and the halo had
+# filled with resize-tracker logic and hold buffers, and global routing overflowed at the
+# keep-out's west corners, where the buses turn past it (runs/06).
+set ::plan_rf_middle [list 48.0 30.0 [expr {[lindex $::plan_keepout 0] - $::plan_keepout_halo}] 61.0]
 
 # psi and gcc sram against the south edge, set back from the east edge
 set ::plan_psi_master fakeram7_256x32

@@ -7,8 +7,12 @@ PORT_RESULTS = $(PORT_WORK)/results/asap7/ohp_port/$(PORT_VARIANT)
 PORT_STAMPS = $(PORT_WORK)/stamps/$(PORT_VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
-# DFFHQx4 is the only flop with Q and has no scan twin.
-PORT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 is the only flop with Q and has no scan twin. The platform's *xp* pattern is written
+# out without the HB delay cells, so that hold repair can use them: with buffers alone it took
+# 7,005 cells, a third of them around the monitor keep-out (runs/05).
+PORT_DONT_USE ?= *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
+  NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* \
+  SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 PORT_ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) FLOW_VARIANT=$(PORT_VARIANT) \
@@ -18,17 +22,18 @@ PORT_ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Mak
 PORT_RTL = $(or $(VERILOG_FILES),$(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/designs/ohp_port.json)))
 PORT_SYNTH_INPUTS = $(PORT_RTL) $(CURDIR)/designs/ohp_port.json $(PORT_CONFIG) $(CURDIR)/sdc/ohp_port_flow.sdc
 PORT_FLOORPLAN_INPUTS = $(PORT_CONFIG) $(addprefix $(CURDIR)/flow/port/,plan.tcl floorplan.tcl pdn.tcl keepout_routing.tcl) \
-  $(CURDIR)/flow/common/scan_replace.tcl
+  $(CURDIR)/flow/common/scan_replace.tcl $(CURDIR)/flow/port/fastroute.tcl
 PORT_PLACE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/common/scan_stitch.tcl $(CURDIR)/flow/port/post_place.tcl
 PORT_CTS_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/post_cts.tcl $(CURDIR)/sdc/ohp_port_flow.sdc
-PORT_ROUTE_INPUTS = $(PORT_CONFIG)
+PORT_ROUTE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/fastroute.tcl
 PORT_FINAL_INPUTS = $(PORT_CONFIG)
 
-# A stage is redone when the hash of its inputs, the settings and the stamp of the stage
-# before differs from its own stamp. ORFS's do- targets then run without looking at dates.
+# A stage is redone when the hash of its inputs, the settings (variant, thread count, cells
+# not used and any other command-line setting) and the stamp of the stage before differs
+# from its own stamp. ORFS's do- targets then run without looking at dates.
 # $(call port_stage,stage,stage before,inputs,ORFS targets)
 port_stage = @mkdir -p $(PORT_STAMPS); \
-  hash=$$( { cat $(if $(2),$(PORT_STAMPS)/$(2)) $(3); echo '$(PORT_VARIANT) $(PORT_DONT_USE) $(subst ',,$(filter-out CHECK_%,$(MAKEOVERRIDES)))'; } | sha256sum | cut -c1-64 ); \
+  hash=$$( { cat $(if $(2),$(PORT_STAMPS)/$(2)) $(3); echo '$(PORT_VARIANT) $(PORT_CORES) $(PORT_DONT_USE) $(subst ',,$(filter-out CHECK_% PORT_VARIANT=% PORT_CORES=% PORT_DONT_USE=%,$(MAKEOVERRIDES)))'; } | sha256sum | cut -c1-64 ); \
   if [ "$$hash" = "$$(cat $(PORT_STAMPS)/$(1) 2>/dev/null)" ]; then \
     echo "port-$(1): inputs unchanged since $(PORT_STAMPS)/$(1)"; \
   else \

@@ -7,7 +7,8 @@ PORT_VIEWS_RUN = env VIEWS_ODB=$(PORT_VIEWS_ODB) VIEWS_DIR=$(PORT_VIEWS) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 PORT_VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(PORT_VIEWS_CORES) $(CURDIR)/flow/port/views.tcl
 
-# Views are written again when the database, the GDS or the script differ from the stamp.
+# Views are written again when the content of the database, the GDS or the script differs
+# from the stamp.
 # The partition's stages are not rerun from here, since a variant's stamps also hold its
 # command-line settings. A database before routing gives views for a trial only: their
 # parasitics are estimated, and there is no GDS.
@@ -16,7 +17,7 @@ PORT_VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(PORT_VIEWS_C
 port-views:
 	@mkdir -p $(PORT_VIEWS)/logs
 	@test -f $(PORT_VIEWS_ODB) || { echo "port-views: $(PORT_VIEWS_ODB) is missing, run the partition flow first"; exit 1; }
-	@hash=$$( { echo $(PORT_VIEWS_ODB) $(PORT_VIEWS_GDS); stat -c '%s %Y' $(PORT_VIEWS_ODB) $(wildcard $(PORT_VIEWS_GDS)); \
+	@hash=$$( { echo $(PORT_VIEWS_ODB) $(PORT_VIEWS_GDS); sha256sum $(PORT_VIEWS_ODB) $(wildcard $(PORT_VIEWS_GDS)); \
 	    cat $(CURDIR)/flow/port/views.tcl; } | sha256sum | cut -c1-64 ); \
 	if [ "$$hash" = "$$(head -n 1 $(PORT_VIEWS)/views.stamp 2>/dev/null)" ]; then \
 	  echo "port-views: unchanged since $(PORT_VIEWS)/views.stamp"; exit 0; \
