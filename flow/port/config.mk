@@ -71,5 +71,5 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
-export FASTROUTE_TCL = $(PORT_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PORT_FLOW_DIR)/global_route_layers.tcl
 export MAX_ROUTING_LAYER = M6

@@ -14,10 +14,7 @@ set ::plan_rf_pattern {u_dsk_buffer.*}
 set ::plan_rf_x {42.0 95.0}
 
 # soft placement blockage between the two rows of register files, x1 y1 x2 y2 in um
-# It reaches east to the keep-out's halo: the column between the stripe and the halo had
-# filled with resize-tracker logic and hold buffers, and global routing overflowed at the
-# keep-out's west corners, where the buses turn past it (runs/06).
-set ::plan_rf_middle [list 48.0 30.0 [expr {[lindex $::plan_keepout 0] - $::plan_keepout_halo}] 61.0]
+set ::plan_rf_middle {48.0 30.0 95.0 61.0}
 
 # psi and gcc sram against the south edge, set back from the east edge
 set ::plan_psi_master fakeram7_256x32

@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PORT_CONFIG = $(CURDIR)/flow/port/config.mk
 PORT_WORK = $(CURDIR)/build/port
 PORT_VARIANT ?= base
-PORT_CORES ?= 8
+PORT_CORES ?= 7
 PORT_RESULTS = $(PORT_WORK)/results/asap7/ohp_port/$(PORT_VARIANT)
 PORT_STAMPS = $(PORT_WORK)/stamps/$(PORT_VARIANT)
 
@@ -22,10 +22,10 @@ PORT_ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Mak
 PORT_RTL = $(or $(VERILOG_FILES),$(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/designs/ohp_port.json)))
 PORT_SYNTH_INPUTS = $(PORT_RTL) $(CURDIR)/designs/ohp_port.json $(PORT_CONFIG) $(CURDIR)/sdc/ohp_port_flow.sdc
 PORT_FLOORPLAN_INPUTS = $(PORT_CONFIG) $(addprefix $(CURDIR)/flow/port/,plan.tcl floorplan.tcl pdn.tcl keepout_routing.tcl) \
-  $(CURDIR)/flow/common/scan_replace.tcl $(CURDIR)/flow/port/fastroute.tcl
+  $(CURDIR)/flow/common/scan_replace.tcl
 PORT_PLACE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/common/scan_stitch.tcl $(CURDIR)/flow/port/post_place.tcl
 PORT_CTS_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/post_cts.tcl $(CURDIR)/sdc/ohp_port_flow.sdc
-PORT_ROUTE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/fastroute.tcl
+PORT_ROUTE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/global_route_layers.tcl
 PORT_FINAL_INPUTS = $(PORT_CONFIG)
 
 # A stage is redone when the hash of its inputs, the settings (variant, thread count, cells

@@ -1,8 +1,0 @@
-# Global routing layers and their capacity. The platform takes a quarter of every layer's
-# tracks off. M2 and M3 keep that, since the cells' pins are reached there. M4 to M6 give
-# up 15%: the overflow left after the clock tree was a hundred tracks or so at the keep-out's
-# west corners, with the rest of the partition below capacity (runs/06).
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
