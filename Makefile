@@ -36,6 +36,7 @@ include flow/port/port.mk
 include flow/port/views.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 test:
 	.ci/test

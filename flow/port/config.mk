@@ -66,6 +66,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # gated row clocks north of the keep-out took up to 200 tracks in a gcell of 4 in global
 # route (runs/05). The stock arguments are repeated, since CTS_ARGS replaces them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export PRE_CTS_TCL = $(PORT_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PORT_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
