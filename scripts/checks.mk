@@ -16,9 +16,9 @@ CHECKS_TOP_SPEF ?= $(CHECKS_TOP_SIGNOFF)/parasitics/$$corner.spef
 
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 
-.PHONY: own-checks own-checks-bad xprop-check scan-shift-sim flat-timing clock-skew cell-mix
+.PHONY: own-checks own-checks-bad xprop-check scan-shift-sim flat-timing clock-skew cell-mix bist-gate-sim
 
-own-checks: xprop-check scan-shift-sim flat-timing clock-skew cell-mix
+own-checks: xprop-check scan-shift-sim flat-timing clock-skew cell-mix bist-gate-sim
 
 xprop-check:
 	scripts/xprop_check --work $(CHECKS_WORK)/xprop
@@ -27,6 +27,14 @@ scan-shift-sim:
 	scripts/scan_shift_sim $(CHECKS_PORT_NETLIST) $(CHECKS_PORT_CHAINS) --work $(CHECKS_WORK)/scan_port
 	scripts/scan_shift_sim $(CHECKS_PORT_NETLIST) $(CHECKS_PORT_CHAINS) --top $(CHECKS_TOP_NETLIST) \
 	  --work $(CHECKS_WORK)/scan_top
+
+CHECKS_BIST_TOP ?= $(CHECKS_TOP_NETLIST)
+CHECKS_BIST_PORT ?= $(CHECKS_PORT_NETLIST)
+CHECKS_BIST_THREADS ?= $(CHECKS_THREADS)
+
+bist-gate-sim:
+	scripts/bist_gate_sim --top $(CHECKS_BIST_TOP) --port $(CHECKS_BIST_PORT) --threads $(CHECKS_BIST_THREADS) \
+	  --work $(CHECKS_WORK)/bist
 
 # one session for each mode and corner
 flat-timing clock-skew:
@@ -73,3 +81,6 @@ own-checks-bad: $(CHECKS_WORK)/port_place.v
 	  '}' \
 	  'write_db $(CHECKS_BAD)/port_slvt.odb' | $(CHECKS_OPENROAD)
 	! env CELL_MIX_ODB=$(CHECKS_BAD)/port_slvt.odb CELL_MIX_KEEPOUT="100 38 120 62" $(CHECKS_OPENROAD) scripts/cell_mix.tcl
+	sed 's/mem\[addr_in\] <= wd_in;/mem[addr_in] <= wd_in | 16;/' tb/macros/fakeram7_256x32.v > $(CHECKS_BAD)/fakeram7_256x32.v
+	! scripts/bist_gate_sim --top $(CHECKS_BIST_TOP) --port $(CHECKS_BIST_PORT) --threads $(CHECKS_BIST_THREADS) \
+	  --macro-model-override $(CHECKS_BAD)/fakeram7_256x32.v --work $(CHECKS_BAD)/bist
