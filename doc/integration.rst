@@ -219,10 +219,10 @@ Hand-off files
 
    * - File
      - Contents
-   * - the chain order file
-     - each chain's ``scan_in`` and ``scan_out`` bits, its phase and its flops in shift order, retiming flops and lockup latches included
-   * - the shift phase plan
-     - the phase of each partition and spine segment, and the chains on each phase
+   * - the chain order files (``doc/handoff/ohp_port_scan_chains.txt``, ``doc/handoff/ohp_top_scan_chains.txt``)
+     - each chain's ``scan_in`` and ``scan_out`` bits and its flops in shift order, as the stitching step wrote them
+   * - the shift phase plan (``doc/handoff/shift_phase_plan.rst``)
+     - the phase of each partition and spine segment, each chain's phase, its retiming flops and lockup latches, and its length from pin to pin
    * - GDS
      - layout of ``ohp_port`` and ``ohp_top``
    * - LEF

@@ -46,7 +46,7 @@ export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PORT_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(PORT_FLOW_DIR)/keepout_routing.tcl
+export POST_PDN_TCL = $(PORT_FLOW_DIR)/post_pdn.tcl
 export SCAN_ENABLE_PORT = scan_en
 
 # placement

@@ -55,10 +55,36 @@ foreach row [$block getRows] {
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
 set pin_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 
+# A macro's pins on its west edge are 24 nm squares on M4, which a wire can reach only where
+# an M3 track crosses them. The x is moved east, by less than one M3 pitch, until the pins'
+# centre lies on an M3 track: two register files that missed one had pins that detailed
+# routing could not reach (runs/08).
+proc pin_track_x {inst x} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set grid [$::block findTrackGrid [$::tech findLayer M3]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set centre ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {$centre eq "" && [[$shape getTechLayer] getName] eq "M4"} {
+          set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+      }
+    }
+  }
+  if {$centre eq ""} { utl::error FLW 904 "[$inst getName] has no pin on M4" }
+  set pin [expr {round($x * $dbu) + $centre}]
+  set shift [expr {($step - ($pin - $origin) % $step) % $step}]
+  return [expr {double(round($x * $dbu) + $shift) / $dbu}]
+}
+
 proc place_fixed {inst x y} {
-  set x [expr {$::core_x + [snap_down $x $::site_width]}]
+  set x [pin_track_x $inst [expr {$::core_x + [snap_down $x $::site_width]}]]
   set y [expr {$::core_y + [snap_down $y $::pin_pitch]}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $::plan_macro_orient -exact
+  # place_macro would snap x back to the site grid
+  $inst setOrient $::plan_macro_orient
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus FIRM
 }
 

@@ -9,7 +9,7 @@ export DESIGN_NICKNAME = ohp_top
 # the file list is the design description's, so that synthesis and sign-off read the same RTL
 DESIGN_JSON = $(PROJECT_DIR)/designs/ohp_top.json
 export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
-export SDC_FILE = $(PROJECT_DIR)/sdc/ohp_top_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/sdc/ohp_top_flow.sdc
 export TOP_FLOW_SDC = $(SDC_FILE)
 
 # partition
@@ -19,8 +19,9 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 PORT_VIEWS ?= $(PROJECT_DIR)/build/port/views
 TOP_EARLY_ABSTRACT ?= $(WORK_HOME)/abstract/ohp_port.lef
 export PORT_LEF := $(or $(wildcard $(PORT_VIEWS)/ohp_port.lef),$(TOP_EARLY_ABSTRACT))
-PORT_SLOW_LIB := $(wildcard $(PORT_VIEWS)/ohp_port_slow.lib)
-PORT_FAST_LIB := $(wildcard $(PORT_VIEWS)/ohp_port_fast.lib)
+export PORT_SLOW_LIB := $(wildcard $(PORT_VIEWS)/ohp_port_slow.lib)
+export PORT_FAST_LIB := $(wildcard $(PORT_VIEWS)/ohp_port_fast.lib)
+export ADDITIONAL_GDS = $(wildcard $(PORT_VIEWS)/ohp_port.gds)
 
 # The SRAMs sit inside the partition only. Their Liberty is read so that the partition's RTL
 # parses, and synthesis keeps both as black boxes.
@@ -50,6 +51,11 @@ export SYNTH_ARGS = -noabc
 # the SDC holds several clocks, so the one that synthesis maps for is named here
 export ABC_CLOCK_PERIOD_IN_PS = 968
 
+# reports
+# The stock stage reports time every path from the inputs, and test_mode selects the
+# clocks ahead of their reference pins, which makes them run for minutes a stage.
+export SKIP_REPORT_METRICS = 1
+
 # floorplan
 # The die follows the partition's outline. Width: the partition with a 6.048 um strip (112
 # sites) on each side. Height: 8 partitions, S0 to S3 and C2 of 12 um, C1 and C3 of 6 um and
@@ -69,11 +75,30 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/keepout_routing.tcl
 
+# scan
+# the top's own flops, stitched between the hook nets of tst_ctrl; a chain holds at most
+# 450 flops from pin to pin, its retiming flops included
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_PACKAGE = $(PROJECT_DIR)/rtl/ohp_pkg.sv
+export SCAN_CHAINS_PARAMETER = TOP_SCAN_CHAINS
+export SCAN_PHASE_TABLE = $(PROJECT_DIR)/rtl/tst_ctrl.sv
+export SCAN_MAX_FLOPS = 450
+
 # placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/off_partitions.tcl
 
 # clock tree
+# clock_tree.tcl builds the trunks and leaves the channels' register trees to the tree
+# builder; post_cts.tcl balances the branches against the partitions' latency, reads the
+# SDC again and repairs timing
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+# The tree builder balanced the phase 0 trunk against the end of the delay-line cascade with
+# 199 delay buffers ahead of its hub. post_cts.tcl balances the branches, so the builder
+# adds no insertion delay, and it gives the channels' trees no non-default rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
@@ -81,3 +106,13 @@ export HOLD_SLACK_MARGIN = 15
 # signals on M2 to M7, with M7 alone over the partitions; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# the flow's repair after global route is left out, as after the tree (post_cts.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/off_partitions.tcl
+
+# finishing
+# The flow's own drop analysis is left out. It would feed the grid at every M9 pin and
+# stops on the platform's M8 and M9, which have no resistance. Sign-off judges the drop
+# from the bump plan.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

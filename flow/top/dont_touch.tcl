@@ -1,16 +1,25 @@
-# The shift phases come from a cascade of kit buffers whose delay is the design, and the
-# clock multiplexers after it carry both clocks. None of these cells may be resized or
-# removed, and the nets inside a delay step may not be buffered. The nets that leave a step
-# or a multiplexer feed clock trees and stay free. Names keep the netlist's escaped brackets.
+# The shift phases come from a cascade of kit buffers whose delay is the design. None of
+# these cells may be resized or removed, and the nets inside a delay step may not be
+# buffered. The nets that leave a step feed clock trees and stay free. Names keep the
+# netlist's escaped brackets.
 #
-# The scan retiming flops and lockup latches are held too. Before the partition has a
-# Liberty view its scan inputs count as no load, and the floorplan's dead-logic sweep
-# would remove every inbound retiming stage.
+# The clock multiplexers are left free. Their select is test_mode, which the flow leaves
+# free, and repair could not buffer that net ahead of held pins. The tree builder also
+# connects their inputs to the trunks.
+#
+# The scan retiming stages are held only while the partition has no Liberty view. Its scan
+# inputs then count as no load, and the floorplan's dead-logic sweep would remove every
+# inbound retiming stage. With the view they stay free, so that repair can buffer their
+# long nets to the partitions and the tree builder can reach their clock pins.
+set hold_retime [expr {[llength [get_lib_cells -quiet */ohp_port]] == 0}]
+
+set block [ord::get_db_block]
 set held 0
 set held_nets 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^u_tst_ctrl/(u_phase0_buf$|g_step\\?\[\d\\?\]\.u_dly_step/|(g_seg\\?\[\d\\?\]\.)?u_clk_mux/|.*u_scan_retime/)} $name]} continue
+  if {![regexp {^u_tst_ctrl/(u_phase0_buf$|g_step\\?\[\d\\?\]\.u_dly_step/)} $name]
+      && !($hold_retime && [string match {u_tst_ctrl/*u_scan_retime/*} $name])} continue
   $inst setDoNotTouch 1
   incr held
   if {![regexp {^u_tst_ctrl/g_step\\?\[\d\\?\]\.u_dly_step/} $name step]} continue
@@ -27,4 +36,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-utl::info FLW 950 "$held delay-line, clock-multiplexer and scan retiming cells and $held_nets delay-line nets held as they are"
+utl::info FLW 950 "$held delay-line[expr {$hold_retime ? " and scan retiming" : ""}] cells and $held_nets delay-line nets held as they are"
+
+# The hook nets of the top's scan chains stay as they are until post_global_place.tcl
+# stitches the chains. Buffer removal would otherwise merge each phase 0 hook into its
+# scan output.
+set hooks 0
+foreach net [$block getNets] {
+  if {[regexp {^u_tst_ctrl/top_chain_si\\?\[\d+\\?\]$} [$net getName]]} {
+    $net setDoNotTouch 1
+    incr hooks
+  }
+}
+utl::info FLW 951 "$hooks scan chain hook nets held until stitching"

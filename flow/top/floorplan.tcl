@@ -106,11 +106,19 @@ foreach channel [dict keys $channels] {
   utl::info FLW 934 "channel $channel [format %.3f [microns [expr {[$high yMin] - $low}]]] um high"
 }
 
+# scan flops
+source [file join [file dirname [info script]] scan_top.tcl]
+top_scan_replace
+
 # Fences: each spine segment holds its pair's counters and its stages of the configuration
 # fabric, the gcc collector and the test controller (clock multiplexer, reset stage, bist
 # registers, scan retiming). C2 holds the host units and the rest of those three. The first
 # rule that matches a cell's name takes it, brackets escaped as in the netlist. The fences
 # bind global placement and become guides after it (post_global_place.tcl).
+#
+# A register goes with its clock instead. Synthesis names some of them after the wire
+# that they drive, so a root register of the configuration fabric can carry the name of a
+# segment stage. Its chain and its tree belong to the clock's channel.
 set fence_rules {}
 for {set segment 0} {$segment < 4} {incr segment} {
   set pair "[expr {2 * $segment}]|[expr {2 * $segment + 1}]"
@@ -131,8 +139,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set fence ""
+  if {[$inst findITerm CLK] ne "NULL"} {
+    set fence [top_clock_channel $inst]
+  }
   foreach {candidate pattern} $fence_rules {
-    if {[regexp $pattern $name]} {
+    if {$fence eq "" && [regexp $pattern $name]} {
       set fence $candidate
       break
     }

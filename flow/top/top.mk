@@ -1,7 +1,7 @@
 TOP_CONFIG = $(CURDIR)/flow/top/config.mk
 TOP_WORK = $(CURDIR)/build/top
 TOP_VARIANT ?= base
-TOP_CORES ?= 4
+TOP_CORES ?= 6
 TOP_RESULTS = $(TOP_WORK)/results/asap7/ohp_top/$(TOP_VARIANT)
 TOP_STAMPS = $(TOP_WORK)/stamps/$(TOP_VARIANT)
 
@@ -23,11 +23,16 @@ TOP_ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Make
 # stage inputs
 TOP_RTL = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: *//p')
+TOP_PORT_LIBS = $(wildcard $(TOP_PORT_VIEWS)/ohp_port_slow.lib $(TOP_PORT_VIEWS)/ohp_port_fast.lib)
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(CURDIR)/designs/ohp_top.json $(TOP_CONFIG) $(CURDIR)/flow/top/synth_blackbox.tcl \
-  $(CURDIR)/sdc/ohp_top_func.sdc
-TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(TOP_PORT_LEF) \
-  $(addprefix $(CURDIR)/flow/top/,dont_touch.tcl floorplan.tcl pdn.tcl keepout_routing.tcl) \
-  $(CURDIR)/flow/port/plan.tcl
+  $(CURDIR)/sdc/ohp_top_flow.sdc
+TOP_FLOORPLAN_INPUTS = $(TOP_CONFIG) $(TOP_PORT_LEF) $(TOP_PORT_LIBS) \
+  $(addprefix $(CURDIR)/flow/top/,dont_touch.tcl floorplan.tcl scan_top.tcl pdn.tcl keepout_routing.tcl) \
+  $(CURDIR)/flow/port/plan.tcl $(CURDIR)/rtl/tst_ctrl.sv
+TOP_PLACE_INPUTS = $(TOP_CONFIG) $(addprefix $(CURDIR)/flow/top/,scan_top.tcl post_global_place.tcl off_partitions.tcl)
+TOP_CTS_INPUTS = $(TOP_CONFIG) $(addprefix $(CURDIR)/flow/top/,clock_tree.tcl post_cts.tcl) $(CURDIR)/sdc/ohp_top_flow.sdc
+TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(CURDIR)/flow/top/off_partitions.tcl
+TOP_FINAL_INPUTS = $(TOP_CONFIG) $(wildcard $(TOP_PORT_VIEWS)/ohp_port.gds)
 
 # A stage is redone when the hash of its inputs, the settings and the stamp of the stage
 # before differs from its own stamp. ORFS's do- targets then run without looking at dates.
@@ -40,7 +45,7 @@ top_stage = @mkdir -p $(TOP_STAMPS); \
     rm -f $(TOP_STAMPS)/$(1) && $(TOP_ORFS) $(4) && echo "$$hash" > $(TOP_STAMPS)/$(1); \
   fi
 
-.PHONY: top-synth top-abstract top-floorplan top-bumps top-picture early-top
+.PHONY: top-synth top-abstract top-floorplan top-place top-cts top-route top-final top-bumps top-picture early-top
 
 top-synth:
 	$(call top_stage,synth,,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
@@ -57,6 +62,18 @@ top-abstract: $(TOP_PORT_LEF)
 
 top-floorplan: top-synth top-abstract
 	$(call top_stage,floorplan,synth,$(TOP_FLOORPLAN_INPUTS),do-floorplan)
+
+top-place: top-floorplan
+	$(call top_stage,place,floorplan,$(TOP_PLACE_INPUTS),do-place)
+
+top-cts: top-place
+	$(call top_stage,cts,place,$(TOP_CTS_INPUTS),do-cts)
+
+top-route: top-cts
+	$(call top_stage,route,cts,$(TOP_ROUTE_INPUTS),do-route)
+
+top-final: top-route
+	$(call top_stage,final,route,$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # bump plan as power sources for sign-off
 top-bumps: top-floorplan

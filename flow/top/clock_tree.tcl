@@ -1,0 +1,211 @@
+# Clock trunks. The tree builder builds only the trees of each channel's registers. Above
+# them every clock runs on trunks of placed buffers: clk_sys from its pin, and each shift
+# phase from its tap on the delay-line cascade, go to the central channel's column and then
+# north and south through the channels, one buffer in each, over the partitions on M7. A
+# trunk ends at a clock multiplexer or at the root buffer of a channel's retiming registers.
+# Below each segment multiplexer one buffer feeds the pair's partitions and one the
+# segment's registers, so that post_cts.tcl can delay the registers to the partitions'
+# own latency and then delay whole branches against each other.
+#
+# The trunk nets are marked special while the tree is built, which makes the tree builder
+# pass them by and build below them. post_cts.tcl clears the mark.
+
+global clock_block clock_dbu clock_column clock_channels clock_trunk_nets
+
+source [file join [file dirname [info script]] off_partitions.tcl]
+
+set clock_block [ord::get_db_block]
+set clock_dbu [$clock_block getDbUnitsPerMicron]
+set clock_trunk_nets {}
+
+proc clock_master {name} {
+  return [[ord::get_db] findMaster $name]
+}
+
+# channels between the partitions from the south, and the column of their clock pins
+set partitions {}
+foreach inst [$clock_block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend partitions [list [[$inst getBBox] yMin] $inst] }
+}
+set partitions [lmap item [lsort -integer -index 0 $partitions] {lindex $item 1}]
+set clock_channels [dict create]
+foreach name {S0 C1 S1 C2 S2 C3 S3} low [lrange $partitions 0 end-1] high [lrange $partitions 1 end] {
+  dict set clock_channels $name [expr {([[$low getBBox] yMax] + [[$high getBBox] yMin]) / 2}]
+}
+set pin_box [[[lindex $partitions 0] findITerm clk] getBBox]
+set clock_column [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+proc clock_place {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# a buffer that takes over the given loads of their net
+proc clock_split {name master loads x y} {
+  set source [[lindex $loads 0] getNet]
+  set buffer [odb::dbInst_create $::clock_block [clock_master $master] $name]
+  set net [odb::dbNet_create $::clock_block ${name}_out]
+  $net setSigType CLOCK
+  foreach load $loads {
+    set inst [$load getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $load connect $net
+    $inst setDoNotTouch $held
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  clock_place $buffer $x $y
+  return $buffer
+}
+
+proc clock_special {net} {
+  $net setSpecial
+  lappend ::clock_trunk_nets [$net getName]
+}
+
+# Trunk from a source net to loads in channels: a hub buffer on the column of the central
+# channel, then a buffer in every channel on the way north or south to the farthest load.
+# loads is a list of channel and pin pairs.
+proc clock_trunk {name source loads} {
+  set order {S0 C1 S1 C2 S2 C3 S3}
+  set centre [lsearch $order C2]
+  set wanted [lsort -unique [lmap load $loads {lsearch $order [lindex $load 0]}]]
+  set south [tcl::mathfunc::min $centre {*}$wanted]
+  set north [tcl::mathfunc::max $centre {*}$wanted]
+
+  set hub [odb::dbInst_create $::clock_block [clock_master BUFx12f_ASAP7_75t_R] ${name}_C2]
+  [$hub findITerm A] connect $source
+  set hub_net [odb::dbNet_create $::clock_block ${name}_C2_out]
+  $hub_net setSigType CLOCK
+  [$hub findITerm Y] connect $hub_net
+  clock_place $hub $::clock_column [dict get $::clock_channels C2]
+  clock_special $hub_net
+  set nets [dict create C2 $hub_net]
+
+  foreach {first last step} [list [expr {$centre - 1}] $south -1 [expr {$centre + 1}] $north 1] {
+    set previous $hub_net
+    for {set index $first} {$step < 0 ? $index >= $last : $index <= $last} {incr index $step} {
+      set channel [lindex $order $index]
+      set buffer [odb::dbInst_create $::clock_block [clock_master BUFx12f_ASAP7_75t_R] ${name}_$channel]
+      set net [odb::dbNet_create $::clock_block ${name}_${channel}_out]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $net
+      clock_place $buffer $::clock_column [dict get $::clock_channels $channel]
+      clock_special $net
+      dict set nets $channel $net
+      set previous $net
+    }
+  }
+
+  foreach load $loads {
+    lassign $load channel iterm
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect [dict get $nets $channel]
+    $inst setDoNotTouch $held
+  }
+  utl::info FLW 1000 "trunk $name from [$source getName] to [llength $loads] loads,\
+    [llength [dict keys $nets]] buffers from [lindex $order $south] to [lindex $order $north]"
+}
+
+proc clock_input {inst pin} {
+  return [[$::clock_block findInst $inst] findITerm $pin]
+}
+
+# multiplexers on the column, in the middle of their channels
+set muxes [dict create C2 u_tst_ctrl/u_clk_mux]
+for {set segment 0} {$segment < 4} {incr segment} {
+  dict set muxes S$segment "u_tst_ctrl/g_seg\\\[$segment\\\].u_clk_mux"
+}
+dict for {channel mux} $muxes {
+  foreach cell {u_mux u_sel_inv} offset {0 2.0} {
+    clock_place [$clock_block findInst $mux/$cell] [expr {$clock_column + round($offset * $clock_dbu)}] \
+      [dict get $clock_channels $channel]
+  }
+}
+
+# Below each multiplexer: one buffer for the partitions, one for the registers. The
+# multiplexer's own net and the partitions' net get no tree.
+dict for {channel mux} $muxes {
+  set output [[[$clock_block findInst $mux/u_mux] findITerm Y] getNet]
+  set ports {}
+  set registers {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend ports $iterm } else { lappend registers $iterm }
+  }
+  set y [dict get $clock_channels $channel]
+  if {[llength $ports]} {
+    set buffer [clock_split clock_ports_$channel BUFx12f_ASAP7_75t_R $ports $clock_column $y]
+    clock_special [[$buffer findITerm Y] getNet]
+  }
+  clock_split clock_regs_$channel BUFx12f_ASAP7_75t_R $registers [expr {$clock_column + round(4.0 * $clock_dbu)}] $y
+  clock_special $output
+}
+
+# the channel that a placed cell lies in
+proc clock_channel_of {inst} {
+  lassign [$inst getLocation] x y
+  set nearest ""
+  dict for {channel centre} $::clock_channels {
+    if {$nearest eq "" || abs($y - $centre) < abs($y - [dict get $::clock_channels $nearest])} {
+      set nearest $channel
+    }
+  }
+  return $nearest
+}
+
+for {set phase 0} {$phase < 4} {incr phase} {
+  if {$phase == 0} {
+    set tap [[[$clock_block findInst u_tst_ctrl/u_phase0_buf] findITerm Y] getNet]
+  } else {
+    set tap [[[$clock_block findInst "u_tst_ctrl/g_step\\\[$phase\\\].u_dly_step/g_second\\\[9\\\].u_delay"] findITerm Y] getNet]
+  }
+
+  set retime [dict create]
+  set loads {}
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[string match {u_tst_ctrl/g_step*} $name]} continue
+    if {[regexp {u_clk_mux/u_mux$} $name]} {
+      lappend loads [list [clock_channel_of $inst] $iterm]
+    } else {
+      dict lappend retime [clock_channel_of $inst] $iterm
+    }
+  }
+  dict for {channel iterms} $retime {
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set buffer [clock_split clock_retime_ph${phase}_$channel BUFx12f_ASAP7_75t_R $iterms $x [dict get $clock_channels $channel]]
+    lappend loads [list $channel [$buffer findITerm A]]
+  }
+  clock_trunk clock_trunk_ph$phase $tap $loads
+  clock_special $tap
+}
+
+# clk_sys to the five multiplexers
+set clk_sys [[$clock_block findBTerm clk_sys] getNet]
+set loads {}
+foreach iterm [$clk_sys getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {![regexp {u_clk_mux/u_mux$} [$inst getName]]} {
+    utl::error FLW 1002 "clk_sys reaches [$inst getName], not a clock multiplexer"
+  }
+  lappend loads [list [clock_channel_of $inst] $iterm]
+}
+clock_trunk clock_trunk_sys $clk_sys $loads
+clock_special $clk_sys
+
+# The tree builder takes the next delay step's inverter on each tap for a clock gate and
+# clones it, which the held step refuses. The phases' generated clocks are deleted while
+# the trees are built. scan_clk still reaches every phase through the cascade, and
+# post_cts.tcl reads the SDC again.
+delete_generated_clock [get_clocks {scan_ph0 scan_ph1 scan_ph2 scan_ph3}]

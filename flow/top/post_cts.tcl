@@ -1,0 +1,378 @@
+# ORFS sources this inside a procedure, so what the procedures below share is global
+global balance_block balance_chains balance_units
+
+set balance_block [ord::get_db_block]
+foreach name $::clock_trunk_nets {
+  [$balance_block findNet $name] clearSpecial
+}
+
+# The phases' generated clocks come back for the balancing: only those lines of the flow
+# SDC are run here. The whole SDC is read after the balancing, so that the port delays take
+# their reference pins from the final tree. Read before it, those reference pins made each
+# round of measurement take minutes, since every arrival search then went through the
+# clock multiplexers ahead of them.
+source /opt/signoff/sdc.tcl
+set sdc_file [open $::env(TOP_FLOW_SDC)]
+set sdc_text [regsub -all {\\\n} [read $sdc_file] " "]
+close $sdc_file
+foreach line [split $sdc_text "\n"] {
+  if {[string match create_generated_clock* [string trim $line]]} { eval $line }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+utl::info FLW 1017 "phase clocks restored for the balancing at [clock format [clock seconds] -format %T]"
+
+# Partition latency: the middle of the clock tree paths that its Liberty gives at each
+# corner. The segment's registers are delayed to it, so that the partition's flops and the
+# top's registers spread around one arrival when timed flat.
+proc partition_latency {library} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \x7b\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text all value]} {
+      utl::error FLW 1010 "no $type on the clock pin in $library"
+    }
+    lappend values [expr {$value * 1e-12}]
+  }
+  return $values
+}
+set partition_paths [dict create slow [partition_latency $::env(PORT_SLOW_LIB)] fast [partition_latency $::env(PORT_FAST_LIB)]]
+set partition_latency [dict map {corner paths} $partition_paths {expr {([lindex $paths 0] + [lindex $paths 1]) / 2}}]
+
+# the root buffer of clock_tree.tcl that a clock pin hangs from, through the tree
+proc balance_group {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[regexp {^clock_(regs|ports|retime_ph\d)_\w+$} $name]} { return $name }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Clock pins of each group, sampled evenly to at most 64 a group, which keeps each round
+# of timing short. The partitions' clock pins stand for their flops.
+proc balance_samples {} {
+  set members [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set group [balance_group [sta::sta_to_db_pin $pin]]
+    if {$group ne ""} { dict lappend members $group $pin }
+  }
+  foreach inst [$::balance_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend members [balance_group [$inst findITerm clk]] [get_pins [$inst getName]/clk]
+    }
+  }
+  set samples [dict create]
+  dict for {group pins} $members {
+    set step [expr {max(1, [llength $pins] / 64)}]
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+      dict lappend samples $group [lindex $pins $index]
+    }
+  }
+  return $samples
+}
+
+# mean latency of each group under each clock at each corner, the partitions' flops counted
+# at their pin plus their own latency
+proc balance_measure {partition_latency} {
+  sta::worst_slack_cmd max
+  set times [dict create]
+  dict for {group pins} $::balance_samples {
+    foreach pin $pins {
+      set block [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "ohp_port"}]
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict for {corner time} $corners {
+          if {$block} { set time [expr {$time + [dict get $partition_latency $corner]}] }
+          dict lappend times [list $group $clock $corner] $time
+        }
+      }
+    }
+  }
+  set means [dict create]
+  dict for {key values} $times {
+    dict set means {*}$key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# n more delay buffers right ahead of a load pin
+proc balance_delay {key iterm count} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set net [$iterm getNet]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set number [expr {[llength [dict get $::balance_chains $key]]}]
+    set buffer [odb::dbInst_create $::balance_block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${key}_delay$number]
+    set output [odb::dbNet_create $::balance_block ${key}_delay${number}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict lappend ::balance_chains $key $buffer
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+proc balance_mean {means groups clock corner} {
+  set values {}
+  foreach group $groups {
+    if {[dict exists $means $group $clock $corner]} { lappend values [dict get $means $group $clock $corner] }
+  }
+  if {![llength $values]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Insertion points: ahead of each segment's register buffer (both modes), ahead of each
+# multiplexer input (one mode each), ahead of each retiming root (shift). Each is given
+# the buffers that bring its branch nearest the latest one at both corners.
+set balance_chains [dict create]
+set balance_units [dict create slow 18e-12 fast 9e-12]
+set segments {S0 S1 S2 S3}
+set points {}
+foreach segment $segments {
+  lappend points [list regs_$segment [list clock_regs_$segment/A clock_ports_$segment/A] {} \
+    [list clock_regs_$segment] [list clock_ports_$segment]]
+}
+set mux(C2) u_tst_ctrl/u_clk_mux/u_mux
+foreach segment $segments {
+  set mux($segment) "u_tst_ctrl/g_seg\\\[[string index $segment 1]\\\].u_clk_mux/u_mux"
+}
+set branches [dict create C2 clock_regs_C2]
+foreach segment $segments {
+  dict set branches $segment [list clock_regs_$segment clock_ports_$segment]
+}
+foreach channel {C2 S0 S1 S2 S3} {
+  lappend points [list func_$channel [list $mux($channel)/clock_trunk_sys] clk_sys [dict get $branches $channel] \
+    [concat {*}[dict values $branches]]]
+}
+for {set phase 0} {$phase < 4} {incr phase} {
+  set own [list [dict get $branches S$phase]]
+  set mux_channels S$phase
+  if {$phase == 0} {
+    lappend own [dict get $branches C2]
+    lappend mux_channels C2
+  }
+  set retime {}
+  foreach inst [$balance_block getInsts] {
+    if {[regexp "^clock_retime_ph${phase}_\\w+\$" [$inst getName]]} { lappend retime [$inst getName] }
+  }
+  set everyone [concat {*}$own $retime]
+  foreach channel $mux_channels {
+    lappend points [list shift${phase}_$channel [list $mux($channel)/clock_trunk_ph$phase] scan_ph$phase [dict get $branches $channel] $everyone]
+  }
+  foreach root $retime {
+    lappend points [list [string map {clock_ ""} $root] [list $root/A] scan_ph$phase [list $root] $everyone]
+  }
+}
+
+# A pin is named directly, or for a multiplexer as the input that a trunk reaches. Repair
+# and the tree builder may have swapped the multiplexer's inputs within their AND terms or
+# put buffers ahead of them, so each input is traced back through buffers and inverters to
+# the trunk's source: the clk_sys pin, or the phase's tap on the delay-line cascade.
+proc balance_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {$name eq "u_tst_ctrl/u_phase0_buf"} { return ph0 }
+    if {[regexp {^u_tst_ctrl/g_step\\?\[(\d)\\?\]\.} $name all step]} { return ph$step }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc balance_pin {path} {
+  set slash [string last / $path]
+  set inst [$::balance_block findInst [string range $path 0 [expr {$slash - 1}]]]
+  set pin [string range $path [expr {$slash + 1}] end]
+  if {$inst eq "NULL"} { utl::error FLW 1021 "no instance for balance point $path" }
+  if {[regexp {^clock_trunk_(\w+)$} $pin all trunk]} {
+    if {$trunk eq "sys"} { set trunk clk_sys }
+    set found {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set source [balance_source $iterm]
+      if {$source eq $trunk} { return $iterm }
+      lappend found "[[$iterm getMTerm] getName] from [expr {$source eq "" ? "?" : $source}] on [[$iterm getNet] getName]"
+    }
+    utl::error FLW 1016 "[$inst getName] has no input from $trunk: [join $found {, }]"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { utl::error FLW 1022 "no pin $pin on [$inst getName]" }
+  return $iterm
+}
+
+# The segments' register buffers come first, since the branches above them count both.
+# Buffers are only added, so each round aims a little short, and the delay of one buffer
+# is measured again from the rounds before.
+proc balance_round {round points partition_latency} {
+  set means [balance_measure $partition_latency]
+  set moved 0
+  foreach point $points {
+    lassign $point key pins clock groups reference
+    if {![dict exists $::balance_chains $key]} { dict set ::balance_chains $key {} }
+    set check [expr {$clock eq "" ? "clk_sys" : $clock}]
+
+    # error of this branch against its target at each corner: the segment's partitions for
+    # a register buffer, the latest branch of the clock otherwise
+    set errors {}
+    foreach corner {slow fast} {
+      set own [balance_mean $means $groups $check $corner]
+      if {$clock eq ""} {
+        set target [balance_mean $means $reference $check $corner]
+      } else {
+        set target ""
+        foreach group $reference {
+          set value [balance_mean $means [list $group] $check $corner]
+          if {$value ne "" && ($target eq "" || $value > $target)} { set target $value }
+        }
+      }
+      if {$own eq "" || $target eq ""} {
+        utl::error FLW 1011 "balance point $key: no latency of [join $groups {, }] under $check at $corner"
+      }
+      dict set errors $corner [expr {$target - $own}]
+    }
+
+    if {[dict exists $::balance_last $key]} {
+      lassign [dict get $::balance_last $key] count slow fast sign
+      foreach corner {slow fast} before [list $slow $fast] {
+        dict lappend ::balance_gains $corner [expr {($before - $sign * [dict get $errors $corner]) / $count}]
+      }
+      dict unset ::balance_last $key
+    }
+
+    # A late branch is delayed at its second pin instead, where a point has one: the
+    # partitions' buffer of a segment whose registers come after the partitions' flops.
+    set pin [lindex $pins 0]
+    set sign 1
+    if {[dict get $errors slow] + [dict get $errors fast] < 0 && [llength $pins] > 1} {
+      set pin [lindex $pins 1]
+      set sign -1
+      dict for {corner error} $errors { dict set errors $corner [expr {-$error}] }
+    }
+
+    set scale [expr {$round == 0 ? 1.25 : 1.0}]
+    set best 0
+    set best_cost [expr {max(abs([dict get $errors slow]), abs([dict get $errors fast]))}]
+    for {set count 1} {$count < 40} {incr count} {
+      set cost [expr {max(abs([dict get $errors slow] - $count * $scale * [dict get $::balance_units slow]),
+                          abs([dict get $errors fast] - $count * $scale * [dict get $::balance_units fast]))}]
+      if {$cost < $best_cost} {
+        set best $count
+        set best_cost $cost
+      }
+    }
+    if {$best > 0} {
+      balance_delay $key [balance_pin $pin] $best
+      dict set ::balance_last $key [list $best [dict get $errors slow] [dict get $errors fast] $sign]
+      incr moved $best
+    }
+    utl::info FLW 1012 [format "round %d %-18s slow %+6.1f ps fast %+6.1f ps, %d buffers added" $round $key \
+      [expr {[dict get $errors slow] * 1e12}] [expr {[dict get $errors fast] * 1e12}] $best]
+  }
+
+  # delay of one buffer from the rounds so far
+  foreach corner {slow fast} {
+    if {[dict exists $::balance_gains $corner]} {
+      set gains [dict get $::balance_gains $corner]
+      dict set ::balance_units $corner [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 1018 "round $round done at [clock format [clock seconds] -format %T]"
+  return $moved
+}
+
+write_db $::env(RESULTS_DIR)/4_1_pre_balance.odb
+set ::balance_samples [balance_samples]
+set ::balance_last [dict create]
+set ::balance_gains [dict create]
+set segment_points [lrange $points 0 3]
+set branch_points [lrange $points 4 end]
+foreach stage [list $segment_points $branch_points] {
+  for {set round 0} {$round < 4} {incr round} {
+    if {[balance_round $round $stage $partition_latency] == 0} break
+  }
+}
+utl::info FLW 1014 [format "one delay buffer: %.1f ps slow, %.1f ps fast" \
+  [expr {[dict get $balance_units slow] * 1e12}] [expr {[dict get $balance_units fast] * 1e12}]]
+
+# latency of every branch after balancing
+set means [balance_measure $partition_latency]
+dict for {group clocks} $means {
+  dict for {clock corners} $clocks {
+    utl::info FLW 1013 [format "%-24s %-9s slow %6.1f ps fast %6.1f ps" $group $clock \
+      [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
+  }
+}
+
+# Spread that flat timing would see, estimated: the top's registers, and each partition's
+# flops from its pin plus the shortest and longest clock tree path of its Liberty. SRAM
+# pins count among those paths, so the estimate is on the safe side. A shift phase also
+# reaches every later phase through the cascade, so its own registers are those that the
+# next phase does not reach.
+set reached [::clock_arrival::latencies]
+foreach inst [$balance_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [get_pins [$inst getName]/clk]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    dict for {corner time} $corners {
+      dict set reached $clock [get_full_name $pin] $corner [lmap path [dict get $partition_paths $corner] {expr {$time + $path}}]
+    }
+  }
+}
+foreach clock {clk_sys scan_ph0 scan_ph1 scan_ph2 scan_ph3} later {{} scan_ph1 scan_ph2 scan_ph3 {}} {
+  set spread [dict create]
+  dict for {pin corners} [dict get $reached $clock] {
+    if {$later ne "" && [dict exists $reached $later $pin]} continue
+    dict for {corner times} $corners { dict lappend spread $corner {*}$times }
+  }
+  dict for {corner times} $spread {
+    utl::info FLW 1015 [format "%-9s %-4s arrivals %6.1f to %6.1f ps, spread %5.1f ps" $clock $corner \
+      [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] \
+      [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e12}]]
+  }
+}
+
+# Port budgets count from the tree's mean arrival, which exists only now. The SDC is read
+# again before timing repair, so that its port delays take their reference pins.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+utl::info FLW 1019 "flow SDC read after the balancing at [clock format [clock seconds] -format %T]"
+estimate_parasitics -placement
+
+# Hold only, and no more buffers than the hold-buffer budget of 8% allows. Over the trial
+# partition views setup repair met some 18,000 failing endpoints, and hold repair as many,
+# and neither had ended after ten minutes (runs/09). What is left is sign-off's to report.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 8 -verbose
+detailed_placement
+estimate_parasitics -placement
+
+# tree, delay and repair buffers take their supply pins
+global_connect
