@@ -29,10 +29,14 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+# run-time copy with its supply stripes set back from the pins, made by flow/port/port.mk
+lef = "build/port/lef/fakeram7_256x32.lef"
 model = ["tb/macros/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+# run-time copy with its supply stripes set back from the pins, made by flow/port/port.mk
+lef = "build/port/lef/fakeram_256x64.lef"
 model = ["tb/macros/fakeram_256x64.v"]
 
 [[inserted]]

@@ -15,7 +15,9 @@ export PORT_FLOW_SDC = $(SDC_FILE)
 
 # macros
 MACRO_NAMES = fakeregfile_64x64 fakeram7_256x32 fakeram_256x64
-export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+# the two SRAMs' LEFs are run-time copies made by port.mk
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+  $(PROJECT_DIR)/build/port/lef/fakeram7_256x32.lef $(PROJECT_DIR)/build/port/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # the register file ships no GDS

@@ -18,9 +18,23 @@ PORT_ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) FLOW_VARIANT=$(PORT_VARIANT) \
   NUM_CORES=$(PORT_CORES) DONT_USE_CELLS='$(PORT_DONT_USE)'
 
+# Run-time copies of two memory LEFs: their M4 supply stripes start 48 nm from the pin edge,
+# level with a quarter of the signal pins, and detailed routing found no path to those pins
+# (runs/08). The copies start the stripes at 96 nm, as the register file's LEF does.
+PORT_LEF_DIR = $(PORT_WORK)/lef
+PORT_LEFS = $(PORT_LEF_DIR)/fakeram7_256x32.lef $(PORT_LEF_DIR)/fakeram_256x64.lef
+
+$(PORT_LEF_DIR)/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '/^ *PIN (VDD|VSS)/ { supply = 1 } supply && /RECT 0.048 / { sub(/RECT 0.048 /, "RECT 0.096 ") } \
+	  /^ *END (VDD|VSS)/ { supply = 0 } { print }' $< > $@
+	@! grep -A30 -E '^ *PIN (VDD|VSS)' $@ | grep -q 'RECT 0.048 ' || { echo "$@: stripes left at 48 nm"; exit 1; }
+
+port-lefs: $(PORT_LEFS)
+
 # stage inputs
 PORT_RTL = $(or $(VERILOG_FILES),$(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/designs/ohp_port.json)))
-PORT_SYNTH_INPUTS = $(PORT_RTL) $(CURDIR)/designs/ohp_port.json $(PORT_CONFIG) $(CURDIR)/sdc/ohp_port_flow.sdc
+PORT_SYNTH_INPUTS = $(PORT_RTL) $(CURDIR)/designs/ohp_port.json $(PORT_CONFIG) $(CURDIR)/sdc/ohp_port_flow.sdc $(PORT_LEFS)
 PORT_FLOORPLAN_INPUTS = $(PORT_CONFIG) $(addprefix $(CURDIR)/flow/port/,plan.tcl floorplan.tcl pdn.tcl post_pdn.tcl keepout_routing.tcl pin_channels.tcl) \
   $(CURDIR)/flow/common/scan_replace.tcl
 PORT_PLACE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/common/scan_stitch.tcl $(CURDIR)/flow/port/post_place.tcl
@@ -40,9 +54,9 @@ port_stage = @mkdir -p $(PORT_STAMPS); \
     rm -f $(PORT_STAMPS)/$(1) && $(PORT_ORFS) $(4) && echo "$$hash" > $(PORT_STAMPS)/$(1); \
   fi
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final check-floorplan
+.PHONY: port-lefs port-synth port-floorplan port-place port-cts port-route port-final check-floorplan
 
-port-synth:
+port-synth: $(PORT_LEFS)
 	$(call port_stage,synth,,$(PORT_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
 
 port-floorplan: port-synth
