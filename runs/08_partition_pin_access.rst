@@ -21,3 +21,28 @@ into the pins.
 The grid keeps its straps, but the via stacks and pads inside the eight pin channels are
 removed after the grid is built (flow/port/pin_channels.tcl, 6,624 shapes). The rails in a
 channel stay joined to the straps on either side of it.
+
+Two more causes followed, each found by the next detailed route stopping in its first
+iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where routing stopped
+     - Cause
+     - Change
+   * - base, d0bd23d
+     - register files at x = 73.9 um (and 60.6 um)
+     - the files' 24 nm pins missed every M3 track, so no wire end could land on them
+     - memories placed with their pins' centre on an M3 track (flow/port/floorplan.tcl)
+   * - base, 93c8914
+     - the GCC memory, seven nets
+     - its LEF starts the M4 supply stripes 48 nm from the pin edge, level with 35 of its 139
+       signal pins (19 of 75 on the PSI memory); the register file starts them at 96 nm
+     - run-time copies of the two LEFs with the stripes at 96 nm (flow/port/port.mk), named in
+       both sign-off configurations
+
+The M5 straps over the pin edges were cut as well (six of them), which on its own did not
+let the GCC memory's pins route. The kit gives these memories no GDS, so the LEF is their
+only physical view.

@@ -127,3 +127,73 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 
      - 
      - 04
+   * - ``ohp_port`` r5, no clock NDR, keep-out halo, HB cells, hold margin 10 ps
+     - 2fd7976
+     - global route, failed (GRT-0116); then routed globally with M4 to M6 derated 15%
+     - +0.29 ps after the tree, -122 ps with global-route parasitics
+     - 
+     - met, 3,706 buffers (+4.1%)
+     - 115; 0 with the derating
+     - 
+     - 
+     - 06, 07
+   * - ``ohp_port`` r6, as r5 with buffers only, margin 5 ps
+     - 2fd7976
+     - global route, failed (GRT-0116)
+     - +0.29 ps after the tree
+     - 
+     - met, 7,757 buffers (+6.2%)
+     - 151
+     - 
+     - 
+     - 06
+   * - ``ohp_port`` base, middle blockage to the halo
+     - 2fd7976
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 101 after 20 iterations
+     - 
+     - 
+     - 06
+   * - ``ohp_port`` base, memories on the gates' tree leaves
+     - d0bd23d
+     - clock tree, stopped
+     - -23 ps
+     - 
+     - -169.6 ps at a register file's ``ren_in``
+     - 
+     - 
+     - 
+     - 07
+   * - ``ohp_port`` base, memories on the nearest leaf
+     - d0bd23d
+     - detailed route, failed (DRT-0255)
+     - +0.10 ps after the tree, +0.20 ps after global-route repair
+     - 
+     - met, 3,389 buffers (+3.8%); -19.4 ps against the 10 ps margin after global route
+     - 0
+     - 
+     - 
+     - 07, 08
+   * - ``ohp_port`` base, memory pins on M3 tracks
+     - 93c8914
+     - detailed route, failed (DRT-0255 at the GCC memory)
+     - +0.68 ps after the tree, +0.20 ps after global-route repair
+     - 
+     - met, 3,996 buffers (+4.4%)
+     - 0
+     - 
+     - 
+     - 08
+   * - ``ohp_top`` trials on the partition's trial views
+     - 93c8914
+     - clock tree, repair stopped
+     - -7,462 ps, 18,617 endpoints
+     - 
+     - 18,392 endpoints
+     - 
+     - 
+     - 
+     - 09
