@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. The partition places and meets timing through its clock tree, but it has not yet been routed: global routing overflows around the monitor keep-out once the clock tree and hold buffers are in (runs/05). No level has a routed database or GDS, `signoff run` has not been run whole at either level, and RTL freeze is not declared.
+The design is **not signed off**, and the first full pass is not finished. The partition, `ohp_port`, has been taken through its clock tree and global route on its planned floorplan, and detailed routing is the stage under way: four attempts stopped in detailed routing on pins of the memories that no wire could reach, each cause fixed in the flow (runs/06 to 08). `ohp_top` has been placed and its clock tree built over trial views of the partition (runs/09), not yet over final ones. Neither level has a sign-off run of every check, and RTL freeze is not declared.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -20,15 +20,14 @@ The design is **not signed off**. The partition places and meets timing through 
 | Mutants caught, control logic | 14 of 20 | 16 of 20 | 028f90b, build/signoff/top_mut1 |
 | `ohp_port` size (plan 26,000 instances) | 52,000 x 1.5 synthesized | 35,221 cells at `RSZ_CONTEXTS` 8 (37,038 at 12) | afb36d8, `make port-synth`; runs/01 |
 | `ohp_top` own size (plan 15,000) | 30,000 x 1.5 synthesized | 28,450 cells | 16bbafa, `make top-synth`; runs/01 |
-| `ohp_port` placed setup at SS, scan, gates, OCV, uncertainty | no worse than -48 ps | +21.5 ps, TNS 0 | afb36d8, `make port-place` (variant base); runs/02 |
-| `ohp_port` setup after the clock tree | met | +0.7 ps, hold met | e8aa8cc, variant r4; runs/05 |
+| `ohp_port` setup at SS after the clock tree, scan, gates, OCV, uncertainty | met | +1.24 ps, hold met (10 ps margin) | dada30b, `make port-cts` (base); runs/08 |
 | `ohp_port` utilization | 53% | 53.3% on a 182.52 x 91.26 um core (die 183.60 x 92.34 um) | afb36d8, `make check-floorplan` |
-| Scan chains | at most 443 in a partition, 450 pin to pin | 20 chains of 409 or 410 | afb36d8, `scan_chains.txt` of the placed partition |
-| Hold buffers | under 8% of cell area | 5.6% of area added after the tree | e8aa8cc, variant r4; runs/05 |
-| `ohp_port` global routing | no overflow | 0 at placement, 60,340 after the tree | e8aa8cc, variant r4; runs/05 |
+| Scan chains | at most 443 in a partition, 450 pin to pin | partition chains of 409 or 410 flops; 377 to 443 from pin to pin at the top, retiming included | dada30b, `doc/handoff/shift_phase_plan.rst` |
+| Hold buffers | under 8% of cell area | 3,324 buffers, 3.7% of area | dada30b, `make port-cts` (base); runs/08 |
+| `ohp_port` global routing | no overflow | 20 tracks at the keep-out's north-west corner after 30 iterations, left to detailed routing | dada30b, base; runs/08 |
 | Setup, hold, IR, skew and SLVT at sign-off, both levels and modes | the specification's | not measured | open |
 
-Open items are listed in `signoff/pending`. The project's own scripts (`make own-checks`) have run only on the placed partition: its 20 chains shift and capture correctly in simulation, and SLVT is 4.7% of its cells (9c771c2). The run records are in `runs/`.
+Open items are listed in `signoff/pending`. The project's own scripts (`make own-checks`) have run only on placed netlists: the partition's 20 chains shift and capture correctly in simulation, SLVT is 4.7% of its cells (9c771c2), and BIST passes on all 80 memories in a gate-level run of the placed partition and top netlists (714843d, `make bist-gate-sim` on placed netlists). The run records are in `runs/`.
 
 ## Building
 
@@ -40,7 +39,8 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make port-place`, `port-cts`, `port-route`, `port-final` | `ohp_port` stage by stage; a stage is redone only when the content of its inputs changes |
 | `make top-synth`, `top-floorplan`, ... `top-final` | `ohp_top` over the partition's views |
 | `make check-floorplan` | the placed partition against its floorplan and scan targets |
-| `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation, flat timing, clock skew, cell mix |
+| `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation, flat timing, clock skew, cell mix, BIST on all memories in a gate-level run |
+| `make scan-handoff` | writes the chain order of both levels and the shift phase plan into `doc/handoff/` |
 | `make model` | regenerates the reference model's cases in `tests/cases/` and shows them unchanged |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` in both modes and the project's scripts |
 
