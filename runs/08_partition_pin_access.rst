@@ -46,3 +46,18 @@ iteration:
 The M5 straps over the pin edges were cut as well (six of them), which on its own did not
 let the GCC memory's pins route. The kit gives these memories no GDS, so the LEF is their
 only physical view.
+
+Global route of dada30b's placement ended with 20 tracks of overflow over 18 gcells, all at
+the keep-out's north-west corner, after 30 iterations (``GRT-0116``). Three ways of passing
+the overflow on to detailed routing were tried and given up: with ``-allow_congestion`` the
+flow's incremental route after repair stopped on the same overflow; with repair left out
+and the database written on failure, detailed routing found no routes in it; and with
+``-allow_congestion`` on the main route and the incremental routes passed over, the next
+parasitic estimate found no routes either (``EST-0005``). The flow is back to the derating
+alone. The corner needs a placement change, such as a partial blockage over the tracker's
+row clock gates there, which has not been tried.
+
+The memories' shift onto M3 tracks first went east, and the floorplan check then found the
+north row's last register files 35 nm past the planned stripe and the GCC memory short of
+its 12 um setback. The shift now goes west; the placement that the detailed route above
+started from still has the eastward shift.

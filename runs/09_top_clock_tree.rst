@@ -42,3 +42,11 @@ The trial's estimate of the spread that flat timing would see was 500 ps for ``c
 SS, from the partition's shortest and longest clock-tree paths in its trial Liberty, which
 still had the memories on a tree of their own. The top's setup misses in t7 included the
 demapper outputs at -255 ps, which rest on the same trial views.
+
+A last trial (t9, commit c1ecc5e) repeated t7 with the hold-only repair. Before the balancing
+the worst hold miss was -159 ps at FF inside segment S3: the counters' gated branches arrive
+late, since without insertion delay the tree builder no longer balances a clock gate's
+branch against the plain registers. After the balancing the repair found 18,392 endpoints
+with hold misses down to -6,822 ps at a scan input in the same segment, and inserted no
+buffer in 3,120 iterations, so it was stopped. The cause of the -6.8 ns figure has not been
+found. The top has no routed database.

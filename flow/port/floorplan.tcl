@@ -56,9 +56,9 @@ set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) /
 set pin_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 
 # A macro's pins on its west edge are 24 nm squares on M4, which a wire can reach only where
-# an M3 track crosses them. The x is moved east, by less than one M3 pitch, until the pins'
+# an M3 track crosses them. The x is moved west, by less than one M3 pitch, until the pins'
 # centre lies on an M3 track: two register files that missed one had pins that detailed
-# routing could not reach (runs/08).
+# routing could not reach (runs/08). West keeps each macro inside its planned extent.
 proc pin_track_x {inst x} {
   set dbu [$::block getDbUnitsPerMicron]
   set grid [$::block findTrackGrid [$::tech findLayer M3]]
@@ -75,8 +75,8 @@ proc pin_track_x {inst x} {
   }
   if {$centre eq ""} { utl::error FLW 904 "[$inst getName] has no pin on M4" }
   set pin [expr {round($x * $dbu) + $centre}]
-  set shift [expr {($step - ($pin - $origin) % $step) % $step}]
-  return [expr {double(round($x * $dbu) + $shift) / $dbu}]
+  set shift [expr {($pin - $origin) % $step}]
+  return [expr {double(round($x * $dbu) - $shift) / $dbu}]
 }
 
 proc place_fixed {inst x y} {

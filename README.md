@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**, and the first full pass is not finished. The partition, `ohp_port`, has been taken through its clock tree and global route on its planned floorplan, and detailed routing is the stage under way: four attempts stopped in detailed routing on pins of the memories that no wire could reach, each cause fixed in the flow (runs/06 to 08). `ohp_top` has been placed and its clock tree built over trial views of the partition (runs/09), not yet over final ones. Neither level has a sign-off run of every check, and RTL freeze is not declared.
+The design is **not signed off**, and the first full pass is not finished. Neither level has a routed database or GDS, neither has had a sign-off run of every check, and RTL freeze is not declared. The partition, `ohp_port`, meets setup and hold through its clock tree and routes globally with 20 tracks of overflow at the monitor keep-out's north-west corner; its detailed routing stopped three times on memory pins that no wire could reach, each cause now fixed in the flow, and the last placement left global routing 20 tracks over capacity, which the flow does not pass on to detailed routing (runs/06 to 08). `ohp_top` has been placed and its clock trunks balanced over trial views of the partition, but its timing repair after the tree met some 18,000 hold misses, one cause of which is not yet found (runs/09).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -24,7 +24,8 @@ The design is **not signed off**, and the first full pass is not finished. The p
 | `ohp_port` utilization | 53% | 53.3% on a 182.52 x 91.26 um core (die 183.60 x 92.34 um) | afb36d8, `make check-floorplan` |
 | Scan chains | at most 443 in a partition, 450 pin to pin | partition chains of 409 or 410 flops; 377 to 443 from pin to pin at the top, retiming included | dada30b, `doc/handoff/shift_phase_plan.rst` |
 | Hold buffers | under 8% of cell area | 3,324 buffers, 3.7% of area | dada30b, `make port-cts` (base); runs/08 |
-| `ohp_port` global routing | no overflow | 20 tracks at the keep-out's north-west corner after 30 iterations, left to detailed routing | dada30b, base; runs/08 |
+| `ohp_port` global routing | no overflow | 20 tracks at the keep-out's north-west corner after 30 iterations (GRT-0116) | dada30b, base; runs/08 |
+| `ohp_port` detailed routing | no violation | not reached with the current flow | open; runs/08 |
 | Setup, hold, IR, skew and SLVT at sign-off, both levels and modes | the specification's | not measured | open |
 
 Open items are listed in `signoff/pending`. The project's own scripts (`make own-checks`) have run only on placed netlists: the partition's 20 chains shift and capture correctly in simulation, SLVT is 4.7% of its cells (9c771c2), and BIST passes on all 80 memories in a gate-level run of the placed partition and top netlists (714843d, `make bist-gate-sim` on placed netlists). The run records are in `runs/`.
