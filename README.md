@@ -2,9 +2,9 @@
 
 Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of an OTN switch. It takes four OTUC slices per port from the FEC block as 128-bit words, finds frame and multiframe alignment, removes the skew between slices in register files, checks SM and PM BIP-8 and the PSI, follows ODUflex resizes, extracts the GCC bytes, and hands aligned payload tagged with its 5G tributary slot and owner to the ODU demapper. Each port is a hardened partition, `ohp_port`, placed eight times in the top, `ohp_top`, which holds the host stream decoder, the event counters, the GCC collector and the test controller. The kit is ASAP7, the clock 0.968 ns (1.033 GHz), and the flow OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![ohp_port after its clock tree, cells coloured by unit](doc/images/ohp_port.png)
+![ohp_port after placement, cells coloured by unit](doc/images/ohp_port.png)
 
-`ohp_port` after its clock tree (variant r1, runs/03): aligners in blue on the west, deskew register files in two rows, resize tracker in red, tagger in brown at the east edge, the monitor keep-out as the empty box. Drawn by `make port-picture`.
+`ohp_port` after detailed placement (commit a9a6232, variant chk): aligners in blue on the west, deskew register files in two rows with their pin channels, resize tracker in red around the monitor keep-out and its halo, tagger in brown at the east edge, PSI and GCC memories on the south edge. Drawn by `make port-picture`.
 
 ## Status
 
