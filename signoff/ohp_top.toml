@@ -21,7 +21,7 @@ sdc = ["sdc/ohp_top_shift.sdc"]
 name = "ohp_port"
 lef = "build/port/views/ohp_port.lef"
 gds = "build/port/results/asap7/ohp_port/base/6_final.gds"
-lib = { slow = "build/port/views/ohp_port_slow.lib", fast = "build/port/views/ohp_port_fast.lib" }
+lib = { slow = "build/port/views/ohp_port_slow.lib", typical = "build/port/views/ohp_port_typical.lib", fast = "build/port/views/ohp_port_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -53,7 +53,7 @@ export SCAN_ENABLE_PORT = scan_en
 
 # placement
 export PLACE_DENSITY = 0.58
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PORT_FLOW_DIR)/post_global_place.tcl
 export SCAN_PACKAGE = $(PROJECT_DIR)/rtl/ohp_pkg.sv
 export SCAN_CHAINS_PARAMETER = PORT_SCAN_CHAINS
 export SCAN_MAX_FLOPS = 443
@@ -67,7 +67,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # No non-default rule on the clock nets: with the stock double spacing, the resize tracker's
 # gated row clocks north of the keep-out took up to 200 tracks in a gcell of 4 in global
 # route (runs/05). The stock arguments are repeated, since CTS_ARGS replaces them.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# Left to itself the tree builder took BUFx24 for the root, the sinks and characterization:
+# 1,086 of them (475 um2), three behind each of the 242 clock gates, and they filled the
+# resize tracker's rows north of the keep-out to 80% and more, where global route
+# overflowed (runs/10). The tree is built from BUFx4 to BUFx12.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf BUFx12_ASAP7_75t_R -sink_clustering_buffer BUFx4_ASAP7_75t_R
 export PRE_CTS_TCL = $(PORT_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PORT_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -127,6 +127,11 @@ lassign $::plan_rf_middle middle_x1 middle_y1 middle_x2 middle_y2
 set middle [odb::dbBlockage_create $block [um $middle_x1 $core_x] [um $middle_y1 $core_y] [um $middle_x2 $core_x] [um $middle_y2 $core_y]]
 $middle setSoft
 
+# partial blockage over the tracker's zone, taken off by post_global_place.tcl
+lassign $::plan_tracker_zone zone_x1 zone_y1 zone_x2 zone_y2
+set zone [odb::dbBlockage_create $block [um $zone_x1 $core_x] [um $zone_y1 $core_y] [um $zone_x2 $core_x] [um $zone_y2 $core_y]]
+$zone setMaxDensity $::plan_tracker_density
+
 # pins
 proc bus_bit {name} {
   if {[regexp {^(\w+)\[(\d+)\]$} $name all bus bit]} { return [list $bus $bit] }

@@ -6,15 +6,22 @@ set ::plan_keepout_layers {M1 M2 M3 M4 M5 M6}
 set ::plan_keepout_halo 1.14
 
 # deskew register files, two rows of four between these x
-# The stripe reaches 42 to 95 um rather than 48 to 96, which widens each pin channel from
-# 3.6 to 4.9 um, since global routing overflowed in the narrower channels, and leaves 5 um
-# between the stripe and the keep-out for the buses that pass north and south of it.
+# The stripe is 53 um wide, which gives each file a 4.9 um pin channel. It ends 8 um short of
+# the keep-out: with 5 um, the buses turning north round the keep-out's north-west corner
+# overflowed global routing on M3 to M5 (runs/10).
 set ::plan_rf_master fakeregfile_64x64
 set ::plan_rf_pattern {u_dsk_buffer.*}
-set ::plan_rf_x {42.0 95.0}
+set ::plan_rf_x {39.0 92.0}
 
 # soft placement blockage between the two rows of register files, x1 y1 x2 y2 in um
-set ::plan_rf_middle {48.0 30.0 95.0 61.0}
+set ::plan_rf_middle {45.0 30.0 92.0 61.0}
+
+# Partial blockage north of the keep-out during global placement, x1 y1 x2 y2 in um, and the
+# share of the zone left to the placer in percent. The resize tracker packed that zone to 55%
+# before the clock tree and 74% after it (runs/10). A trial global placement with the
+# blockage brought the zone from 52% to 37%. It is removed before legalization.
+set ::plan_tracker_zone {92.0 62.0 124.0 91.26}
+set ::plan_tracker_density 70
 
 # psi and gcc sram against the south edge, set back from the east edge
 set ::plan_psi_master fakeram7_256x32

@@ -18,15 +18,17 @@ port-views:
 	@mkdir -p $(PORT_VIEWS)/logs
 	@test -f $(PORT_VIEWS_ODB) || { echo "port-views: $(PORT_VIEWS_ODB) is missing, run the partition flow first"; exit 1; }
 	@hash=$$( { echo $(PORT_VIEWS_ODB) $(PORT_VIEWS_GDS); sha256sum $(PORT_VIEWS_ODB) $(wildcard $(PORT_VIEWS_GDS)); \
-	    cat $(CURDIR)/flow/port/views.tcl; } | sha256sum | cut -c1-64 ); \
+	    cat $(CURDIR)/flow/port/views.tcl $(CURDIR)/flow/port/views.mk; } | sha256sum | cut -c1-64 ); \
 	if [ "$$hash" = "$$(head -n 1 $(PORT_VIEWS)/views.stamp 2>/dev/null)" ]; then \
 	  echo "port-views: unchanged since $(PORT_VIEWS)/views.stamp"; exit 0; \
 	fi; \
 	rm -f $(PORT_VIEWS)/views.stamp $(PORT_VIEWS)/ohp_port.gds && \
 	$(PORT_VIEWS_RUN) $(PORT_VIEWS_OPENROAD) > $(PORT_VIEWS)/logs/abstract.log 2>&1 || \
 	  { echo "port-views: abstract failed, see $(PORT_VIEWS)/logs/abstract.log"; exit 1; }; \
-	for corner in slow fast; do \
-	  libraries=$$($(PORT_ORFS) print-$${corner^^}_LIB_FILES | sed -n "s/^$${corner^^}_LIB_FILES: *//p"); \
+	for corner in slow:WC typical:TC fast:BC; do \
+	  libraries=$$(for list in $${corner#*:}_NLDM_LIB_FILES ADDITIONAL_LIBS; do \
+	    $(PORT_ORFS) print-$$list | sed -n "s/^$$list: *//p"; done); \
+	  corner=$${corner%:*}; \
 	  $(PORT_VIEWS_RUN) VIEWS_CORNER=$$corner VIEWS_LIBS="$$libraries" $(PORT_VIEWS_OPENROAD) \
 	    > $(PORT_VIEWS)/logs/$$corner.log 2>&1 || { echo "port-views: $$corner failed, see $(PORT_VIEWS)/logs/$$corner.log"; exit 1; }; \
 	done && \
