@@ -79,6 +79,31 @@ full after the tree. The next run has both:
   database (without timing-driven mode) brought the zone from 52% to 37% with it, and to 22%
   at 40%.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Zone after placement
+     - Zone after the tree
+     - Hold buffers
+     - Setup after the tree
+     - Overflow
+   * - base r10
+     - 
+     - 74%
+     - 2,317
+     - +0.21 ps
+     - 34
+   * - base r11, d79fba1
+     - 38%
+     - 55%
+     - 3,468 (+3.9% area), and 263 after global route
+     - +0.12 ps, and +0.17 ps after the repair at global route
+     - 0, after 8 extra iterations
+
+Global route usage of r11 was 47% on M2, 45% on M3 and 21 to 29% on M4 to M6. Its detailed
+route stopped on the GCC memory's pins (runs/11).
+
 After r10's tree the setup repair ended at +0.21 ps at SS, and hold was met with the 10 ps
 margin. The tree step's own final report reads -435 ps of setup: it is written before
 flow/port/post_cts.tcl reads the port budgets again, as in every earlier run.

@@ -162,7 +162,7 @@ foreach inst $rf_insts index {0 1 2 3 4 5 6 7} {
   set box [$inst getBBox]
   set name [$inst getName]
   if {$index < 4 && $core_top - [$box yMax] > $row_slack} { fail "$name is not against the north edge" }
-  if {$index >= 4 && [$box yMin] != [$core yMin]} { fail "$name is not against the south edge" }
+  if {$index >= 4 && [$box yMin] - [$core yMin] >= $row_slack} { fail "$name is not against the south edge" }
   if {[$box xMin] < $rf_x1 || [$box xMax] > $rf_x2} {
     fail "$name spans x [um [$box xMin]] to [um [$box xMax]], planned within $::plan_rf_x"
   }
@@ -173,7 +173,7 @@ if {[llength $srams] != 2} { fail "[llength $srams] psi and gcc srams, planned 2
 set setback [expr {round($::plan_sram_setback * $dbu)}]
 foreach inst $srams {
   set box [$inst getBBox]
-  if {[$box yMin] != [$core yMin]} { fail "[$inst getName] is not against the south edge" }
+  if {[$box yMin] - [$core yMin] >= $row_slack} { fail "[$inst getName] is not against the south edge" }
   if {[$core xMax] - [$box xMax] < $setback} { fail "[$inst getName] is not set back $::plan_sram_setback um from the east edge" }
 }
 

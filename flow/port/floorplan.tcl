@@ -1,5 +1,5 @@
 # ORFS sources this inside a procedure, so what the procedures below share is global
-global block tech dbu site_width pin_pitch north_pitch taken core_x core_y
+global block tech dbu site_width pin_pitch north_pitch taken core_x core_y height
 
 source [file join [file dirname [info script]] plan.tcl]
 
@@ -79,9 +79,34 @@ proc pin_track_x {inst x} {
   return [expr {double(round($x * $dbu) - $shift) / $dbu}]
 }
 
+# The pins' centres must also lie on M4 tracks, since a wire on the nearest track runs 12 nm
+# into the macro's obstruction beside the pin: detailed routing found no path to the GCC
+# memory's pins with the macros on the M4 pitch from the core's edge (runs/11). The macro
+# moves north by less than one M4 pitch, or south where it meets the core's top.
+proc pin_track_y {inst y} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set grid [$::block findTrackGrid [$::tech findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set shape ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      break
+    }
+  }
+  if {$shape eq ""} { utl::error FLW 905 "[$inst getName] has no signal pin" }
+  set pin [expr {round($y * $dbu) + ([$shape yMin] + [$shape yMax]) / 2}]
+  set shift [expr {($pin - $origin) % $step}]
+  set top [expr {round(($::core_y + $::height) * $dbu) - [[$inst getMaster] getHeight]}]
+  if {$shift && round($y * $dbu) + $step - $shift <= $top} {
+    return [expr {double(round($y * $dbu) + $step - $shift) / $dbu}]
+  }
+  return [expr {double(round($y * $dbu) - $shift) / $dbu}]
+}
+
 proc place_fixed {inst x y} {
   set x [pin_track_x $inst [expr {$::core_x + [snap_down $x $::site_width]}]]
-  set y [expr {$::core_y + [snap_down $y $::pin_pitch]}]
+  set y [pin_track_y $inst [expr {$::core_y + [snap_down $y $::pin_pitch]}]]
   # place_macro would snap x back to the site grid
   $inst setOrient $::plan_macro_orient
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -245,4 +270,4 @@ foreach pin $placed {
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
-utl::info FLW 905 "placed [llength $placed] pins"
+utl::info FLW 906 "placed [llength $placed] pins"
