@@ -197,3 +197,43 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 
      - 
      - 09
+   * - ``ohp_port`` chk, memories shifted west
+     - a9a6232
+     - global route, failed (GRT-0116)
+     - 
+     - 
+     - met, 3,668 buffers
+     - 76
+     - 
+     - 
+     - 10
+   * - ``ohp_port`` base r10, tree from BUFx4 to BUFx12
+     - d79fba1 (config only)
+     - global route, failed (GRT-0116)
+     - +0.21 ps after the tree
+     - 
+     - met, 2,317 buffers (+4.0%)
+     - 34
+     - 
+     - 
+     - 10
+   * - ``ohp_port`` base r11, files 3 um west, tracker zone blockage
+     - d79fba1
+     - detailed route, failed (DRT-0255 at the GCC memory)
+     - +0.12 ps after the tree, +0.17 ps after global-route repair
+     - 
+     - met, 3,468 + 263 buffers
+     - 0
+     - 
+     - 
+     - 10, 11
+   * - ``ohp_port`` base r12, pins on M4 tracks
+     - cf4cfa2
+     - final report, failed (PSM-0069, floating channel rails)
+     - -44.8 ps routed (OpenROAD, own extraction); -49 ps after global-route repair
+     - -471 ps routed
+     - +8.6 ps at SS, -3.2 ps at FF routed; 3,452 + 523 buffers
+     - 0
+     - 0
+     - 
+     - 12

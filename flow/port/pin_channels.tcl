@@ -1,16 +1,15 @@
 # The M2 to M5 via stacks of the grid leave a landing pad on M3 and M4 at every rail. In the
-# pin channel west of each memory they stood between the file's M4 pins and the
-# tracks that reach them, and detailed routing found no path to some pins (runs/08). The
-# stacks inside the channels are removed: the rails there keep their vias to the straps
-# outside the channels, and the straps reach the files' own grid over the macros.
+# pin channel west of each memory they stood between the memory's M4 pins and the tracks
+# that reach them, and detailed routing found no path to some pins (runs/08). The stacks
+# within 2 um of a memory's pin edge are removed. The rest of the channel keeps at least one
+# strap pair's stacks, since the rows there are cut off from the grid by the macros on
+# either side: with every stack in the channels removed, their rails floated (PSM-0069,
+# runs/12).
 global pin_channel_block
 
 set pin_channel_block [ord::get_db_block]
 set dbu [$pin_channel_block getDbUnitsPerMicron]
-set rf_insts [find_insts $::plan_rf_master $::plan_rf_pattern]
-set rf_width [expr {double([[[lindex $rf_insts 0] getMaster] getWidth]) / $dbu}]
-lassign $::plan_rf_x rf_x1 rf_x2
-set reach [expr {round((($rf_x2 - $rf_x1) / 4 - $rf_width) * $dbu)}]
+set reach [expr {round(2.0 * $dbu)}]
 
 set channels {}
 foreach inst [$pin_channel_block getInsts] {

@@ -39,7 +39,7 @@ PORT_FLOORPLAN_INPUTS = $(PORT_CONFIG) $(addprefix $(CURDIR)/flow/port/,plan.tcl
   $(CURDIR)/flow/common/scan_replace.tcl
 PORT_PLACE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/common/scan_stitch.tcl $(CURDIR)/flow/port/post_global_place.tcl $(CURDIR)/flow/port/post_place.tcl
 PORT_CTS_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/pre_cts.tcl $(CURDIR)/flow/port/post_cts.tcl $(CURDIR)/sdc/ohp_port_flow.sdc
-PORT_ROUTE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/global_route_layers.tcl
+PORT_ROUTE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/global_route_layers.tcl $(CURDIR)/flow/port/port.mk
 PORT_FINAL_INPUTS = $(PORT_CONFIG)
 
 # A stage is redone when the hash of its inputs, the settings (variant, thread count, cells
@@ -54,7 +54,7 @@ port_stage = @mkdir -p $(PORT_STAMPS); \
     rm -f $(PORT_STAMPS)/$(1) && $(PORT_ORFS) $(4) && echo "$$hash" > $(PORT_STAMPS)/$(1); \
   fi
 
-.PHONY: port-lefs port-synth port-floorplan port-place port-cts port-route port-final check-floorplan
+.PHONY: port-lefs port-synth port-floorplan port-place port-cts port-route port-route-repair port-final check-floorplan
 
 port-synth: $(PORT_LEFS)
 	$(call port_stage,synth,,$(PORT_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
@@ -68,11 +68,38 @@ port-place: port-floorplan
 port-cts: port-place
 	$(call port_stage,cts,place,$(PORT_CTS_INPUTS),do-cts)
 
-port-route: port-cts
-	$(call port_stage,route,cts,$(PORT_ROUTE_INPUTS),do-route)
+# The router's last iterations no longer converge: from the 45th on two shorts stayed, and
+# its 51st pass ran single-threaded for over 20 minutes (runs/13). It stops at 40, and
+# route_repair.tcl takes what is left.
+PORT_DRT_ITERATIONS = 40
 
-port-final: port-route
-	$(call port_stage,final,route,$(PORT_FINAL_INPUTS),do-finish do-gds)
+port-route: port-cts
+	$(call port_stage,route,cts,$(PORT_ROUTE_INPUTS),DETAILED_ROUTE_END_ITERATION=$(PORT_DRT_ITERATIONS) do-route)
+
+# route_repair.tcl reads the router's own database and writes 5_route.odb, the finishing
+# stage's input: nets left with routing violations are routed again, and grid pads left
+# floating are removed.
+PORT_REPAIR_INPUTS = $(addprefix $(CURDIR)/flow/port/,route_repair.tcl grid_pads.tcl)
+
+port-route-repair: port-route
+	@mkdir -p $(PORT_STAMPS); \
+	hash=$$( { cat $(PORT_STAMPS)/route $(PORT_REPAIR_INPUTS); } | sha256sum | cut -c1-64 ); \
+	if [ "$$hash" = "$$(cat $(PORT_STAMPS)/repair 2>/dev/null)" ]; then \
+	  echo "port-route-repair: inputs unchanged since $(PORT_STAMPS)/repair"; \
+	else \
+	  rm -f $(PORT_STAMPS)/repair && \
+	  env REPAIR_IN_ODB=$(PORT_RESULTS)/5_3_fillcell.odb REPAIR_OUT_ODB=$(PORT_RESULTS)/5_route.odb \
+	    REPAIR_DRC=$(PORT_WORK)/reports/asap7/ohp_port/$(PORT_VARIANT)/5_route_drc.rpt \
+	    REPAIR_OUT_DRC=$(PORT_WORK)/reports/asap7/ohp_port/$(PORT_VARIANT)/5_route_repair_drc.rpt \
+	    MIN_ROUTING_LAYER=$$($(PORT_ORFS) print-MIN_ROUTING_LAYER | sed -n 's/^MIN_ROUTING_LAYER: *//p') \
+	    MAX_ROUTING_LAYER=$$($(PORT_ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: *//p') \
+	    openroad -no_init -no_splash -exit -threads $(PORT_CORES) $(CURDIR)/flow/port/route_repair.tcl \
+	    > $(PORT_WORK)/logs/asap7/ohp_port/$(PORT_VARIANT)/5_4_route_repair.log 2>&1 && \
+	  echo "$$hash" > $(PORT_STAMPS)/repair; \
+	fi
+
+port-final: port-route-repair
+	$(call port_stage,final,repair,$(PORT_FINAL_INPUTS),do-finish do-gds)
 
 # floorplan and scan targets on the placed database
 check-floorplan: port-place
