@@ -237,3 +237,23 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 
      - 12
+   * - ``ohp_port`` base r13, channels keep far stacks
+     - 51e0c2e
+     - GDS; 2 shorts left
+     - -35.8 ps routed (flow's final report)
+     - -310 ps
+     - met after the tree and global route; 3,367 + 284 buffers
+     - 0
+     - 2 shorts
+     - 
+     - 13
+   * - ``ohp_top`` base on trial views, hold repair capped
+     - after 51e0c2e
+     - clock tree
+     - -641.3 ps
+     - -30.05 ns
+     - -59.3 ps at FF, 5,336 endpoints, 1,201 buffers
+     - 
+     - 
+     - 
+     - 14

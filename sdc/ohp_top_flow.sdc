@@ -81,11 +81,17 @@ set_false_path -hold -from [get_ports rst_n]
 # nothing in shift and is bounded by one shift period without a hold check. Scan inputs,
 # lockup latches, clock-gate enables, the reset synchronizer and the retiming flops keep
 # full timing.
+#
+# Only scan flops are taken. The floorplan swaps the synthesized flops for scan flops,
+# and an exception whose endpoints are all removed that way is kept without them, as a
+# blanket from its clocks. So there are none before the swap, and the floorplan reads this
+# file again after it.
 proc functional_endpoints {phase} {
   set registers {}
   foreach register [all_registers -clock scan_ph$phase -edge_triggered] {
     set name [get_property $register full_name]
     if {[string match *u_scan_retime* $name] || [string match *u_sync* $name]} continue
+    if {![string match SDFH* [get_property $register ref_name]]} continue
     lappend registers $register
   }
   return [get_pins -of_objects $registers -filter "lib_pin_name == D"]
@@ -97,5 +103,28 @@ for {set capture 0} {$capture < 4} {incr capture} {
   set launch_clocks [get_clocks [lsearch -all -inline -not {scan_ph0 scan_ph1 scan_ph2 scan_ph3} scan_ph$capture]]
   # bounded crossing into this phase from the other three, functional D pins only
   set_max_delay 5000 -ignore_clock_latency -from $launch_clocks -to $endpoints
+  set_false_path -hold -from $launch_clocks -to $endpoints
+}
+
+# scan crossings between phases
+# The flow times both corners in one session, and there a phase's latency through the
+# delay-line cascade is taken early from one corner and late from the other. A lockup or
+# return crossing between neighbouring phases then reads up to 2.4 ns of hold miss that
+# no single corner has (at SS its margin is the low half of scan_clk less one step). The
+# flow leaves their hold to the mode SDCs, which are timed one corner at a time, and keeps
+# their setup.
+proc crossing_endpoints {phase} {
+  set registers {}
+  foreach register [all_registers -clock scan_ph$phase -edge_triggered] {
+    if {[string match *u_scan_retime* [get_property $register full_name]]} { lappend registers $register }
+  }
+  return [get_pins -of_objects $registers -filter "lib_pin_name == D"]
+}
+
+for {set capture 0} {$capture < 4} {incr capture} {
+  set endpoints [crossing_endpoints $capture]
+  if {![llength $endpoints]} continue
+  set launch_clocks [get_clocks [lsearch -all -inline -not {scan_ph0 scan_ph1 scan_ph2 scan_ph3} scan_ph$capture]]
+  # retiming flops fed from another phase, flow only
   set_false_path -hold -from $launch_clocks -to $endpoints
 }

@@ -90,3 +90,19 @@ to_ns = "power_to_ns"
 suffix = ""
 workload = "test=workload,seed=1"
 power_mode = "func"
+
+# structure of the final netlist
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the configuration bus is 32 bits wide, and the widest port register, the alarm clear mask, takes bits 19:0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets arrive registered from the top, whose synchronizer takes the test bypass; the port stays in the interface and is not read inside the partition"
+
+[[allow]]
+what = "constant_output"
+names = ["dmp_tag[5]", "dmp_tag[6]", "dmp_tag[20]"]
+reason = "slice 0 carries slots 0 to 19 and slice 1 slots 20 to 39, so the top two slot bits of slice 0 and the top bit of slice 1 are always zero"

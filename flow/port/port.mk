@@ -69,16 +69,15 @@ port-cts: port-place
 	$(call port_stage,cts,place,$(PORT_CTS_INPUTS),do-cts)
 
 # The router's last iterations no longer converge: from the 45th on two shorts stayed, and
-# its 51st pass ran single-threaded for over 20 minutes (runs/13). It stops at 40, and
-# route_repair.tcl takes what is left.
+# its 51st pass ran single-threaded for over 20 minutes (runs/13). It stops at 40.
 PORT_DRT_ITERATIONS = 40
 
 port-route: port-cts
 	$(call port_stage,route,cts,$(PORT_ROUTE_INPUTS),DETAILED_ROUTE_END_ITERATION=$(PORT_DRT_ITERATIONS) do-route)
 
 # route_repair.tcl reads the router's own database and writes 5_route.odb, the finishing
-# stage's input: nets left with routing violations are routed again, and grid pads left
-# floating are removed.
+# stage's input, without the grid pads left floating. It lists the nets left with routing
+# violations.
 PORT_REPAIR_INPUTS = $(addprefix $(CURDIR)/flow/port/,route_repair.tcl grid_pads.tcl)
 
 port-route-repair: port-route

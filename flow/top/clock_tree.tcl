@@ -204,8 +204,19 @@ foreach iterm [$clk_sys getITerms] {
 clock_trunk clock_trunk_sys $clk_sys $loads
 clock_special $clk_sys
 
-# The tree builder takes the next delay step's inverter on each tap for a clock gate and
-# clones it, which the held step refuses. The phases' generated clocks are deleted while
-# the trees are built. scan_clk still reaches every phase through the cascade, and
-# post_cts.tcl reads the SDC again.
-delete_generated_clock [get_clocks {scan_ph0 scan_ph1 scan_ph2 scan_ph3}]
+# The tree builder is given the channels' root nets and every clock gate's output, and
+# nothing above them. So it balances a gated branch against the plain registers beside it
+# and leaves the delay line alone, ahead of which it would otherwise add delay. The
+# phases' generated clocks stay defined: OpenSTA ignores clock groups for a clock that is
+# deleted and created again in one session.
+set tree_nets {}
+foreach inst [$clock_block getInsts] {
+  if {[regexp {^clock_(regs|retime_ph\d)_\w+$} [$inst getName]]} {
+    lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
+  }
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets " "]}"
+utl::info FLW 1001 "tree builder given [llength $tree_nets] nets"

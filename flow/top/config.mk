@@ -94,13 +94,20 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/off_partitions.tcl
 # builder; post_cts.tcl balances the branches against the partitions' latency, reads the
 # SDC again and repairs timing
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
-# The tree builder balanced the phase 0 trunk against the end of the delay-line cascade with
-# 199 delay buffers ahead of its hub. post_cts.tcl balances the branches, so the builder
-# adds no insertion delay, and it gives the channels' trees no non-default rule.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none
+# clock_tree.tcl adds the nets that the tree builder may build, since above them it would
+# balance the phase 0 trunk against the end of the delay-line cascade. The channels' trees
+# get no non-default rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+# Sign-off times hold at FF alone, with the 10 ps hold uncertainty of the SDC. The flow
+# times both corners in one session, which already reads the phase clocks' latency more
+# pessimistically than one corner does. The margin only covers the move from placement
+# estimates to extracted parasitics on short paths and the few ps by which flat timing
+# reads hold at the partitions' pins worse than their Liberty views.
+export HOLD_SLACK_MARGIN = 5
+# hold buffers that the time allows, about 1.5 a second at first at this size
+export TOP_HOLD_BUFFERS = 1200
 
 # routing
 # signals on M2 to M7, with M7 alone over the partitions; M8 and M9 carry power
@@ -109,6 +116,9 @@ export MAX_ROUTING_LAYER = M7
 # the flow's repair after global route is left out, as after the tree (post_cts.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/off_partitions.tcl
+# Detailed routing stops after 20 iterations. The violations left after them stand in
+# its report, rather than the router's long tail of stubborn tiles.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # finishing
 # The flow's own drop analysis is left out. It would feed the grid at every M9 pin and

@@ -110,6 +110,10 @@ foreach channel [dict keys $channels] {
 source [file join [file dirname [info script]] scan_top.tcl]
 top_scan_replace
 
+# The swap removed every pin that the SDC had named on the old flops. Read again, it names
+# the scan flops' pins, which the later stages then take over.
+read_sdc $::env(TOP_FLOW_SDC)
+
 # Fences: each spine segment holds its pair's counters and its stages of the configuration
 # fabric, the gcc collector and the test controller (clock multiplexer, reset stage, bist
 # registers, scan retiming). C2 holds the host units and the rest of those three. The first

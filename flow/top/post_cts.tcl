@@ -6,21 +6,20 @@ foreach name $::clock_trunk_nets {
   [$balance_block findNet $name] clearSpecial
 }
 
-# The phases' generated clocks come back for the balancing: only those lines of the flow
-# SDC are run here. The whole SDC is read after the balancing, so that the port delays take
-# their reference pins from the final tree. Read before it, those reference pins made each
-# round of measurement take minutes, since every arrival search then went through the
-# clock multiplexers ahead of them.
+# The flow SDC is read again only after the balancing, so that the port delays take their
+# reference pins from the final tree. Read before it, those reference pins made each round
+# of measurement take minutes, since every arrival search then went through the clock
+# multiplexers ahead of them.
 source /opt/signoff/sdc.tcl
-set sdc_file [open $::env(TOP_FLOW_SDC)]
-set sdc_text [regsub -all {\\\n} [read $sdc_file] " "]
-close $sdc_file
-foreach line [split $sdc_text "\n"] {
-  if {[string match create_generated_clock* [string trim $line]]} { eval $line }
-}
 set_propagated_clock [all_clocks]
+
+# The bounded crossings between phases are lifted until the SDC is read again. They start
+# at the phase clocks, so every clock arrival's tag carries one of them with its thousands
+# of endpoints, and each latency read from a tag sorted them all by name: 2 minutes a
+# balancing round and 26 for the spread and the SDC.
+unset_path_exceptions -from [get_clocks {scan_ph0 scan_ph1 scan_ph2 scan_ph3}]
 estimate_parasitics -placement
-utl::info FLW 1017 "phase clocks restored for the balancing at [clock format [clock seconds] -format %T]"
+utl::info FLW 1017 "clocks propagated for the balancing at [clock format [clock seconds] -format %T]"
 
 # Partition latency: the middle of the clock tree paths that its Liberty gives at each
 # corner. The segment's registers are delayed to it, so that the partition's flops and the
@@ -336,14 +335,17 @@ dict for {group clocks} $means {
 # flops from its pin plus the shortest and longest clock tree path of its Liberty. SRAM
 # pins count among those paths, so the estimate is on the safe side. A shift phase also
 # reaches every later phase through the cascade, so its own registers are those that the
-# next phase does not reach.
-set reached [::clock_arrival::latencies]
-foreach inst [$balance_block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [get_pins [$inst getName]/clk]
-  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-    dict for {corner time} $corners {
-      dict set reached $clock [get_full_name $pin] $corner [lmap path [dict get $partition_paths $corner] {expr {$time + $path}}]
+# next phase does not reach. The top's registers are the balancing samples, up to 64 a
+# branch: every register took 26 minutes.
+set reached [dict create]
+dict for {group pins} $::balance_samples {
+  foreach pin $pins {
+    set block [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "ohp_port"}]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      dict for {corner time} $corners {
+        set times [expr {$block ? [lmap path [dict get $partition_paths $corner] {expr {$time + $path}}] : [list $time]}]
+        dict set reached $clock [get_full_name $pin] $corner $times
+      }
     }
   }
 }
@@ -360,6 +362,8 @@ foreach clock {clk_sys scan_ph0 scan_ph1 scan_ph2 scan_ph3} later {{} scan_ph1 s
   }
 }
 
+write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
 # Port budgets count from the tree's mean arrival, which exists only now. The SDC is read
 # again before timing repair, so that its port delays take their reference pins.
 set ::clock_tree_built 1
@@ -367,12 +371,38 @@ read_sdc $::env(TOP_FLOW_SDC)
 utl::info FLW 1019 "flow SDC read after the balancing at [clock format [clock seconds] -format %T]"
 estimate_parasitics -placement
 
-# Hold only, and no more buffers than the hold-buffer budget of 8% allows. Over the trial
-# partition views setup repair met some 18,000 failing endpoints, and hold repair as many,
-# and neither had ended after ten minutes (runs/09). What is left is sign-off's to report.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 8 -verbose
+# Hold only, bounded, and what is left is listed for sign-off. Over the trial partition
+# views setup repair met some 18,000 failing endpoints and did not end in ten minutes
+# (runs/09). Hold repair meets about 6,700 endpoints, about 20 ps short on average, and
+# adds about one buffer a second once past the first thousand, while -max_iterations does
+# not stop it. So the buffer count is the bound: the hold-buffer budget of 8% of cell area,
+# counted in the flow's hold buffer, or the count that the time allows, whichever is less.
+set cell_area 0
+foreach inst [$balance_block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} { set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}] }
+}
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_budget [expr {int(0.08 * $cell_area / ([$hold_master getWidth] * [$hold_master getHeight]))}]
+set hold_buffers [expr {min($hold_budget, $::env(TOP_HOLD_BUFFERS))}]
+set hold_percent [expr {100.0 * $hold_buffers / [llength [$balance_block getInsts]]}]
+utl::info FLW 1023 [format "hold repair: at most %d buffers (budget %d, %.2f%% of instances), margin %s ps" \
+  $hold_buffers $hold_budget $hold_percent $::env(HOLD_SLACK_MARGIN)]
+# reaching the cap ends the repair with RSZ-0060, an error, which is the bound working
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $hold_percent -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} { error $message }
+  utl::info FLW 1026 "hold repair stopped at its buffer cap"
+}
+utl::info FLW 1024 "hold repair done at [clock format [clock seconds] -format %T]"
 detailed_placement
 estimate_parasitics -placement
 
 # tree, delay and repair buffers take their supply pins
 global_connect
+
+# hold misses left, for the run record
+utl::info FLW 1025 [format "setup at slow: worst %.1f ps, total %.1f ps; hold at fast: worst %.1f ps, total %.1f ps, %d endpoints" \
+  [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+  [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min] [sta::endpoint_violation_count min]]
+report_checks -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 -format end \
+  -slack_max 0 > $::env(REPORTS_DIR)/4_hold_misses.rpt

@@ -2,33 +2,36 @@
 
 Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of an OTN switch. It takes four OTUC slices per port from the FEC block as 128-bit words, finds frame and multiframe alignment, removes the skew between slices in register files, checks SM and PM BIP-8 and the PSI, follows ODUflex resizes, extracts the GCC bytes, and hands aligned payload tagged with its 5G tributary slot and owner to the ODU demapper. Each port is a hardened partition, `ohp_port`, placed eight times in the top, `ohp_top`, which holds the host stream decoder, the event counters, the GCC collector and the test controller. The kit is ASAP7, the clock 0.968 ns (1.033 GHz), and the flow OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![ohp_port after placement, cells coloured by unit](doc/images/ohp_port.png)
+![ohp_port as routed, cells coloured by unit](doc/images/ohp_port.png)
 
-`ohp_port` after detailed placement (commit a9a6232, variant chk): aligners in blue on the west, deskew register files in two rows with their pin channels, resize tracker in red around the monitor keep-out and its halo, tagger in brown at the east edge, PSI and GCC memories on the south edge. Drawn by `make port-picture`.
+`ohp_port` after detailed routing (commit 51e0c2e flow, run r13 of variant base, runs/13): aligners in blue on the west, deskew register files in two rows with their pin channels, resize tracker in red around the monitor keep-out, tagger in brown at the east edge, PSI and GCC memories on the south edge. Drawn by `make port-picture PORT_PICTURE_ODB=build/port/results/asap7/ohp_port/base/6_final.odb`.
 
 ## Status
 
-The design is **not signed off**, and the first full pass is not finished. Neither level has a routed database or GDS, neither has had a sign-off run of every check, and RTL freeze is not declared. The partition, `ohp_port`, meets setup and hold through its clock tree and routes globally with 20 tracks of overflow at the monitor keep-out's north-west corner; its detailed routing stopped three times on memory pins that no wire could reach, each cause now fixed in the flow, and the last placement left global routing 20 tracks over capacity, which the flow does not pass on to detailed routing (runs/06 to 08). `ohp_top` has been placed and its clock trunks balanced over trial views of the partition, but its timing repair after the tree met some 18,000 hold misses, one cause of which is not yet found (runs/09).
+The design is **not signed off**, and the first full pass is not finished. The partition, `ohp_port`, is routed and has a GDS and its abstract and timing views (slow, typical and fast, each written in a session of its own). Its sign-off runs in both modes were still running when this commit was made: of the checks finished by then, lvs fails on the two shorts below, and structure failed on unread configuration bits, the unread `test_mode` port and three constant tag bits, which are now allowed with their reasons in its configuration. `ohp_top` has no routed database: its clock-tree step now starts from real hold misses instead of the -6.8 ns figure of runs/09, which came from the flow's own constraint handling, but its hold repair stops at a buffer cap with 5,336 endpoints missing by about 20 ps, and it has run only on trial views of the partition (runs/14). RTL freeze is not declared.
+
+The partition (run r13, base, with the flow of commit 51e0c2e and the later route-repair stage) routed with no global-route overflow and two detailed-route shorts left, at the keep-out's north-west corner between two of the resize tracker's row clock nets and two signal nets (runs/13). Its setup misses at SS by 35.8 ps in the flow's final report, on the tagger's outputs, the tracker's row clock-gate enables and the host read data (runs/12 gives the paths of the run before, which has the same three groups).
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
 | Payload throughput, all eight ports | at least 25.3 words a cycle | 25.387 | 712773e, `make bench-top` (bench run `test=workload,seed=1`) |
 | Latency less the skew absorbed | at most 11 cycles | 8 | 712773e, same run |
 | Bench at both levels | BENCH PASS | pass, 8 runs, about 28 s | 712773e, `signoff --only lock,design,bench` on both configurations |
-| Line and branch coverage | 90% each | 99.5% and 99.1% | 028f90b, `signoff --only mutants,coverage` (build/signoff/top_mut1) |
+| Line and branch coverage | 90% each | 99.5% and 99.1% | 51e0c2e RTL, `signoff --only coverage` (build/signoff/cov_top) |
 | Mutants caught, all modules | 26 of 30 | 25 of 30 | 712773e, CI run (build/signoff/ci_mutants); runs/04 |
 | Mutants caught, control logic | 14 of 20 | 16 of 20 | 028f90b, build/signoff/top_mut1 |
 | `ohp_port` size (plan 26,000 instances) | 52,000 x 1.5 synthesized | 35,221 cells at `RSZ_CONTEXTS` 8 (37,038 at 12) | afb36d8, `make port-synth`; runs/01 |
 | `ohp_top` own size (plan 15,000) | 30,000 x 1.5 synthesized | 28,450 cells | 16bbafa, `make top-synth`; runs/01 |
-| `ohp_port` setup at SS after the clock tree, scan, gates, OCV, uncertainty | met | +1.24 ps, hold met (10 ps margin) | dada30b, `make port-cts` (base); runs/08 |
-| `ohp_port` utilization | 53% | 53.3% on a 182.52 x 91.26 um core (die 183.60 x 92.34 um) | afb36d8, `make check-floorplan` |
-| Scan chains | at most 443 in a partition, 450 pin to pin | partition chains of 409 or 410 flops; 377 to 443 from pin to pin at the top, retiming included | dada30b, `doc/handoff/shift_phase_plan.rst` |
-| Hold buffers | under 8% of cell area | 3,324 buffers, 3.7% of area | dada30b, `make port-cts` (base); runs/08 |
-| `ohp_port` global routing | no overflow | 20 tracks at the keep-out's north-west corner after 30 iterations (GRT-0116) | dada30b, base; runs/08 |
-| `ohp_port` detailed routing | no violation | not reached with the current flow | open; runs/08 |
+| `ohp_port` utilization | 53% | 53.5% on a 182.52 x 91.26 um core (die 183.60 x 92.34 um) | 51e0c2e, r13, `make check-floorplan` |
+| Scan chains | at most 443 in a partition, 450 pin to pin | partition chains of 409 or 410 flops; 377 to 443 from pin to pin at the top, retiming included | 51e0c2e, r13 (partition); dada30b, `doc/handoff/shift_phase_plan.rst` (top) |
+| Hold buffers | under 8% of cell area | 3,367 after the tree (+3.8% of area) and 284 after global route | 51e0c2e, r13; runs/13 |
+| `ohp_port` global routing | no overflow | no overflow | 51e0c2e, r13; runs/13 |
+| `ohp_port` detailed routing | no violation | 2 M3 shorts after 40 iterations | 51e0c2e, r13; runs/13 |
+| `ohp_port` setup at SS, routed, flow's report | met | -35.8 ps, TNS -310 ps | 51e0c2e, r13, `6_finish.rpt` |
+| `ohp_port` IR drop, flow's report | 0.4% (the partition's share of 3%) | 0.54% worst, from the flow's own analysis with its default sources | 51e0c2e, r13, `6_finish.rpt` |
 | Setup, hold, IR, skew and SLVT at sign-off, both levels and modes | the specification's | not measured | open |
 
-Open items are listed in `signoff/pending`. The project's own scripts (`make own-checks`) have run only on placed netlists: the partition's 20 chains shift and capture correctly in simulation, SLVT is 4.7% of its cells (9c771c2), and BIST passes on all 80 memories in a gate-level run of the placed partition and top netlists (714843d, `make bist-gate-sim` on placed netlists). The run records are in `runs/`.
+Open items are listed in `signoff/pending`. The project's own scripts (`make own-checks`) have run only on placed netlists, apart from the four-state reset check, which passed on the RTL of this commit: the partition's 20 chains shift and capture correctly in simulation, SLVT is 4.7% of its cells (9c771c2), and BIST passes on all 80 memories in a gate-level run of the placed partition and top netlists (714843d, `make bist-gate-sim` on placed netlists). The run records are in `runs/`.
 
 ## Building
 
