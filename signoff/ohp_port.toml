@@ -106,3 +106,10 @@ reason = "the partition's resets arrive registered from the top, whose synchroni
 what = "constant_output"
 names = ["dmp_tag[5]", "dmp_tag[6]", "dmp_tag[20]"]
 reason = "slice 0 carries slots 0 to 19 and slice 1 slots 20 to 39, so the top two slot bits of slice 0 and the top bit of slice 1 are always zero"
+
+# scan chain ends
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last register of each scan chain drives its scan_out port, which the top captures in the shift phase's retiming register of that chain; in func mode scan_en is low and the port is not read"
