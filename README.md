@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**, and the first full pass is not finished. The partition, `ohp_port`, is routed and has a GDS and its abstract and timing views (slow, typical and fast, each written in a session of its own). Its sign-off runs in both modes (commit a52dbdd, build/signoff/ohp_port and ohp_port-shift) were still running when this commit was made. Of the checks finished by then, lvs fails on the two shorts below; slack misses setup by 47 ps on the host read path and 11 ps on two tagger outputs at SS, and hold by up to 41 ps inside the resize tracker at every corner; electrical finds 160 pins over the 0.32 ns slew limit at SS; clocks finds a clock slew of 319 ps (limit 60 ps) at the resize tracker's rows, whose gated subtrees are built from BUFx4 since runs/10, and a port skew of 50.4 ps against 48.4; ir reads 0.56% drop against the partition's 0.4% with the func workload and passes with the shift workload; crossings found the scan chains' last registers driving `scan_out` with no entry, which is now listed; structure failed on unread configuration bits, the unread `test_mode` port and three constant tag bits, which are now allowed with their reasons. Placement, grid, size, design, equiv, parasitics, corners, power, macros and coverage passed; drc, gatesim and timing had not reported. Every miss stands in `signoff/pending`. `ohp_top` has no routed database: its clock-tree step now starts from real hold misses instead of the -6.8 ns figure of runs/09, which came from the flow's own constraint handling, but its hold repair stops at a buffer cap with 5,336 endpoints missing by about 20 ps, and it has run only on trial views of the partition (runs/14). RTL freeze is not declared.
+The design is **not signed off**, and the first full pass is not finished. The partition, `ohp_port`, is routed and has a GDS and its abstract and timing views (slow, typical and fast, each written in a session of its own). Its sign-off runs in both modes (commit a52dbdd, build/signoff/ohp_port and ohp_port-shift) were still running when this commit was made. Of the checks finished by then, lvs and routing fail on the two shorts below; slack misses setup by 47 ps on the host read path and 11 ps on two tagger outputs at SS, and hold by up to 41 ps inside the resize tracker at every corner; electrical finds 160 pins over the 0.32 ns slew limit at SS; clocks finds a clock slew of 319 ps (limit 60 ps) at the resize tracker's rows, whose gated subtrees are built from BUFx4 since runs/10, and a port skew of 50.4 ps against 48.4; ir reads 0.56% drop against the partition's 0.4% with the func workload and passes with the shift workload; crossings found the scan chains' last registers driving `scan_out` with no entry, which is now listed; structure failed on unread configuration bits, the unread `test_mode` port and three constant tag bits, which are now allowed with their reasons. Placement, grid, size, design, equiv, bench, parasitics, corners, power, macros, coverage, sdc, constrained and exceptions passed; drc and gatesim had not reported, and structure has not been run again with the new entries. Every miss stands in `signoff/pending`. `ohp_top` has no routed database: its clock-tree step now starts from real hold misses instead of the -6.8 ns figure of runs/09, which came from the flow's own constraint handling, but its hold repair stops at a buffer cap with 5,336 endpoints missing by about 20 ps, and it has run only on trial views of the partition (runs/14). RTL freeze is not declared.
 
 The partition (run r13, base, with the flow of commit 51e0c2e and the later route-repair stage) routed with no global-route overflow and two detailed-route shorts left, at the keep-out's north-west corner between two of the resize tracker's row clock nets and two signal nets (runs/13). Its setup misses at SS by 35.8 ps in the flow's final report, on the tagger's outputs, the tracker's row clock-gate enables and the host read data (runs/12 gives the paths of the run before, which has the same three groups).
 
