@@ -1,0 +1,155 @@
+# Leaf nets of the clock tree that spread too far are split into clusters, each driven by a
+# copy of the leaf's buffer from the same input net, so the depth of the tree stays the same.
+#
+# The tree builder gives a gated net of 24 registers, such as a resize tracker row, two
+# leaves of 12. The rows' registers are placed by bit, not by row, so one leaf spanned up to
+# 33 x 49 um. Routed, such a leaf had 40 fF and 106 ps of wire delay, a clock slew of 319 ps
+# at TT and hold misses into the rows (runs/15).
+#
+# A leaf is split when it drives more than split_sinks register clock pins, or when the
+# half-perimeter of its pins exceeds split_span um. Its pins are clustered by k-means on
+# their locations, into ceil(pins / split_size) clusters at least, and more until every
+# cluster's half-perimeter is within split_span.
+
+namespace eval split_leaves {
+  variable split_sinks 10
+  variable split_size 8
+  variable split_span 20.0
+}
+
+# half-perimeter in um of a list of {x y} points
+proc split_leaves::span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
+# k clusters of points {x y index}: seeded by equal runs along the longer axis, then Lloyd
+# iterations on Manhattan distance. Returns a list of k lists of indices; none is empty.
+proc split_leaves::clusters {points k} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set count [llength $sorted]
+  set groups {}
+  for {set i 0} {$i < $k} {incr i} {
+    lappend groups [lrange $sorted [expr {$i * $count / $k}] [expr {($i + 1) * $count / $k - 1}]]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set centres [lmap group $groups {
+      list [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / [llength $group]}] \
+           [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+    }]
+    set count [llength $centres]
+    set next [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance ""
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lset next $best [concat [lindex $next $best] [list $point]]
+    }
+    set next [lmap group $next {if {[llength $group]} {set group} else continue}]
+    if {$next eq $groups} break
+    set groups $next
+  }
+  return [lmap group $groups {lmap point $group {lindex $point 2}}]
+}
+
+proc split_leaves::run {} {
+  variable split_sinks
+  variable split_size
+  variable split_span
+  set block [ord::get_db_block]
+  set split 0
+  set added 0
+  set worst_before 0.0
+  set worst_after 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match clkbuf_* [$buffer getName]]} continue
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} continue
+
+    # every load a register's or a clock gate's clock pin, and no memory
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load_master [[$iterm getInst] getMaster]
+      if {[$load_master isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set leaf 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {!$leaf || [llength $loads] < 2} continue
+
+    set points {}
+    set index 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $index]
+      incr index
+    }
+    set span [span $points]
+    if {[llength $loads] <= $split_sinks && $span <= $split_span} continue
+    set worst_before [expr {max($worst_before, $span)}]
+
+    set k [expr {max(2, int(ceil([llength $loads] / double($split_size))))}]
+    while 1 {
+      set groups [clusters $points $k]
+      set widest [tcl::mathfunc::max {*}[lmap group $groups {span [lmap i $group {lindex $points $i}]}]]
+      if {$widest <= $split_span || $k >= [llength $loads]} break
+      incr k
+    }
+    set worst_after [expr {max($worst_after, $widest)}]
+
+    # the first cluster stays on the buffer, moved to its centre; each other gets a copy
+    set input [[$buffer findITerm A] getNet]
+    set number 0
+    foreach group $groups {
+      set xs [lmap i $group {lindex $points $i 0}]
+      set ys [lmap i $group {lindex $points $i 1}]
+      set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      if {$number == 0} {
+        set inst $buffer
+      } else {
+        set name [$buffer getName]_split$number
+        set inst [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block [$net getName]_split$number]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $output
+        foreach i $group {
+          set iterm [lindex $loads $i]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        incr added
+      }
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+      incr number
+    }
+    incr split
+  }
+  utl::info FLW 950 [format "%d clock leaves split, %d buffers added, widest leaf %.1f um before and %.1f um after" \
+    $split $added $worst_before $worst_after]
+}
+
+split_leaves::run
