@@ -3,8 +3,8 @@
 #
 # The tree builder gives a gated net of 24 registers, such as a resize tracker row, two
 # leaves of 12. The rows' registers are placed by bit, not by row, so one leaf spanned up to
-# 33 x 49 um. Routed, such a leaf had 40 fF and 106 ps of wire delay, a clock slew of 319 ps
-# at TT and hold misses into the rows (runs/15).
+# 78 um of half-perimeter. Routed, such a leaf had 40 fF and 106 ps of wire delay, a clock
+# slew of 319 ps at TT and hold misses into the rows (runs/15).
 #
 # A leaf is split when it drives more than split_sinks register clock pins, or when the
 # half-perimeter of its pins exceeds split_span um. Its pins are clustered by k-means on
