@@ -1,4 +1,4 @@
-include = "signoff/ohp_top.limits.toml"
+include = ["signoff/ohp_top.limits.toml", "signoff/ohp_top.bumps.toml"]
 design = "designs/ohp_top.json"
 # the shift variant takes its power from the shift workload: -D suffix=-shift -D workload=test=shift -D power_mode=shift
 name = "ohp_top$suffix"

@@ -77,7 +77,7 @@ top-final: top-route
 
 # bump plan as power sources for sign-off
 top-bumps: top-floorplan
-	env BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(TOP_RESULTS)/power_sources.toml \
+	env BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(CURDIR)/signoff/ohp_top.bumps.toml \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) $(CURDIR)/flow/top/bumps.tcl
 
 # floorplan picture for the README, drawn by KLayout from a DEF of the floorplan
