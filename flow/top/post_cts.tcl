@@ -21,10 +21,10 @@ unset_path_exceptions -from [get_clocks {scan_ph0 scan_ph1 scan_ph2 scan_ph3}]
 estimate_parasitics -placement
 utl::info FLW 1017 "clocks propagated for the balancing at [clock format [clock seconds] -format %T]"
 
-# Partition latency: the middle of the clock tree paths that its Liberty gives at each
-# corner. The segment's registers are delayed to it, so that the partition's flops and the
-# top's registers spread around one arrival when timed flat.
-proc partition_latency {library} {
+# Partition latency: the shortest and the longest clock tree path that its Liberty gives at
+# each corner. The segment's registers are delayed to their middle, so that the partition's
+# flops and the top's registers spread around one arrival when timed flat.
+proc liberty_clock_paths {library} {
   set file [open $library]
   set text [read $file]
   close $file
@@ -38,8 +38,7 @@ proc partition_latency {library} {
   }
   return $values
 }
-set partition_paths [dict create slow [partition_latency $::env(PORT_SLOW_LIB)] fast [partition_latency $::env(PORT_FAST_LIB)]]
-set partition_latency [dict map {corner paths} $partition_paths {expr {([lindex $paths 0] + [lindex $paths 1]) / 2}}]
+set partition_paths [dict create slow [liberty_clock_paths $::env(PORT_SLOW_LIB)] fast [liberty_clock_paths $::env(PORT_FAST_LIB)]]
 
 # the root buffer of clock_tree.tcl that a clock pin hangs from, through the tree
 proc balance_group {iterm} {
@@ -85,25 +84,40 @@ proc balance_samples {} {
   return $samples
 }
 
-# mean latency of each group under each clock at each corner, the partitions' flops counted
-# at their pin plus their own latency
-proc balance_measure {partition_latency} {
+# Arrivals of each sampled clock pin: {group clock corner pin} -> times. A top register
+# gives its own arrival; a partition's clock pin gives its arrival plus the shortest and the
+# longest clock tree path of the partition's Liberty, which stand for its flops.
+proc balance_arrivals {partition_paths} {
   sta::worst_slack_cmd max
-  set times [dict create]
+  set arrivals [dict create]
   dict for {group pins} $::balance_samples {
     foreach pin $pins {
       set block [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "ohp_port"}]
       dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
         dict for {corner time} $corners {
-          if {$block} { set time [expr {$time + [dict get $partition_latency $corner]}] }
-          dict lappend times [list $group $clock $corner] $time
+          set times [expr {$block ? [lmap path [dict get $partition_paths $corner] {expr {$time + $path}}] : [list $time]}]
+          dict set arrivals [list $group $clock $corner [get_full_name $pin]] $times
         }
       }
     }
   }
+  return $arrivals
+}
+
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# mean latency of each group under each clock at each corner, each pin counted once at the
+# mean of its arrivals
+proc balance_measure {partition_paths} {
+  set times [dict create]
+  dict for {key values} [balance_arrivals $partition_paths] {
+    dict lappend times [lrange $key 0 2] [average $values]
+  }
   set means [dict create]
   dict for {key values} $times {
-    dict set means {*}$key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means {*}$key [average $values]
   }
   return $means
 }
@@ -230,8 +244,8 @@ proc balance_pin {path} {
 # The segments' register buffers come first, since the branches above them count both.
 # Buffers are only added, so each round aims a little short, and the delay of one buffer
 # is measured again from the rounds before.
-proc balance_round {round points partition_latency} {
-  set means [balance_measure $partition_latency]
+proc balance_round {round points partition_paths} {
+  set means [balance_measure $partition_paths]
   set moved 0
   foreach point $points {
     lassign $point key pins clock groups reference
@@ -316,14 +330,14 @@ set segment_points [lrange $points 0 3]
 set branch_points [lrange $points 4 end]
 foreach stage [list $segment_points $branch_points] {
   for {set round 0} {$round < 4} {incr round} {
-    if {[balance_round $round $stage $partition_latency] == 0} break
+    if {[balance_round $round $stage $partition_paths] == 0} break
   }
 }
 utl::info FLW 1014 [format "one delay buffer: %.1f ps slow, %.1f ps fast" \
   [expr {[dict get $balance_units slow] * 1e12}] [expr {[dict get $balance_units fast] * 1e12}]]
 
 # latency of every branch after balancing
-set means [balance_measure $partition_latency]
+set means [balance_measure $partition_paths]
 dict for {group clocks} $means {
   dict for {clock corners} $clocks {
     utl::info FLW 1013 [format "%-24s %-9s slow %6.1f ps fast %6.1f ps" $group $clock \
@@ -338,16 +352,9 @@ dict for {group clocks} $means {
 # next phase does not reach. The top's registers are the balancing samples, up to 64 a
 # branch: every register took 26 minutes.
 set reached [dict create]
-dict for {group pins} $::balance_samples {
-  foreach pin $pins {
-    set block [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "ohp_port"}]
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-      dict for {corner time} $corners {
-        set times [expr {$block ? [lmap path [dict get $partition_paths $corner] {expr {$time + $path}}] : [list $time]}]
-        dict set reached $clock [get_full_name $pin] $corner $times
-      }
-    }
-  }
+dict for {key times} [balance_arrivals $partition_paths] {
+  lassign $key group clock corner pin
+  dict set reached $clock $pin $corner $times
 }
 foreach clock {clk_sys scan_ph0 scan_ph1 scan_ph2 scan_ph3} later {{} scan_ph1 scan_ph2 scan_ph3 {}} {
   set spread [dict create]
@@ -371,6 +378,104 @@ read_sdc $::env(TOP_FLOW_SDC)
 utl::info FLW 1019 "flow SDC read after the balancing at [clock format [clock seconds] -format %T]"
 estimate_parasitics -placement
 
+# Hold in bulk, ahead of the flow's repair. The balancing aligns the phase 0 retiming roots
+# with the latest branch of the phase, so the retiming flops behind the scan_in pins are
+# clocked up to about 110 ps after the phase's mean arrival, from which the pins' budget
+# counts, and the branches of the counters' clock gates are not balanced against each other,
+# so their chains' scan inputs are short by up to 70 ps. The flow's repair left the scan_in
+# paths as they were (t15: -78 ps at FF on g_seg[3].g_top[17] through 500 iterations) and
+# added about one buffer a second elsewhere. Here every register's and partition's input
+# that is short of hold gets the kit's delay cells right ahead of it, as many as its hold
+# slack asks for and its setup slack allows, with one cell's delay at each corner measured
+# again after each pass. One timing update serves a whole pass.
+proc bulk_hold_pins {} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == ohp_port" *] \
+    -filter "direction == input"]
+  return [concat [all_registers -data_pins] $pins]
+}
+
+proc bulk_hold_delay {} {
+  # coarse and fine delay cells, with their delay in ps at the hold and the setup corner:
+  # HB4 as measured on the t15 tree (44 and 106), HB1 a first estimate, both measured again
+  # after each pass on the pins that took one kind only
+  set kinds [dict create \
+    coarse [dict create master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] hold 44.0 setup 106.0] \
+    fine [dict create master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R] hold 15.0 setup 35.0]]
+  set target [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
+  set setup_reserve 30.0
+  set pins [bulk_hold_pins]
+  set inserted [dict create]
+  set serial 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    sta::worst_slack_cmd min
+    sta::worst_slack_cmd max
+    set added 0
+    set short 0
+    set gains [dict create]
+    set changes {}
+    foreach pin $pins {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {[dict exists $inserted $pin]} {
+        lassign [dict get $inserted $pin] counts hold_before setup_before
+        lassign $counts coarse fine
+        if {!$coarse || !$fine} {
+          set kind [expr {$coarse ? "coarse" : "fine"}]
+          set count [expr {$coarse + $fine}]
+          dict lappend gains $kind [list [expr {($hold - $hold_before) / $count}] [expr {($setup_before - $setup) / $count}]]
+        }
+        dict unset inserted $pin
+      }
+      if {$hold >= $target} continue
+      set need [expr {$target - $hold}]
+      set room [expr {$setup - $setup_reserve}]
+      set coarse [expr {int(floor($need / [dict get $kinds coarse hold]))}]
+      set fine [expr {int(ceil(($need - $coarse * [dict get $kinds coarse hold]) / [dict get $kinds fine hold]))}]
+      if {$coarse * [dict get $kinds coarse setup] + $fine * [dict get $kinds fine setup] > $room} {
+        incr short
+        set coarse 0
+        set fine [expr {min(int(ceil($need / [dict get $kinds fine hold])), int(floor($room / [dict get $kinds fine setup])))}]
+      }
+      if {$coarse + $fine <= 0} continue
+      lappend changes [list $pin [list $coarse $fine] $hold $setup]
+    }
+    foreach change $changes {
+      lassign $change pin counts hold setup
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [$inst getLocation] x y }
+      set net [$iterm getNet]
+      foreach kind {coarse fine} count $counts {
+        for {set i 0} {$i < $count} {incr i} {
+          set cell [odb::dbInst_create $::balance_block [dict get $kinds $kind master] hold_bulk_$serial]
+          set output [odb::dbNet_create $::balance_block hold_bulk_${serial}_out]
+          incr serial
+          [$cell findITerm A] connect $net
+          [$cell findITerm Y] connect $output
+          $cell setLocation [expr {int($x)}] [expr {int($y)}]
+          $cell setPlacementStatus PLACED
+          set net $output
+          incr added
+        }
+      }
+      $iterm disconnect
+      $iterm connect $net
+      dict set inserted $pin [list $counts $hold $setup]
+    }
+    dict for {kind measured} $gains {
+      dict set kinds $kind hold [expr {max(5.0, [average [lmap m $measured {lindex $m 0}]])}]
+      dict set kinds $kind setup [expr {max([dict get $kinds $kind hold], [average [lmap m $measured {lindex $m 1}]])}]
+    }
+    utl::info FLW 1027 [format "bulk hold pass %d: %d delay cells at %d pins, %d limited by setup; HB4 %.1f ps of hold and %.1f of setup, HB1 %.1f and %.1f" \
+      $pass $added [llength $changes] $short [dict get $kinds coarse hold] [dict get $kinds coarse setup] \
+      [dict get $kinds fine hold] [dict get $kinds fine setup]]
+    if {$added == 0} break
+    estimate_parasitics -placement
+  }
+}
+bulk_hold_delay
+
 # Hold only, bounded, and what is left is listed for sign-off. Over the trial partition
 # views setup repair met some 18,000 failing endpoints and did not end in ten minutes
 # (runs/09). Hold repair meets about 6,700 endpoints, about 20 ps short on average, and
@@ -382,6 +487,11 @@ foreach inst [$balance_block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} { set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}] }
 }
+# The kit's delay cells fall under the platform's *xp* pattern, which keeps its weak cells
+# out of synthesis. Hold repair may use them: in run t15 the flow's repair met 2,689
+# endpoints short of hold and, limited to buffers, was still 78 ps short on a scan_in path
+# after some 930 of them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set hold_budget [expr {int(0.08 * $cell_area / ([$hold_master getWidth] * [$hold_master getHeight]))}]
 set hold_buffers [expr {min($hold_budget, $::env(TOP_HOLD_BUFFERS))}]
