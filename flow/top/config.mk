@@ -116,9 +116,18 @@ export MAX_ROUTING_LAYER = M7
 # the flow's repair after global route is left out, as after the tree (post_cts.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/off_partitions.tcl
-# Detailed routing stops after 20 iterations. The violations left after them stand in
-# its report, rather than the router's long tail of stubborn tiles.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Global routing does not fit the top (run t16 trial, runs/16): after 30 rounds of
+# rip-up and reroute 114,922 units of overflow were left, 77,113 of them on M3 and 22,627 on
+# M5, in columns over the partitions where those layers are blocked, while M7 there was 9.7%
+# used. The vertical crossings of the partitions wait on the channels' horizontal tracks to
+# spread out, and the rounds made the overflow of the tiles in its congestion reports grow
+# (13,892 after 5, 18,543 after 20). Until the floorplan gives the crossings room, the
+# route goes on with its overflow after 5 rounds, so that the pass reaches a GDS and
+# sign-off, and the violations are listed.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Detailed routing stops after 3 iterations. The violations left after them, most of them
+# from the global overflow, stand in its report.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # finishing
 # The flow's own drop analysis is left out. It would feed the grid at every M9 pin and
