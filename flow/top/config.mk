@@ -115,19 +115,21 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # the flow's repair after global route is left out, as after the tree (post_cts.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/off_partitions.tcl
-# Global routing does not fit the top (run t16 trial, runs/16): after 30 rounds of
-# rip-up and reroute 114,922 units of overflow were left, 77,113 of them on M3 and 22,627 on
-# M5, in columns over the partitions where those layers are blocked, while M7 there was 9.7%
-# used. The vertical crossings of the partitions wait on the channels' horizontal tracks to
-# spread out, and the rounds made the overflow of the tiles in its congestion reports grow
-# (13,892 after 5, 18,543 after 20). Until the floorplan gives the crossings room, the
-# route goes on with its overflow after 5 rounds, so that the pass reaches a GDS and
-# sign-off, and the violations are listed.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Detailed routing stops after 3 iterations. The violations left after them, most of them
-# from the global overflow, stand in its report.
+# global_route.tcl frees M7 over the partitions for global routing (runs/16) and lets each
+# call of the stage go on with the overflow left; post_global_route.tcl restores the range
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+# With M7 free over the partitions, 2 rounds of rip-up and reroute left 11,428 overflow
+# (M7 6,221, M3 2,338) where 5 had left 151,393 without (run t16, runs/16). The first pass
+# stops after 5 rounds and 3 detailed-routing iterations, so that it reaches a GDS and
+# sign-off in the time it has; the violations left stand in the route report.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export DETAILED_ROUTE_END_ITERATION = 3
+# No antenna repair: the kit has no antenna rules and no diode cell (GRT-0246), and in run
+# t16 the step, with nothing to repair, left the stage without its global routes after the
+# overflowing route (EST-0005 at the next parasitics estimate).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # finishing
 # The flow's own drop analysis is left out. It would feed the grid at every M9 pin and
