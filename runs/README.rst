@@ -257,3 +257,23 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 
      - 
      - 14
+   * - ``ohp_port`` base r15, clock leaves split, host read branch delayed
+     - d628fdc
+     - GDS; 3 violations left at the keep-out's north-west corner
+     - -33.9 ps routed (flow's final report); -37.6 ps at sign-off
+     - -146 ps (flow); -172 ps (sign-off)
+     - -12.6 ps at FF at sign-off, 16 endpoints; 3,473 + 380 buffers
+     - 0
+     - 3
+     - 6,498 um2
+     - 15
+   * - ``ohp_top`` trial t16 over views of r15's tree database
+     - ffa5121
+     - global route, stopped on its overflow
+     - -651.9 ps after the tree
+     - -33.39 ns
+     - -20.1 ps at FF, 1,326 endpoints; 5,813 delay cells, 1 buffer
+     - 114,922 after 30 rounds
+     - 
+     - 
+     - 16

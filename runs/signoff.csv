@@ -18,3 +18,22 @@ ohp_port,setup_slack_ns,-0.037599
 ohp_port,synth_cells,35210
 ohp_port,timed_endpoints,36154
 ohp_port,wire_length_um,366049
+ohp_port-shift,bench_cycles,17529
+ohp_port-shift,bench_latency_over_skew_cycles,8
+ohp_port-shift,bench_payload_words_per_cycle,25.387
+ohp_port-shift,bench_power_from_ns,92
+ohp_port-shift,bench_power_to_ns,10040
+ohp_port-shift,bench_shift_cycles,2000
+ohp_port-shift,cell_area_um2,6498.44
+ohp_port-shift,core_area_um2,16656.8
+ohp_port-shift,die_area_um2,16953.6
+ohp_port-shift,excepted_endpoints,80
+ohp_port-shift,exceptions,8
+ohp_port-shift,hold_slack_ns,-0.012605
+ohp_port-shift,max_delays_ns,5
+ohp_port-shift,period_ns,0.968
+ohp_port-shift,power_mw,34.2219
+ohp_port-shift,setup_slack_ns,-0.037599
+ohp_port-shift,synth_cells,35210
+ohp_port-shift,timed_endpoints,36154
+ohp_port-shift,wire_length_um,366049
