@@ -80,15 +80,19 @@ top-bumps: top-floorplan
 	env BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(CURDIR)/signoff/ohp_top.bumps.toml \
 	  openroad -no_init -no_splash -exit -threads $(TOP_CORES) $(CURDIR)/flow/top/bumps.tcl
 
-# floorplan picture for the README, drawn by KLayout from a DEF of the floorplan
+# picture for the README, drawn by KLayout from a DEF of the routed top (or of the stage
+# given as TOP_PICTURE_ODB): partitions, spine fences, M7 stubs, routes and keep-outs
 TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_PORT_LEF)
+TOP_PICTURE_ODB ?= $(TOP_RESULTS)/6_final.odb
 
-top-picture: top-floorplan
-	env PICTURE_ODB=$(TOP_RESULTS)/2_floorplan.odb PICTURE_DEF=$(TOP_RESULTS)/2_floorplan.def \
+top-picture:
+	@test -f $(TOP_PICTURE_ODB) || { echo "top-picture: $(TOP_PICTURE_ODB) is missing, run the top flow first"; exit 1; }
+	mkdir -p $(TOP_WORK)/picture
+	env PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_DEF=$(TOP_WORK)/picture/ohp_top.def \
 	  openroad -no_init -no_splash -exit $(CURDIR)/flow/top/picture.tcl
-	env PICTURE_DEF=$(TOP_RESULTS)/2_floorplan.def PICTURE_LEFS='$(TOP_PICTURE_LEFS)' \
-	  PICTURE_PNG=$(TOP_RESULTS)/ohp_top_floorplan.png $(PYTHON_EXE) $(CURDIR)/flow/top/picture.py
+	env PICTURE_DEF=$(TOP_WORK)/picture/ohp_top.def PICTURE_LEFS='$(TOP_PICTURE_LEFS)' \
+	  PICTURE_PNG=$(CURDIR)/doc/images/ohp_top.png PICTURE_WIDTH=360 PICTURE_HEIGHT=1500 $(PYTHON_EXE) $(CURDIR)/flow/top/picture.py
 
 early-top: top-synth
 	signoff run signoff/ohp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
