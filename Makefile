@@ -41,13 +41,29 @@ include scripts/handoff.mk
 test:
 	.ci/test
 
-# every level from a clean checkout to GDS, then the sign-off command and the project's scripts
-signoff: signoff-port signoff-top own-checks
+# every level from a clean checkout to GDS, then the sign-off command in both modes and the
+# project's scripts. Each part runs even when one before it fails, and the target fails if
+# any did. The top is made in a make of its own, once the partition's views exist, since its
+# configuration picks the partition's views when it is read.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-port || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 signoff-port: port-final port-views
-	signoff run signoff/ohp_port.toml
-	signoff run signoff/ohp_port.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift
+	@status=0; \
+	signoff run signoff/ohp_port.toml || status=1; \
+	signoff run signoff/ohp_port.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift || status=1; \
+	exit $$status
 
-signoff-top: signoff-port top-final
-	signoff run signoff/ohp_top.toml
-	signoff run signoff/ohp_top.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift
+.PHONY: port-views-ready
+port-views-ready:
+	@test -f $(TOP_PORT_VIEWS)/ohp_port.gds || { echo "signoff-top: the partition's views are missing, run make signoff-port first"; exit 1; }
+
+signoff-top: port-views-ready top-final
+	@status=0; \
+	signoff run signoff/ohp_top.toml || status=1; \
+	signoff run signoff/ohp_top.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift || status=1; \
+	exit $$status
