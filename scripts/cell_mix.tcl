@@ -19,8 +19,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # cell classes
-# Hold buffers are those that repair_timing -hold makes: named hold and a number, on a
-# buffer master. Fill, decap and taps count neither as cells nor as cell area.
+# Hold buffers are those that repair_timing -hold makes, named hold and a number, and the
+# delay cells that the top's tree hook puts in bulk, named hold_bulk_ and a number, on a
+# buffer or delay-cell master. Fill, decap and taps count neither as cells nor as cell area.
 set cells 0
 set cell_area 0.0
 set slvt_cells 0
@@ -48,7 +49,7 @@ foreach inst [$block getInsts] {
   if {[string match *_SL $name]} {
     incr slvt_cells
   }
-  if {[regexp {^hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} $name]} {
+  if {[regexp {^hold(_bulk_)?\d+$} [$inst getName]] && [regexp {^(BUF|HB)} $name]} {
     incr hold_buffers
     set hold_area [expr {$hold_area + $area}]
   }

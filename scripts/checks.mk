@@ -59,7 +59,8 @@ $(CHECKS_WORK)/port_place.v: $(CHECKS_PORT_RESULTS)/3_place.odb
 	echo 'read_db $<; write_verilog $@' | $(CHECKS_OPENROAD)
 
 # Each script must fail on a bad input: a unit without one reset, a chain cut at one flop,
-# a netlist cut short, and a partition with most of its cells on SLVT.
+# a netlist cut short, a partition with most of its cells on SLVT, and a routed partition
+# whose buffers all carry the names of hold buffers (16% of cell area in r15).
 CHECKS_BAD = $(CHECKS_WORK)/bad
 
 own-checks-bad: $(CHECKS_WORK)/port_place.v
@@ -81,6 +82,12 @@ own-checks-bad: $(CHECKS_WORK)/port_place.v
 	  '}' \
 	  'write_db $(CHECKS_BAD)/port_slvt.odb' | $(CHECKS_OPENROAD)
 	! env CELL_MIX_ODB=$(CHECKS_BAD)/port_slvt.odb CELL_MIX_KEEPOUT="100 38 120 62" $(CHECKS_OPENROAD) scripts/cell_mix.tcl
+	printf '%s\n' 'read_db $(CHECKS_PORT_ODB)' 'set serial 0' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[string match BUF* [[$$inst getMaster] getName]]} { $$inst rename hold_bulk_[incr serial] }' \
+	  '}' \
+	  'write_db $(CHECKS_BAD)/port_hold.odb' | $(CHECKS_OPENROAD)
+	! env CELL_MIX_ODB=$(CHECKS_BAD)/port_hold.odb CELL_MIX_KEEPOUT="100 38 120 62" $(CHECKS_OPENROAD) scripts/cell_mix.tcl
 	sed 's/mem\[addr_in\] <= wd_in;/mem[addr_in] <= wd_in | 16;/' tb/macros/fakeram7_256x32.v > $(CHECKS_BAD)/fakeram7_256x32.v
 	! scripts/bist_gate_sim --top $(CHECKS_BIST_TOP) --port $(CHECKS_BIST_PORT) --threads $(CHECKS_BIST_THREADS) \
 	  --macro-model-override $(CHECKS_BAD)/fakeram7_256x32.v --work $(CHECKS_BAD)/bist
