@@ -123,8 +123,19 @@ if {[llength $partitions] != 8} {
 }
 
 # parasitics, the partition's once for each instance
+# The exported top netlist is flat, and its names hold the '/' of the synthesized
+# hierarchy. Read under the SPEF's own divider '|', none of the top's nets was found (run
+# t16: every D_NET warned); read under '/', the names resolve. Such a SPEF is read from a
+# copy whose divider is '/'.
 proc read_parasitics {file args} {
   set divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  if {$divider ne "/" && ![catch {exec grep -m1 -E {^\*[0-9]+ [^ ]*/} $file}]} {
+    set copy [file join $::env(FLAT_WORK) [file rootname [file tail $file]]_divider.spef]
+    file mkdir $::env(FLAT_WORK)
+    exec sed {s|^\*DIVIDER .*|*DIVIDER /|} $file > $copy
+    set file $copy
+    set divider /
+  }
   sta::set_path_divider $divider
   read_spef {*}$args $file
   sta::set_path_divider /
