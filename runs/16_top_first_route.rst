@@ -57,3 +57,18 @@ t16 the step, with nothing to repair, left the stage without its routes (EST-000
        zero (117 within the 5 ps margin). Global route with 5 rounds: 151,393 overflow (M3
        119,471, M5 28,650), M7 used at 4.7%; the stage then stopped in the flow's incremental
        route after power recovery (GRT-0116), which the stage's own hook now also lets go on
+   * - t16 route (variant ``base``, from the same tree database), M7 freed over the partitions
+     - global route: 6,257 overflow after 5 rounds (M7 2,182, M5 1,665, M6 1,390, M4 502),
+       M7 used at 12.7%. The antenna step then left the stage without its routes (EST-0005),
+       and the route was run again without it. Detailed route, 6 threads: 84,345, 37,029,
+       32,427 and 11,112 violations after its four iterations, in 50 minutes, no wire on M8;
+       of the last, 6,810 shorts, most between signal nets in the channels and over the east
+       half of the partitions, and 1,800 end-of-line and spacing faults of the ``fec_p0``
+       ports against VSS at the west die edge. GDS written (``6_final.gds``)
+
+The routed top, drawn by ``make top-picture`` (doc/images/ohp_top.png), shows the M7 crossings
+of the partitions bunched over their east halves, where the counters', configuration and GCC
+stages' cells sit in the channels.
+
+Sign-off of t16 and the project's own checks on its final netlists are summarised in the
+README, with the commit they were run from; every miss stands in signoff/pending.

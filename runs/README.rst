@@ -277,3 +277,13 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 
      - 
      - 16
+   * - ``ohp_top`` base t16 over r15's routed views, M7 freed over the partitions
+     - cb761ca
+     - GDS; 11,112 detailed-route violations after 4 iterations
+     - -718.2 ps after the tree; -483.1 ps at sign-off
+     - -37.21 ns after the tree; -168.9 ns at sign-off
+     - +1.3 ps at FF after the tree; -68.9 ps at SS and -22.0 ps at FF at sign-off; 5,741 delay cells
+     - 6,257 after 5 rounds
+     - 11,112
+     - 7,006 um2 (top cells only)
+     - 16

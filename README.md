@@ -4,36 +4,70 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ![ohp_port as routed, cells coloured by unit](doc/images/ohp_port.png)
 
-`ohp_port` after detailed routing (commit 51e0c2e flow, run r13 of variant base, runs/13): aligners in blue on the west, deskew register files in two rows with their pin channels, resize tracker in red around the monitor keep-out, tagger in brown at the east edge, PSI and GCC memories on the south edge. Drawn by `make port-picture PORT_PICTURE_ODB=build/port/results/asap7/ohp_port/base/6_final.odb`.
+`ohp_port` after detailed routing (run r15 of variant base, flow of commit d628fdc, runs/15): aligners in blue on the west, deskew register files in two rows with their pin channels, resize tracker in red around the monitor keep-out, tagger in brown at the east edge, PSI and GCC memories on the south edge. Drawn by `make port-picture PORT_PICTURE_ODB=build/port/results/asap7/ohp_port/base/6_final.odb`.
 
 ## Status
 
-The design is **not signed off**, and the first full pass is not finished. The partition, `ohp_port`, is routed and has a GDS and its abstract and timing views (slow, typical and fast, each written in a session of its own). Its sign-off runs in both modes (commit a52dbdd, build/signoff/ohp_port and ohp_port-shift) were still running when this commit was made. Of the checks finished by then, lvs and routing fail on the two shorts below; slack misses setup by 47 ps on the host read path and 11 ps on two tagger outputs at SS, and hold by up to 41 ps inside the resize tracker at every corner; electrical finds 160 pins over the 0.32 ns slew limit at SS; clocks finds a clock slew of 319 ps (limit 60 ps) at the resize tracker's rows, whose gated subtrees are built from BUFx4 since runs/10, and a port skew of 50.4 ps against 48.4; ir reads 0.56% drop against the partition's 0.4% with the func workload and passes with the shift workload; crossings found the scan chains' last registers driving `scan_out` with no entry, which is now listed; structure failed on unread configuration bits, the unread `test_mode` port and three constant tag bits, which are now allowed with their reasons. Placement, grid, size, design, equiv, bench, parasitics, corners, power, macros, coverage, sdc, constrained and exceptions passed; drc and gatesim had not reported, and structure has not been run again with the new entries. Every miss stands in `signoff/pending`. `ohp_top` has no routed database: its clock-tree step now starts from real hold misses instead of the -6.8 ns figure of runs/09, which came from the flow's own constraint handling, but its hold repair stops at a buffer cap with 5,336 endpoints missing by about 20 ps, and it has run only on trial views of the partition (runs/14). RTL freeze is not declared.
+The design is **not signed off**. The first full pass has reached a routed database and a GDS at both levels, and `signoff run` has been run on both in both modes; every miss stands in `signoff/pending`.
 
-The partition (run r13, base, with the flow of commit 51e0c2e and the later route-repair stage) routed with no global-route overflow and two detailed-route shorts left, at the keep-out's north-west corner between two of the resize tracker's row clock nets and two signal nets (runs/13). Its setup misses at SS by 35.8 ps in the flow's final report, on the tagger's outputs, the tracker's row clock-gate enables and the host read data (runs/12 gives the paths of the run before, which has the same three groups).
+**RTL freeze** is declared as of this commit. The RTL last changed in commit 16bbafa, and none of this pass's reports asked for an RTL change that could be made and rebuilt in it: the timing misses below are being closed in the layout first. From here on an RTL change needs a report, a review finding or a failing test that asks for it, named in its commit.
+
+### `ohp_port`, run r15
+
+Run r15 (variant base, flow of commit d628fdc, 7 threads) split the tree's wide leaves and delayed the host read branch (runs/15), and routed with no global overflow and three detailed-route violations left, all at the monitor keep-out's north-west corner against its routing obstruction. Its die is 183.60 x 92.34 um, its core 182.52 x 91.26 um, and its utilization 53.5% at placement (cells and macros over the core less the keep-out, `make check-floorplan`) and 58.95% in the routed database (`scripts/cell_mix.tcl`, 3,853 hold buffers, tree and split buffers added), against the plan's 53% within 3 points.
+
+`signoff run` on the partition (commit e5e98f7, `--record`, build/signoff/ohp_port and ohp_port-shift) ends **SIGNOFF OPEN** with the func workload: 21 check groups pass, among them lvs, drc (38 of the die's 190 windows), equiv, gatesim, bench, coverage, power (87.4 mW), crossings, sdc, constrained and exceptions, and every failing item is listed. The shift-workload run ends **SIGNOFF FAIL** only because the two IR rows, which the func run needs, cover every variant of the configuration, and with the shift workload the drop passes.
+
+| Partition item | Limit | Measured (r15, sign-off) |
+|---|---|---|
+| setup at SS | met | -37.6 ps, `cfg_addr[0]` to `cfg_rdata[3]`, 7 endpoints |
+| hold at FF | met | -12.6 ps inside the resize tracker, 16 endpoints (met at SS and TT) |
+| clock slew at TT | 60 ps | 166.7 ps, 240 of 8,185 clock pins, on leaves that carry a memory's clock pin |
+| port skew | 48.4 ps | met |
+| data slew | 0.32 ns | 0.390 ns at SS, 147 pins |
+| IR drop | 0.4% | 0.559% VDD, 0.552% VSS at a north-row register file, func workload; met with shift |
+| routing | no violation | 3 at the keep-out corner (2 shorts of net `_00154_` and a spacing of `tag_data[208]` against the obstruction) |
+| mutants | 85% caught | 73.3% (22 of 30) |
+
+The project's own scripts on the partition's final netlist (this commit's scripts, r15): the scan shift simulation flushes and captures all 20 chains (409 or 410 flops; `make scan-shift-sim`), hold buffers are 6.05% of cell area and SLVT 5.06% of cells (`scripts/cell_mix.tcl`), and its utilization misses as above.
+
+### `ohp_top`, run t16
+
+![ohp_top as routed: partitions as their M6 supply pins in grey, spine fences in blue, M7 stubs and routes in orange, M7 keep-out blockages in red](doc/images/ohp_top.png)
+
+`ohp_top` as routed (run t16, flow of commit cb761ca, runs/16), drawn by `make top-picture`: the M7 crossings of the partitions bunch over their east halves.
+
+Run t16 (variant base, 6 threads) placed the top's own cells in the channels and edge strips of a die of **195.696 x 822.69 um** (core 195.696 x 822.15 um), balanced its trunks against the partition's routed views, repaired hold in bulk with 5,741 of the kit's delay cells (runs/16), and routed. Global routing first did not fit: with M7 as the top routing layer the router treats M7 over each partition as a blocked shelf, and 151,393 overflow was left; with M8 added at no capacity for global routing only, 6,257 was left after 5 rounds. Detailed routing ran 4 iterations and left 11,112 violations; no wire lies on M8. The GDS was written. The route is the first pass's and is not clean: the crossings need room in the floorplan, and more rounds of both routers.
+
+`signoff run` on the top (at commit df4d2d9, `--record`, build/signoff/ohp_top and ohp_top-shift) passes lock, placement, size, design, grid, power, bench, coverage, equiv, corners, parasitics and ir (the bump plan's 64 VDD and 48 VSS bumps as 1,600 points), and fails structure (the lockup latches and `host_in_last` not yet listed as allowed), macros (the abstract against the LEF the layout used), crossings (364 scan and reset crossings not listed), gatesim (the partition's tag-commit assertion fires at time 0 in every run), lvs (434 shorts), routing, electrical and slack; clocks and drc had not reported when this commit was made, nor had the shift-workload run past its power check. Setup misses by 483 ps at SS on the test controller's `bist_start` into the partitions (3,596 endpoints; the top's flow repairs no setup after its tree), hold by 68.9 ps at SS on lockup-latch paths and by 22.0 ps at FF.
+
+The project's own scripts on the final netlists of t16 and r15: BIST passes on all 80 memories (`make bist-gate-sim`, 25 s); hold cells are 5.10% of the top's cell area and SLVT 11.15% of its cells; flat timing with both levels' extracted parasitics (`make flat-timing`) misses setup by 467.7 ps and hold by 118.5 ps at SS in func, hold by 35.2 ps at FF, and in shift setup by 5,950 ps (the phase spacing of `shift_phase_spacing` in the pending list) and hold by 141.8 ps at SS, and at FF setup by 1,711 ps and hold by 73.3 ps; flat clock skew (`make clock-skew`) is 361.6 ps for `clk_sys` at SS and 194.6 ps at FF, and 195 to 296 ps for the shift phases at SS, against 100 ps; the scan shift simulation (`make scan-shift-sim`) flushes all 160 partition chains through the top's retiming and lockup latches and the top's own 18 chains, up to 443 stages from pin to pin, in the four phases; its count of stages for the top's own chains, read from the shift phase plan, is new in this commit and has not yet been seen to fail on a bad plan. Flat timing annotates 12,797 drivers with no parasitics and 4,497 in part, which it reports and has not yet been traced.
+
+### Targets
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Payload throughput, all eight ports | at least 25.3 words a cycle | 25.387 | 712773e, `make bench-top` (bench run `test=workload,seed=1`) |
-| Latency less the skew absorbed | at most 11 cycles | 8 | 712773e, same run |
-| Bench at both levels | BENCH PASS | pass, 8 runs, about 28 s | 712773e, `signoff --only lock,design,bench` on both configurations |
-| Line and branch coverage | 90% each | 99.5% and 99.1% | 51e0c2e RTL, `signoff --only coverage` (build/signoff/cov_top) |
-| Mutants caught, all modules | 26 of 30 | 25 of 30 | 712773e, CI run (build/signoff/ci_mutants); runs/04 |
-| Mutants caught, control logic | 14 of 20 | 16 of 20 | 028f90b, build/signoff/top_mut1 |
-| `ohp_port` size (plan 26,000 instances) | 52,000 x 1.5 synthesized | 35,221 cells at `RSZ_CONTEXTS` 8 (37,038 at 12) | afb36d8, `make port-synth`; runs/01 |
-| `ohp_top` own size (plan 15,000) | 30,000 x 1.5 synthesized | 28,450 cells | 16bbafa, `make top-synth`; runs/01 |
-| `ohp_port` utilization | 53% | 53.5% on a 182.52 x 91.26 um core (die 183.60 x 92.34 um) | 51e0c2e, r13, `make check-floorplan` |
-| Scan chains | at most 443 in a partition, 450 pin to pin | partition chains of 409 or 410 flops; 377 to 443 from pin to pin at the top, retiming included | 51e0c2e, r13 (partition); dada30b, `doc/handoff/shift_phase_plan.rst` (top) |
-| Hold buffers | under 8% of cell area | 3,367 after the tree (+3.8% of area) and 284 after global route | 51e0c2e, r13; runs/13 |
-| `ohp_port` global routing | no overflow | no overflow | 51e0c2e, r13; runs/13 |
-| `ohp_port` detailed routing | no violation | 2 M3 shorts after 40 iterations | 51e0c2e, r13; runs/13 |
-| `ohp_port` setup at SS, routed, flow's report | met | -35.8 ps, TNS -310 ps | 51e0c2e, r13, `6_finish.rpt` |
-| `ohp_port` IR drop, flow's report | 0.4% (the partition's share of 3%) | 0.54% worst, from the flow's own analysis with its default sources | 51e0c2e, r13, `6_finish.rpt` |
-| `ohp_port` setup at sign-off, SS | met | -47.2 ps (host read), -11.0 ps (two outputs) | a52dbdd, r13, `signoff run` (shift configuration) |
-| `ohp_port` hold at sign-off | met | -41.1 ps SS, -27.2 ps TT, -37.0 ps FF, in the resize tracker | a52dbdd, r13, same run |
-| `ohp_top` sign-off, IR, skew and SLVT at both levels | the specification's | not measured | open |
+| Payload throughput, all eight ports | at least 25.3 words a cycle | 25.387 | e5e98f7, partition sign-off bench (`test=workload,seed=1`) |
+| Latency less the skew absorbed | at most 11 cycles | 8 | e5e98f7, same run |
+| Bench at both levels | BENCH PASS | pass | e5e98f7 (partition), df4d2d9 (top), sign-off runs |
+| Line and branch coverage | 90% each | pass (3 of 3 items) | df4d2d9, top sign-off run; the figures stand in its report |
+| Mutants caught, top | 85% (26 of 30) | 25 of 30 (83.3%) | df4d2d9, top sign-off run |
+| Mutants caught, partition | 85% | 22 of 30 (73.3%) | e5e98f7, partition sign-off run |
+| `ohp_port` utilization | 53% within 3 points | 53.5% placed, 58.95% routed | r15; `make check-floorplan`, `scripts/cell_mix.tcl` |
+| Scan chains | at most 443 in a partition, 450 pin to pin | partition chains of 409 or 410 flops; 377 to 443 from pin to pin at the top, retiming included | r15 and t16, `make scan-handoff` (`doc/handoff/shift_phase_plan.rst`) |
+| Hold buffers | under 8% of cell area | 6.05% in the partition; 5.10% at the top (5,741 delay cells) | r15 and t16, `scripts/cell_mix.tcl` |
+| SLVT cells | at most 25% | 5.06% in the partition; 11.15% at the top | same runs |
+| `ohp_port` global routing | no overflow | none | r15 |
+| `ohp_port` detailed routing | no violation | 3 at the keep-out corner | r15 |
+| `ohp_top` global routing | no overflow | 6,257 after 5 rounds | t16; runs/16 |
+| `ohp_top` detailed routing | no violation | 11,112 after 4 iterations | t16 |
+| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 361.6 ps at SS, 194.6 ps at FF; phases 195.4 to 296.0 ps at SS | t16 on r15, `make clock-skew` |
+| Flat timing, both modes at SS and FF | met | func: setup -467.7 ps, hold -118.5 ps at SS, hold -35.2 ps at FF; shift: setup -5,950 ps, hold -141.8 ps at SS, setup -1,711 ps, hold -73.3 ps at FF | t16 on r15, `make flat-timing` |
+| Scan shift, every chain, four phases | passes | pass: 20 partition chains alone, 178 from the top's pins | t16 on r15, `make scan-shift-sim` |
+| BIST on all 80 memories, final netlists | passes | pass, all 80 | t16 on r15, `make bist-gate-sim` |
+| Control outputs known after reset (Icarus) | none unknown | none unknown | this commit, `make xprop-check` |
 
-Open items are listed in `signoff/pending`. The project's own scripts (`make own-checks`) have run only on placed netlists, apart from the four-state reset check, which passed on the RTL of this commit: the partition's 20 chains shift and capture correctly in simulation, SLVT is 4.7% of its cells (9c771c2), and BIST passes on all 80 memories in a gate-level run of the placed partition and top netlists (714843d, `make bist-gate-sim` on placed netlists). The run records are in `runs/`.
+The figures of `runs/signoff.csv` were written by `signoff run --record`. The run records are in `runs/`.
 
 ## Building
 
