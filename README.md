@@ -39,7 +39,7 @@ The project's own scripts on the partition's final netlist (this commit's script
 
 Run t16 (variant base, 6 threads) placed the top's own cells in the channels and edge strips of a die of **195.696 x 822.69 um** (core 195.696 x 822.15 um), balanced its trunks against the partition's routed views, repaired hold in bulk with 5,741 of the kit's delay cells (runs/16), and routed. Global routing first did not fit: with M7 as the top routing layer the router treats M7 over each partition as a blocked shelf, and 151,393 overflow was left; with M8 added at no capacity for global routing only, 6,257 was left after 5 rounds. Detailed routing ran 4 iterations and left 11,112 violations; no wire lies on M8. The GDS was written. The route is the first pass's and is not clean: the crossings need room in the floorplan, and more rounds of both routers.
 
-`signoff run` on the top (at commit df4d2d9, `--record`, build/signoff/ohp_top and ohp_top-shift) passes lock, placement, size, design, grid, power, bench, coverage, equiv, corners, parasitics and ir (the bump plan's 64 VDD and 48 VSS bumps as 1,600 points), and fails structure (the lockup latches and `host_in_last` not yet listed as allowed), macros (the abstract against the LEF the layout used), crossings (364 scan and reset crossings not listed), gatesim (the partition's tag-commit assertion fires at time 0 in every run), lvs (434 shorts), routing, electrical and slack; clocks and drc had not reported when this commit was made, nor had the shift-workload run past its power check. Setup misses by 483 ps at SS on the test controller's `bist_start` into the partitions (3,596 endpoints; the top's flow repairs no setup after its tree), hold by 68.9 ps at SS on lockup-latch paths and by 22.0 ps at FF.
+`signoff run` on the top (at commit df4d2d9, `--record`, build/signoff/ohp_top and ohp_top-shift) passes lock, placement, size, design, grid, power, bench, coverage, equiv, corners, parasitics and ir (the bump plan's 64 VDD and 48 VSS bumps as 1,600 points), and fails structure (the lockup latches and `host_in_last` not yet listed as allowed), macros (the abstract against the LEF the layout used), crossings (364 scan and reset crossings not listed), gatesim (the partition's tag-commit assertion fires at time 0 in every run), lvs (434 shorts), routing, electrical and slack, and drc, with 18 of its 21 rules broken where detailed routing left its violations (332 of the die's 1,660 windows); clocks had not reported when this commit was made, and the shift-workload run had reported only lock, placement, size, design, grid, bench, coverage and power (pass) and structure, crossings and macros (fail, as in func). Setup misses by 483 ps at SS on the test controller's `bist_start` into the partitions (3,596 endpoints; the top's flow repairs no setup after its tree), hold by 68.9 ps at SS on lockup-latch paths and by 22.0 ps at FF.
 
 The project's own scripts on the final netlists of t16 and r15: BIST passes on all 80 memories (`make bist-gate-sim`, 25 s); hold cells are 5.10% of the top's cell area and SLVT 11.15% of its cells; flat timing with both levels' extracted parasitics (`make flat-timing`) misses setup by 467.7 ps and hold by 118.5 ps at SS in func, hold by 35.2 ps at FF, and in shift setup by 5,950 ps (the phase spacing of `shift_phase_spacing` in the pending list) and hold by 141.8 ps at SS, and at FF setup by 1,711 ps and hold by 73.3 ps; flat clock skew (`make clock-skew`) is 361.6 ps for `clk_sys` at SS and 194.6 ps at FF, and 195 to 296 ps for the shift phases at SS, against 100 ps; the scan shift simulation (`make scan-shift-sim`) flushes all 160 partition chains through the top's retiming and lockup latches and the top's own 18 chains, up to 443 stages from pin to pin, in the four phases; its count of stages for the top's own chains, read from the shift phase plan, is new in this commit and has not yet been seen to fail on a bad plan. Flat timing annotates 12,797 drivers with no parasitics and 4,497 in part, which it reports and has not yet been traced.
 
@@ -50,7 +50,7 @@ The project's own scripts on the final netlists of t16 and r15: BIST passes on a
 | Payload throughput, all eight ports | at least 25.3 words a cycle | 25.387 | e5e98f7, partition sign-off bench (`test=workload,seed=1`) |
 | Latency less the skew absorbed | at most 11 cycles | 8 | e5e98f7, same run |
 | Bench at both levels | BENCH PASS | pass | e5e98f7 (partition), df4d2d9 (top), sign-off runs |
-| Line and branch coverage | 90% each | pass (3 of 3 items) | df4d2d9, top sign-off run; the figures stand in its report |
+| Line and branch coverage | 90% each | lines 99.755% (814 of 816), branches 99.448% (360 of 362) in the partition's bench; the top's passes, its figures in its report | e5e98f7 (partition), df4d2d9 (top), sign-off runs |
 | Mutants caught, top | 85% (26 of 30) | 25 of 30 (83.3%) | df4d2d9, top sign-off run |
 | Mutants caught, partition | 85% | 22 of 30 (73.3%) | e5e98f7, partition sign-off run |
 | `ohp_port` utilization | 53% within 3 points | 53.5% placed, 58.95% routed | r15; `make check-floorplan`, `scripts/cell_mix.tcl` |
