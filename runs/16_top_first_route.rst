@@ -31,7 +31,7 @@ after 2 rounds and 2,725 after 30. The specification keeps the top's signals on 
 so the route stage now adds M8 with no capacity for global routing only and takes it out
 again before detailed routing (flow/top/global_route.tcl, post_global_route.tcl). Every call
 of the stage goes on with the overflow that is left, and the first pass stops after 5 rounds
-and 3 detailed-routing iterations, so that it reaches a GDS and sign-off in its time.
+and four detailed-routing iterations, so that it reaches a GDS and sign-off in its time.
 Antenna repair is left out at the top: the kit has no antenna rules and no diode cell, and in
 t16 the step, with nothing to repair, left the stage without its routes (EST-0005).
 

@@ -119,10 +119,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # call of the stage go on with the overflow left; post_global_route.tcl restores the range
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
-# With M7 free over the partitions, 2 rounds of rip-up and reroute left 11,428 overflow
-# (M7 6,221, M3 2,338) where 5 had left 151,393 without (run t16, runs/16). The first pass
-# stops after 5 rounds and 3 detailed-routing iterations, so that it reaches a GDS and
-# sign-off in the time it has; the violations left stand in the route report.
+# With M7 free over the partitions, 5 rounds of rip-up and reroute left 6,257 overflow
+# where they had left 151,393 without (run t16, runs/16). The first pass stops after 5
+# rounds and after detailed routing's iteration 3 (four iterations, 11,112 violations left
+# in t16), so that it reaches a GDS and sign-off in the time it has.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export DETAILED_ROUTE_END_ITERATION = 3
 # No antenna repair: the kit has no antenna rules and no diode cell (GRT-0246), and in run

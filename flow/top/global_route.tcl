@@ -16,9 +16,8 @@ set_global_routing_layer_adjustment M8 1.0
 source [file join [file dirname [info script]] off_partitions.tcl]
 
 # Every global_route call of the stage goes on with what overflow is left, so that the pass
-# reaches a GDS and the violations are listed: the flow gives -allow_congestion to its first
-# call only, through GLOBAL_ROUTE_ARGS, and its incremental call after the power recovery
-# would stop the stage (GRT-0116).
+# reaches a GDS and the violations are listed: the flow's first call and its incremental
+# call after the power recovery would each stop the stage on it (GRT-0116).
 if {[info commands global_route_stock] eq ""} {
   rename global_route global_route_stock
   proc global_route {args} {

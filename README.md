@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. The first full pass has reached a routed database and a GDS at both levels, and `signoff run` has been run on both in both modes; every miss stands in `signoff/pending`.
+The design is **not signed off**. The first full pass has reached a routed database and a GDS at both levels. `signoff run` has finished on the partition in both modes and on the top in func but for its clocks check, and the top's shift-mode run had reported only its first checks when this commit was made; every miss that has been reported stands in `signoff/pending`, and the pass stays open until the top's runs have ended.
 
 **RTL freeze** is declared as of this commit. The RTL last changed in commit 16bbafa, and none of this pass's reports asked for an RTL change that could be made and rebuilt in it: the timing misses below are being closed in the layout first. From here on an RTL change needs a report, a review finding or a failing test that asks for it, named in its commit.
 
