@@ -124,8 +124,17 @@ module gcc_extract
   end
 
   // A pop streak holds a write back for at most about 260 cycles, far less
-  // than the 956 words from one word 717 to the next.
-  assert property (@(posedge clk) !(write_rst_n && capture && write_busy));
+  // than the 956 words from one word 717 to the next. The bench check starts once the
+  // partition has seen its reset. In a gate-level top the reset arrives through the top's
+  // own registers, which hold their power-up state for the first cycles, and until it
+  // arrives this logic holds its own (gatesim of run t16).
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!reset_seen) !(write_rst_n && capture && write_busy));
+`endif
 
   always_ff @(posedge clk) begin
     if (!write_rst_n) begin

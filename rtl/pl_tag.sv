@@ -146,7 +146,16 @@ module pl_tag
     end
   end
 
+  // The bench checks below start once the partition has seen its reset. In a gate-level
+  // top the reset arrives through the top's own registers, which hold their power-up state
+  // for the first cycles, and until it arrives this logic holds its own (gatesim of run t16).
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!dp_rst_n) reset_seen <= 1'b1;
+
   // the commit reaches every slice at once, right after word 0 of the frame with mfas 0
-  assert property (@(posedge clk) disable iff (!dp_rst_n) commit == '0 || (commit == '1 && $past(frame_start && ds_mfas == 8'd0)));
+  assert property (@(posedge clk) disable iff (!dp_rst_n || !reset_seen) commit == '0 || (commit == '1 && $past(frame_start && ds_mfas == 8'd0)));
+`endif
 
 endmodule

@@ -481,10 +481,19 @@ module rsz_track
     assign working_owner[7*k +: 7] = owner;
   end
 
+  // The bench checks below start once the partition has seen its reset. In a gate-level
+  // top the reset arrives through the top's own registers, which hold their power-up state
+  // for the first cycles, and until it arrives this logic holds its own (gatesim of run t16).
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!dp_rst_n) reset_seen <= 1'b1;
+
   // the probe slot has one user at a time
-  assert property (@(posedge clk) disable iff (!dp_rst_n) !((pass_run || sweep_read || release_read) && record_run));
+  assert property (@(posedge clk) disable iff (!dp_rst_n || !reset_seen) !((pass_run || sweep_read || release_read) && record_run));
 
   // commit at word 0 of the frame with mfas 0, after the sweep has drained
-  assert property (@(posedge clk) disable iff (!dp_rst_n) !commit_now || (ds_mfas == 8'd0 && !(pass_run || sweep_read || sweep_write)));
+  assert property (@(posedge clk) disable iff (!dp_rst_n || !reset_seen) !commit_now || (ds_mfas == 8'd0 && !(pass_run || sweep_read || sweep_write)));
+`endif
 
 endmodule

@@ -152,8 +152,13 @@ if {$::env(FLAT_TOP_SPEF) eq "" || $::env(FLAT_PORT_SPEF) eq ""} {
     }
   }
 
-  # Drivers of nets that cross a partition's edge take the parasitics of one level only,
-  # so they count as unannotated here. The counts are reported, not judged.
+  # A net that crosses a partition's edge is split over the two SPEFs at the partition's
+  # pin, which is a hierarchical pin here, so neither part is attached to a driver inside
+  # the partition. Such nets are timed with their pin loads alone, and the top's drivers
+  # into a partition miss the partition's part. On t16 over r15 (func, SS) the 12,797
+  # unannotated drivers were 6,917 dummy loads of the trees, whose outputs drive nothing,
+  # 5,800 partition output drivers and 80 others; the 4,497 partly annotated ones were the
+  # top's drivers into the partitions. The counts are reported, not judged.
   utl::redirectStringBegin
   report_parasitic_annotation
   set annotation [utl::redirectStringEnd]

@@ -1,6 +1,8 @@
 include = "signoff/ohp_port.limits.toml"
 design = "designs/ohp_port.json"
-# the shift variant takes its power from the shift workload: -D suffix=-shift -D workload=test=shift -D power_mode=shift
+# The shift variant takes its power from the shift workload: -D suffix=-shift -D workload=test=shift
+# -D power_mode=shift. Each variant has its own name, so that a pending row can name the
+# variant whose drop misses.
 name = "ohp_port$suffix"
 patience = 4
 
@@ -87,7 +89,7 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
 [vars]
-suffix = ""
+suffix = "-func"
 workload = "test=workload,seed=1"
 power_mode = "func"
 

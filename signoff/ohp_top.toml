@@ -2,7 +2,7 @@ include = ["signoff/ohp_top.limits.toml", "signoff/ohp_top.bumps.toml"]
 design = "designs/ohp_top.json"
 # the shift variant takes its power from the shift workload: -D suffix=-shift -D workload=test=shift -D power_mode=shift
 name = "ohp_top$suffix"
-patience = 6
+patience = 12
 
 [files]
 synth = "build/top/results/asap7/ohp_top/base/1_2_yosys.v"
@@ -21,6 +21,8 @@ sdc = ["sdc/ohp_top_shift.sdc"]
 name = "ohp_port"
 lef = "build/port/views/ohp_port.lef"
 gds = "build/port/results/asap7/ohp_port/base/6_final.gds"
+# the partition's own sign-off in func, with its power from the func workload
+report = "build/signoff/ohp_port-func/report.json"
 lib = { slow = "build/port/views/ohp_port_slow.lib", typical = "build/port/views/ohp_port_typical.lib", fast = "build/port/views/ohp_port_fast.lib" }
 
 [[macro]]
@@ -44,6 +46,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["u_tst_ctrl.*.g_lockup.u_lockup.u_latch"]
+reason = "the lockup latches of the shift phase plan (Scan hand-off, shift phase plan): each follows an inbound retiming flop and hands the bit to the next, later shift phase; open while its own phase is low"
+
+[[allow]]
+what = "unread_input"
+names = ["host_in_last"]
+reason = "the host stream's last flag only marks packet ends: each 64-bit word is a whole request (opcode, target, address and write data, rtl/host_rx.sv), so the decoder needs no packet boundary"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_tst_ctrl.u_sync_rst.meta", "u_tst_ctrl.u_sync_rst.held"]
+modes = ["func"]
+reason = "the asynchronous reset reaches only the top's reset synchronizer, which releases it on clk_sys; the partitions and the top's units take the registered reset from it"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out", "u_tst_ctrl.g_seg[*].g_port[*].g_chain[*].u_scan_retime.g_return.g_out[*].d", "u_tst_ctrl.g_seg[*].g_port[*].g_chain[*].u_scan_retime.pin_out", "u_tst_ctrl.g_seg[*].g_top[*].g_chain.u_scan_retime.g_return.g_out[*].d", "u_tst_ctrl.g_seg[*].g_top[*].g_chain.u_scan_retime.pin_out"]
+reason = "scan path: the last flop of each chain (a partition's scan_out, a top register) feeds the chain's outbound retiming flop on a shift phase or the scan_out pin; data moves there only in shift, where test_mode puts the chain's flops on a shift phase (Scan hand-off, shift phase plan); in func nothing functional reads the retiming flops or scan_out, and the path has a bounded delay"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tst_ctrl.g_seg[*].g_port[*].g_chain[*].u_scan_retime.chain_in"]
+to = ["u_port*.scan_in"]
+reason = "scan path: the inbound retiming of each partition chain feeds the chain's first flop, whose scan input is selected only with scan_en high, in shift; in func scan_en is held low and the input is not read"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.dmp_tag[5]", "u_port*.dmp_tag[6]", "u_port*.dmp_tag[20]"]
+reason = "constant outputs of the partition: slice 0 carries slots 0 to 19 and slice 1 slots 20 to 39, so the top two slot bits of slice 0 and the top bit of slice 1 are always zero (listed as constant outputs in the partition's configuration); the partition's timing view gives them no clock arc"
 
 [sim]
 models = ["tb/models/dly_step.v"]

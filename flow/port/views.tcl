@@ -28,6 +28,41 @@ if {$corner eq ""} {
   # abstract
   write_abstract_lef -bloat_occupied_layers $out/ohp_port.lef
 
+  # The bloated obstructions start 43 nm above the die's lower edge. The top's database took
+  # its master from the early abstract, whose obstructions cover the whole die, and sign-off
+  # compares the two (run t16: 12 differences, one on each obstructed layer). An obstruction
+  # within 0.1 um of the die on every side is widened to the die, which blocks no less.
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_um [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr {double($value) / $dbu}
+  }]
+  set channel [open $out/ohp_port.lef r]
+  set lines [split [read $channel] \n]
+  close $channel
+  set in_obs 0
+  set widened 0
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+    if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0 }
+    if {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set near 1
+      foreach value [list $x0 $y0 $x1 $y1] edge $die_um {
+        if {abs($value - $edge) > 0.1} { set near 0 }
+      }
+      if {$near} {
+        set line "${indent}RECT  [join $die_um { }] ;"
+        incr widened
+      }
+    }
+    lappend result $line
+  }
+  set channel [open $out/ohp_port.lef w]
+  puts -nonewline $channel [join $result \n]
+  close $channel
+  utl::info FLW 992 "$widened obstructions widened to the die [join $die_um { }]"
+
   # netlist without taps, fill and decap, which have no signal pin
   set physical {}
   foreach library [[ord::get_db] getLibs] {
