@@ -60,6 +60,9 @@ export SCAN_MAX_FLOPS = 443
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export POST_DETAIL_PLACE_TCL = $(PORT_FLOW_DIR)/post_place.tcl
+# Repair aims 20% under the kit's 320 ps slew limit. Routed, r15 left 147 pins over it at SS,
+# up to 0.390 ns, on nets that placement had estimated inside it.
+export SLEW_MARGIN = 20
 
 # clock tree
 # port budgets count from the tree's mean arrival, so the SDC is read again before timing repair

@@ -172,7 +172,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Side pins are grouped by slice, slice 0 northmost, and within a slice valid first, then
-# tag, then data from bit 0. Layers alternate pin by pin.
+# tag, then data from bit 0. Where a rule gives two layers, they alternate pin by pin.
 set bus_rank {valid 0 tag 1 data 2}
 set placed {}
 foreach edge {west east} {

@@ -35,9 +35,13 @@ set ::plan_sram_channel 4.0
 set ::plan_macro_orient R0
 
 # pins: the first rule that matches a port's name gives its edge and layers
+# Side pins stay on M4 alone. The top mirrors every other partition (MX), and no origin
+# puts a mirrored copy on both the M4 and the M6 tracks, whose offsets differ by 8 nm modulo
+# their common 16 nm. In t16 the M6 pins of the four mirrored copies lay off the top's
+# tracks, and about 5,000 of the 11,112 detailed-route violations sat at their side edges.
 set ::plan_pin_rules {
-  {^fec_ west {M4 M6}}
-  {^dmp_ east {M4 M6}}
+  {^fec_ west {M4}}
+  {^dmp_ east {M4}}
   {.* north {M5}}
 }
 

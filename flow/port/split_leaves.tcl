@@ -6,8 +6,10 @@
 # 78 um of half-perimeter. Routed, such a leaf had 40 fF and 106 ps of wire delay, a clock
 # slew of 319 ps at TT and hold misses into the rows (runs/15).
 #
-# A leaf is split when it drives more than split_sinks register clock pins, or when the
-# half-perimeter of its pins exceeds split_span um. Its pins are clustered by k-means on
+# A leaf is split when it drives more than split_sinks clock pins, or when the
+# half-perimeter of its pins exceeds split_span um. Leaves that carry a memory's clock pin
+# are split too: in r15 such a leaf drove five registers and a register file across about
+# 40 x 30 um, and its clock slew was 166.7 ps at TT. Its pins are clustered by k-means on
 # their locations, into ceil(pins / split_size) clusters at least, and more until every
 # cluster's half-perimeter is within split_span.
 
@@ -84,13 +86,14 @@ proc split_leaves::run {} {
     set master [$buffer getMaster]
     if {![string match BUF* [$master getName]]} continue
 
-    # every load a register's or a clock gate's clock pin, and no memory
+    # every load a register's, a clock gate's or a memory's clock pin
     set loads {}
     set leaf 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set load_master [[$iterm getInst] getMaster]
-      if {[$load_master isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+      set pin_name [[$iterm getMTerm] getName]
+      if {!([$load_master isBlock] ? [regexp {^[rw]?clk$} $pin_name] : $pin_name eq "CLK")} {
         set leaf 0
         break
       }
@@ -98,10 +101,12 @@ proc split_leaves::run {} {
     }
     if {!$leaf || [llength $loads] < 2} continue
 
+    # A memory's clock pin lies on its west edge, far from its origin, so every load is
+    # placed by its pin.
     set points {}
     set index 0
     foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [$iterm getAvgXY] found x y
       lappend points [list $x $y $index]
       incr index
     }
