@@ -298,7 +298,7 @@ def omfi_back(config, frame):
 
 def case_resize():
     rng = random.Random(4)
-    case = Case('resize', 24 * FULL + 400, 4)
+    case = Case('resize', 27 * FULL + 400, 4)
     for p in range(8):
         plain_port(case, p, rng, 245, 239)
     ports = case.ports
@@ -311,19 +311,35 @@ def case_resize():
         config.msi_tables[0] = list(config.owners)
         omfi_back(config, 7)
 
-    # two successive resizes with a soft reset between them
+    # two successive resizes with a soft reset between them. In the first, a second client
+    # arms only once its slot is acknowledged again, and five more hold contexts 2 to 6, the
+    # last with unacknowledged slots, until the soft reset frees them.
     resize(ports[0], 6, 0, CTRL_ADD, 7)
+    resize(ports[0], 6, 1, CTRL_ADD, 10, tsgs=0)
     resize(ports[0], 6, 2, CTRL_ADD, 7)
+    resize(ports[0], 6, 3, CTRL_ADD, 10)
+    resize(ports[0], 7, 0, CTRL_ADD, 30)
     resize(ports[0], 7, 1, CTRL_REMOVE, 7)
+    resize(ports[0], 7, 2, CTRL_ADD, 31)
+    resize(ports[0], 7, 3, CTRL_ADD, 32)
     resize(ports[0], 9, 0, CTRL_NORM, 7)
+    resize(ports[0], 9, 1, CTRL_ADD, 10)
+    resize(ports[0], 9, 2, CTRL_ADD, 33)
+    resize(ports[0], 9, 3, CTRL_NORM, 10)
+    resize(ports[0], 10, 0, CTRL_ADD, 34, tsgs=0)
+    resize(ports[0], 10, 1, CTRL_ADD, 34, tsgs=0)
     timing0 = timing_of(ports[0], case.cycles)
     reset0 = timing0.fas_time(11, 0) + 300
     case.soft_reset(0, reset0, reset0 + 100)
-    ports[0].mfas_jumps.append((12, 246))
-    omfi_back(ports[0], 18)
-    resize(ports[0], 17, 1, CTRL_ADD, 9)
-    resize(ports[0], 17, 3, CTRL_ADD, 9)
-    resize(ports[0], 20, 1, CTRL_NORM, 9)
+
+    # in the second, eight clients take every context again and contexts 4 and 6 commit
+    ports[0].mfas_jumps.append((12, 244))
+    omfi_back(ports[0], 19)
+    for s in range(4):
+        resize(ports[0], 17, s, CTRL_ADD, 40 + s)
+        resize(ports[0], 18, s, CTRL_ADD, 44 + s)
+    resize(ports[0], 21, 0, CTRL_NORM, 44)
+    resize(ports[0], 21, 2, CTRL_NORM, 46)
 
     # two contexts commit at one boundary, the lower one wins slot 45
     resize(ports[1], 6, 0, CTRL_ADD, 7)
@@ -397,11 +413,11 @@ def case_resize():
     start_tables(case)
     timing7 = timing_of(ports[7], case.cycles)
     status_reads(case, timing7.fas_time(12, 0) + 600, (4, 5), registers=(0x002, 0x003), step=30)
-    end = timing7.fas_time(23, 0) + 300
+    end = timing7.fas_time(25, 0) + 300
     cycle = status_reads(case, end, range(8), step=14)
     cycle = counter_reads(case, cycle, range(8))
-    for port, slots in ((0, (5, 26, 45, 34, 74, 6)), (1, (5, 25, 45, 65, 26)), (3, (5, 25, 45, 65, 52)),
-                        (4, (5, 25)), (5, (5, 25, 45)), (6, (25, 5)), (7, (45, 65, 54))):
+    for port, slots in ((0, (5, 25, 26, 45, 65, 34, 74, 6, 14, 54)), (1, (5, 25, 45, 65, 26)),
+                        (3, (5, 25, 45, 65, 52)), (4, (5, 25)), (5, (5, 25, 45)), (6, (25, 5)), (7, (45, 65, 54))):
         cycle = table_reads(case, cycle, port, slots, step=14)
     return case
 
@@ -518,10 +534,10 @@ def case_bip_psi_host():
     case.params[PARAM_BISECT_PORTS] = (7 << 8) | 4
     case.params[PARAM_OREADY_RANDOM] = (timing0.fas_time(2, 0) << 32) | timing0.fas_time(17, 0)
 
-    # psi reads around the check, then results
+    # psi reads around the check, 13 cycles apart so that some meet a check read and wait, then results
     check = timing0.ds_time(26, 0)
     for i, address in enumerate((3, 4, 5, 9, 12, 16, 20)):
-        case.read(check - 20 + 12 * i, 0, 0x200 + address)
+        case.read(check - 20 + 13 * i, 0, 0x200 + address)
     # every checked address of every port, some twice, since a read must leave the word as it was
     cycle = psi_reads(case, check + 300, range(8), [0] + list(range(2, 22)) + [0, 11], step=15)
     for port in range(8):
@@ -674,9 +690,14 @@ def case_resets():
             cycle += 12
         cycle = table_reads(case, cycle, port, sorted(set((0, 79)) | set(range(port, SLOTS, 8))))
 
-    # the owner tables of the upper ports stay at their reset value while they relock
+    # the owner tables of the upper ports stay at their reset value while they relock, and
+    # the whole working copy of one of them is read meanwhile
     for port in range(8):
         case.host_table(cycle + 100 if port < 4 else timing.fas_time(13, 0) - 300, port)
+    cycle += 100 + 4 * SLOTS + 40
+    for slot in range(SLOTS):
+        case.read(cycle, 4, 0x180 + slot)
+        cycle += 12
 
     both = timing.fas_time(13, 0) + rng.randrange(700)
     for port in (4, 5):

@@ -16,9 +16,9 @@ CHECKS_TOP_SPEF ?= $(CHECKS_TOP_SIGNOFF)/parasitics/$$corner.spef
 
 CHECKS_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS)
 
-.PHONY: own-checks own-checks-bad xprop-check scan-shift-sim flat-timing clock-skew cell-mix bist-gate-sim
+.PHONY: own-checks own-checks-bad xprop-check scan-shift-sim flat-timing clock-skew cell-mix bist-gate-sim timing-audit
 
-own-checks: xprop-check scan-shift-sim flat-timing clock-skew cell-mix bist-gate-sim
+own-checks: xprop-check scan-shift-sim flat-timing clock-skew cell-mix bist-gate-sim timing-audit
 
 xprop-check:
 	scripts/xprop_check --work $(CHECKS_WORK)/xprop
@@ -49,6 +49,33 @@ flat-timing clock-skew:
 	done; \
 	exit $$status
 
+# The top's clocks, constraints and exceptions where sign-off's own audit of them cannot end
+# in a session: six sessions side by side, one for each mode and corner, on sign-off's
+# layout and parasitics and the partition's timing views. A shift session takes about
+# half an hour.
+CHECKS_PORT_VIEWS ?= $(CURDIR)/build/port/views
+AUDIT_TOP = FLOW_HOME=$(FLOW_HOME) AUDIT_DESIGN=ohp_top AUDIT_ODB=$(CHECKS_TOP_SIGNOFF)/layout/final.odb
+
+timing-audit:
+	@mkdir -p $(CHECKS_WORK)/$@; \
+	for mode in func shift; do \
+	  for corner in SS:slow TT:typical FF:fast; do \
+	    session=$(CHECKS_WORK)/$@/$${mode}_$${corner%:*}; \
+	    ( env $(AUDIT_TOP) AUDIT_MODE=$$mode AUDIT_CORNER=$${corner%:*} AUDIT_WORK=$(CHECKS_WORK)/$@ \
+	        AUDIT_SPEF=$(CHECKS_TOP_SIGNOFF)/parasitics/$${corner%:*}.spef \
+	        AUDIT_VIEWS=$(CHECKS_PORT_VIEWS)/ohp_port_$${corner#*:}.lib \
+	        openroad -no_init -no_splash -exit -threads 2 scripts/timing_audit.tcl > $$session.log 2>&1; \
+	      echo $$? > $$session.status ) & \
+	  done; \
+	done; \
+	wait; \
+	status=0; \
+	for session in $(CHECKS_WORK)/$@/*_[STF][ST].log; do \
+	  grep -E '^(FIGURE|FAIL|PASS)' $$session || tail -n 5 $$session; \
+	  [ "$$(cat $${session%.log}.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
 cell-mix:
 	env CELL_MIX_ODB=$(CHECKS_PORT_ODB) CELL_MIX_KEEPOUT="100 38 120 62" $(CHECKS_OPENROAD) scripts/cell_mix.tcl
 	env CELL_MIX_ODB=$(CHECKS_TOP_ODB) $(CHECKS_OPENROAD) scripts/cell_mix.tcl
@@ -59,9 +86,15 @@ $(CHECKS_WORK)/port_place.v: $(CHECKS_PORT_RESULTS)/3_place.odb
 	echo 'read_db $<; write_verilog $@' | $(CHECKS_OPENROAD)
 
 # Each script must fail on a bad input: a unit without one reset, a chain cut at one flop,
-# a netlist cut short, a partition with most of its cells on SLVT, and a routed partition
-# whose buffers all carry the names of hold buffers (16% of cell area in r15).
+# a netlist cut short, a partition with most of its cells on SLVT, a routed partition
+# whose buffers all carry the names of hold buffers (16% of cell area in r15), and the
+# audit's three below.
 CHECKS_BAD = $(CHECKS_WORK)/bad
+
+# The audit's bad inputs are made on the partition in func at SS, where it passes: an
+# exception whose comment is gone, inputs with no delay, and a 5 ps bound on port registers.
+AUDIT_PORT_SS = FLOW_HOME=$(FLOW_HOME) AUDIT_DESIGN=ohp_port AUDIT_MODE=func AUDIT_CORNER=SS \
+  AUDIT_ODB=$(CHECKS_PORT_SIGNOFF)/layout/final.odb AUDIT_SPEF=$(CHECKS_PORT_SIGNOFF)/parasitics/SS.spef
 
 own-checks-bad: $(CHECKS_WORK)/port_place.v
 	@mkdir -p $(CHECKS_BAD)
@@ -88,6 +121,18 @@ own-checks-bad: $(CHECKS_WORK)/port_place.v
 	  '}' \
 	  'write_db $(CHECKS_BAD)/port_hold.odb' | $(CHECKS_OPENROAD)
 	! env CELL_MIX_ODB=$(CHECKS_BAD)/port_hold.odb CELL_MIX_KEEPOUT="100 38 120 62" $(CHECKS_OPENROAD) scripts/cell_mix.tcl
+	env $(AUDIT_PORT_SS) AUDIT_WORK=$(CHECKS_BAD)/audit_good $(CHECKS_OPENROAD) scripts/timing_audit.tcl
+	sed '/^# The scan pins and the clk_sys flops/d; /^# is bounded by one shift period/d' sdc/ohp_port_func.sdc > $(CHECKS_BAD)/uncommented.sdc
+	env $(AUDIT_PORT_SS) AUDIT_WORK=$(CHECKS_BAD)/audit AUDIT_SDC=$(CHECKS_BAD)/uncommented.sdc \
+	  $(CHECKS_OPENROAD) scripts/timing_audit.tcl | tee $(CHECKS_BAD)/audit_uncommented.log; \
+	  grep -q '^FAIL exception without a comment' $(CHECKS_BAD)/audit_uncommented.log
+	sed '/^set_input_delay.*fec_inputs/d' sdc/ohp_port_func.sdc > $(CHECKS_BAD)/unconstrained.sdc
+	env $(AUDIT_PORT_SS) AUDIT_WORK=$(CHECKS_BAD)/audit AUDIT_SDC=$(CHECKS_BAD)/unconstrained.sdc \
+	  $(CHECKS_OPENROAD) scripts/timing_audit.tcl | tee $(CHECKS_BAD)/audit_unconstrained.log; \
+	  grep -q '^FAIL check_setup' $(CHECKS_BAD)/audit_unconstrained.log
+	env $(AUDIT_PORT_SS) AUDIT_WORK=$(CHECKS_BAD)/audit AUDIT_PORT_TOLERANCE_PS=5 \
+	  $(CHECKS_OPENROAD) scripts/timing_audit.tcl | tee $(CHECKS_BAD)/audit_tolerance.log; \
+	  grep -q '^FAIL port registers' $(CHECKS_BAD)/audit_tolerance.log
 	sed 's/mem\[addr_in\] <= wd_in;/mem[addr_in] <= wd_in | 16;/' tb/macros/fakeram7_256x32.v > $(CHECKS_BAD)/fakeram7_256x32.v
 	! scripts/bist_gate_sim --top $(CHECKS_BIST_TOP) --port $(CHECKS_BIST_PORT) --threads $(CHECKS_BIST_THREADS) \
 	  --macro-model-override $(CHECKS_BAD)/fakeram7_256x32.v --work $(CHECKS_BAD)/bist

@@ -1,0 +1,137 @@
+Top sign-off on t16: items mended without a layout, the port audit, and the routing's causes
+===========================================================================================
+
+The top's layout is still t16 (flow of commit cb761ca) over the partition's r15. This pass
+finished its sign-off in both modes where the command could end, mended the items that need
+no new layout, and traced what the next layout must change.
+
+Items mended without a new layout
+---------------------------------
+
+* ``structure``: the 264 lockup latches of the shift phase plan and ``host_in_last``, which
+  only marks packet ends, are listed under ``[[allow]]`` with their reasons.
+* ``crossings``: the reset into the top's synchronizer is listed as a reset crossing in
+  ``func``. The scan paths between the clk_sys chains and the shift-phase retiming flops, and
+  the three constant tag bits of each partition, are listed as ``other`` and ``static`` with
+  their reasons. The scheme ``other`` is taken on its reason and not verified.
+* ``macros``: write_abstract_lef starts its bloated obstructions 43 nm above the die's lower
+  edge. The top's database had taken its master from the early abstract, whose obstructions
+  cover the whole die, and sign-off counted 12 differences, one for each obstructed layer.
+  ``flow/port/views.tcl`` now widens an obstruction that lies within 0.1 um of the die to the
+  die. The abstract was written again from r15's ``6_final.odb``; only those 12 lines changed.
+* ``gatesim``: in all 16 runs the partition's assertion on the tag commit fired at the first
+  clock. The top's reset stage registers start at their random power-up value, and the
+  partition runs on its own state for the cycles before the reset reaches it. The three
+  assertion blocks of the partition (``pl_tag``, ``rsz_track``, ``gcc_extract``) now start
+  once a reset has been seen, in code that synthesis leaves out (``-D SYNTHESIS``,
+  ``--ignore-assertions``). The partition synthesized again from the changed RTL gave a
+  netlist equal to r15's but for 388 source-line attributes, so r15's layout stands for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on t16
+     - Before (df4d2d9)
+     - After (this commit's configuration)
+   * - structure
+     - 264 latches and one input not listed
+     - pass (build/signoff/ohp_top_cfg)
+   * - crossings
+     - 364 unlisted
+     - pass, 3 entries taken on their reason
+   * - macros
+     - 12 differences in the partition's LEF
+     - pass
+   * - gatesim
+     - 0 of 16 runs
+     - 16 of 16 (build/signoff/top_gatesim)
+
+The top's timing audit
+----------------------
+
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` rest on one audit session for each
+mode. At the top it did not end: in its first 18 minutes in ``func`` it passed 4,552 of the
+4,576 outputs and 290 of about 4,400 inputs. In sta on t16's netlist and SS parasitics, one
+path search from an input port took 2.7 to 3.0 s whether or not its delay had a reference
+pin, and one to an output port at most 6 ms, so the inputs alone take 3.4 hours in each
+mode. Both runs of ``--only timing,project`` (func and shift variants) were
+stopped after their slack, electrical, corners and parasitics checks had reported. These four
+checks stand as 'tool:' rows in the pending list.
+
+In their place the project's own ``make timing-audit`` (``scripts/timing_audit.tcl``) runs
+six sessions, one for each mode and corner, on sign-off's layout and parasitics with the
+partition's timing views. It judges:
+
+* ``check_setup`` with unconstrained endpoints, multiple clocks, missing clocks, loops and
+  generated clocks;
+* the clock slew at every register's clock pin at TT, against 60 ps;
+* the clock latency of each register on a port path, where the register's clock is the one
+  the port is timed against, against the clock's mean over all registers, within 5% of the
+  period or 30 ps;
+* a comment on every exception and a ``-from``, ``-to`` or ``-through`` on every path
+  exception of the mode's SDC.
+
+It does not compare the SDC's periods, uncertainties, derates and budgets with the
+specification's limits, and does not check that every exception matches a path. On the
+partition (r15, func) it read the same worst clock slew as sign-off's ``clocks``, 166.7 ps at
+``u_dsk_buffer.sof_addr[22]``, and passed at SS, as sign-off's four checks did. It failed on
+three bad inputs there: an exception whose comment was removed, the fec inputs with no input
+delay, and a port-register bound of 5 ps.
+
+On t16 (func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - check_setup
+     - 7,151 register and latch clock pins with more than one clock; 24 unconstrained endpoints
+     - the same
+     - the same
+   * - clock slew at TT
+     -
+     - 96.0 ps at a partition chain's inbound retiming flop, 38 of 8,121 pins over 60 ps
+     -
+   * - port registers, worst
+     - 56.6 ps at the reset synchronizer's ``held`` behind ``host_in_ready``; every host port over 48.4 ps
+     - within
+     - within
+
+The 7,151 pins are the partitions' registers behind the clock multiplexers. The timer does not
+block the unselected input of the AO22 that ``clk_mux2`` is built from, so in ``func`` the shift
+phases reach every register behind a multiplexer as well as clk_sys, and clk_sys does in
+``shift``. A ``set_disable_timing`` on that input in each mode's SDC would remove them. The 24
+endpoints are the partitions' constant tag bits, which have no arc in the timing view.
+
+Where the top's routing fails
+-----------------------------
+
+Of t16's 11,112 detailed-route violations, 6,216 lie over the four mirrored partitions (P1,
+P3, P5, P7), most of them on M6 and M4 within 2 um of the partitions' side edges, and 1,542 in
+the west edge strip, where the ``fec`` ports meet VSS. The mirrored copies are placed on the
+M4 tracks, and their M6 side pins lie 8 nm off the top's M6 tracks. The two layers' track
+offsets differ by 8 nm modulo their common 16 nm, so no origin suits both. Each mirrored copy
+has 544 side pins on M6, and detailed routing warned of them (DRT-0418) up to its limit of
+1,000 messages. The partition's side pins are now all on M4
+(``flow/port/plan.tcl``), in the flow for its next run.
+
+Of the 1,823 nets that cross a partition (t16 tree database), 1,775 lie east of x = 100 um,
+because the partitions' north pins for configuration, GCC and BIST sit over their east half and
+the spine cells follow them: 606 nets of the GCC collector, 483 of the test controller and
+418 of the configuration fabric. P3 and P4 each carry about 400. M7 over the east half has
+about 1,400 tracks less the supply stubs, and global routing left 2,182 overflow on M7
+(runs/16).
+
+More iterations of detailed routing on t16's routed database, with nothing changed, stopped
+after 6 minutes with DRT-1231 (no access point) on a counter's scan-enable pin, so that
+experiment gave no count.
+
+Not run or not judged
+---------------------
+
+The top's ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` (above). The top's project
+checks ``levels``, ``goals`` and ``record`` need the bench's figures and the partition's
+report, and were run with the bench at the end of the pass (README).
