@@ -125,6 +125,14 @@ the spine cells follow them: 606 nets of the GCC collector, 483 of the test cont
 about 1,400 tracks less the supply stubs, and global routing left 2,182 overflow on M7
 (runs/16).
 
+The partition's next run, r16 (flow of commit 844ea9e, variant ``r16``), put every side pin on
+M4, split the 97 leaves that were too wide, now with the memories' clock pins among their
+loads (379 buffers), and repaired to 20% under the slew limit. Global routing left no
+overflow and detailed routing no violation. The flow's final report gives setup -61.9 ps at
+SS on the host read path (``cfg_addr[0]`` to ``cfg_rdata[5]``), 15 hold endpoints short, and
+9,550 um2 with the macros (57%). It has not been signed off, and its views
+(``build/port/views_r16``) feed the top's next run.
+
 More iterations of detailed routing on t16's routed database, with nothing changed, stopped
 after 6 minutes with DRT-1231 (no access point) on a counter's scan-enable pin, so that
 experiment gave no count.

@@ -287,3 +287,23 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 11,112
      - 7,006 um2 (top cells only)
      - 16
+   * - ``ohp_top`` t16 signed off again with the configuration mended (no new layout)
+     - d0c7538
+     - sign-off in both modes; clocks, sdc, constrained and exceptions not ended
+     - -483.1 ps
+     - -168.9 ns
+     - -68.9 ps at SS, -22.0 ps at FF
+     - 
+     - 11,112
+     - 
+     - 17
+   * - ``ohp_port`` r16, side pins on M4 alone, memory clock leaves split, slew margin 20%
+     - 844ea9e
+     - GDS, no detailed-route violation
+     - -61.9 ps (flow's final report)
+     - -1.29 ns (flow)
+     - 15 endpoints at the flow's finish; 3,558 + 373 buffers
+     - 0
+     - 0
+     - 9,550 um2 with macros (flow)
+     - 17
