@@ -52,7 +52,7 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-signoff-port: port-final port-views
+signoff-port: macro-views port-final port-views
 	@status=0; \
 	signoff run signoff/ohp_port.toml || status=1; \
 	signoff run signoff/ohp_port.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift || status=1; \
@@ -62,8 +62,9 @@ signoff-port: port-final port-views
 port-views-ready:
 	@test -f $(TOP_PORT_VIEWS)/ohp_port.gds || { echo "signoff-top: the partition's views are missing, run make signoff-port first"; exit 1; }
 
-signoff-top: port-views-ready top-final
+signoff-top: macro-views port-views-ready top-final
 	@status=0; \
 	signoff run signoff/ohp_top.toml || status=1; \
-	signoff run signoff/ohp_top.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift || status=1; \
+	signoff run signoff/ohp_top.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift \
+	  -D port_run=ohp_port-shift || status=1; \
 	exit $$status

@@ -106,6 +106,20 @@ phases reach every register behind a multiplexer as well as clk_sys, and clk_sys
 ``shift``. A ``set_disable_timing`` on that input in each mode's SDC would remove them. The 24
 endpoints are the partitions' constant tag bits, which have no arc in the timing view.
 
+Memory power
+------------
+
+The plan counts each register file at 1.5 mW and each other memory at 0.6 mW, and the
+limits add those figures to each instance. Sign-off had read the kit's Liberty of the
+memories as well, whose placeholder internal power of 1.345 pJ on each clock edge of each
+clock pin came on top: the partition's power with the func workload was 87.4 mW, 65.0 mW of
+it in the memories, where the plan's figures give 13.2 mW. The top had counted each partition
+at 34.22 mW, the figure of the partition's shift-workload run, in both of its variants; with
+each at its func figure of 87.42 mW the top's drop in func was 4.75% on VDD and 4.38% on VSS
+against 2% (build/signoff/ohp_top_power). Both configurations now name run-time copies of the
+memories' Liberty without internal power and leakage (``make macro-views``), and the top takes
+each partition's power from the partition's run of the same workload.
+
 Where the top's routing fails
 -----------------------------
 

@@ -3,7 +3,7 @@ CHECKS_THREADS ?= 3
 CHECKS_PORT_RESULTS ?= $(CURDIR)/build/port/results/asap7/ohp_port/base
 CHECKS_TOP_RESULTS ?= $(CURDIR)/build/top/results/asap7/ohp_top/base
 CHECKS_PORT_SIGNOFF ?= $(CURDIR)/build/signoff/ohp_port-func
-CHECKS_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/ohp_top
+CHECKS_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/ohp_top-func
 
 # final views of each level, as the flow and sign-off leave them
 CHECKS_PORT_ODB ?= $(CHECKS_PORT_RESULTS)/6_final.odb

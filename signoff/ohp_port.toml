@@ -60,18 +60,24 @@ load_ff = 4.0
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+# run-time copy that counts no power of its own, made by flow/port/port.mk
+lib = "build/port/lib/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 # run-time copy with its supply stripes set back from the pins, made by flow/port/port.mk
 lef = "build/port/lef/fakeram7_256x32.lef"
 model = ["tb/macros/fakeram7_256x32.v"]
+# run-time copy that counts no power of its own, made by flow/port/port.mk
+lib = "build/port/lib/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 # run-time copy with its supply stripes set back from the pins, made by flow/port/port.mk
 lef = "build/port/lef/fakeram_256x64.lef"
 model = ["tb/macros/fakeram_256x64.v"]
+# run-time copy that counts no power of its own, made by flow/port/port.mk
+lib = "build/port/lib/fakeram_256x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,6 +1,9 @@
 include = ["signoff/ohp_top.limits.toml", "signoff/ohp_top.bumps.toml"]
 design = "designs/ohp_top.json"
-# the shift variant takes its power from the shift workload: -D suffix=-shift -D workload=test=shift -D power_mode=shift
+# The shift variant takes its power from the shift workload, and each partition counts with
+# the power of its own shift run: -D suffix=-shift -D workload=test=shift -D power_mode=shift
+# -D port_run=ohp_port-shift. Each variant has its own name, so that a pending row can name
+# the variant whose drop misses.
 name = "ohp_top$suffix"
 patience = 12
 
@@ -21,25 +24,31 @@ sdc = ["sdc/ohp_top_shift.sdc"]
 name = "ohp_port"
 lef = "build/port/views/ohp_port.lef"
 gds = "build/port/results/asap7/ohp_port/base/6_final.gds"
-# the partition's own sign-off in func, with its power from the func workload
-report = "build/signoff/ohp_port-func/report.json"
+# the partition's own sign-off in the same workload, whose power each copy counts with
+report = "build/signoff/$port_run/report.json"
 lib = { slow = "build/port/views/ohp_port_slow.lib", typical = "build/port/views/ohp_port_typical.lib", fast = "build/port/views/ohp_port_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+# run-time copy that counts no power of its own, made by flow/port/port.mk
+lib = "build/port/lib/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 # run-time copy with its supply stripes set back from the pins, made by flow/port/port.mk
 lef = "build/port/lef/fakeram7_256x32.lef"
 model = ["tb/macros/fakeram7_256x32.v"]
+# run-time copy that counts no power of its own, made by flow/port/port.mk
+lib = "build/port/lib/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 # run-time copy with its supply stripes set back from the pins, made by flow/port/port.mk
 lef = "build/port/lef/fakeram_256x64.lef"
 model = ["tb/macros/fakeram_256x64.v"]
+# run-time copy that counts no power of its own, made by flow/port/port.mk
+lib = "build/port/lib/fakeram_256x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -95,6 +104,7 @@ module = "dly_step"
 reason = "the delay steps are chains of kit delay cells whose delays are their function"
 
 [vars]
-suffix = ""
+suffix = "-func"
+port_run = "ohp_port-func"
 workload = "test=workload,seed=1"
 power_mode = "func"

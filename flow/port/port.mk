@@ -30,7 +30,22 @@ $(PORT_LEF_DIR)/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef
 	  /^ *END (VDD|VSS)/ { supply = 0 } { print }' $< > $@
 	@! grep -A30 -E '^ *PIN (VDD|VSS)' $@ | grep -q 'RECT 0.048 ' || { echo "$@: stripes left at 48 nm"; exit 1; }
 
-port-lefs: $(PORT_LEFS)
+# Run-time copies of the memories' Liberty for sign-off. The kit's models carry placeholder
+# internal power (about 2.7 pJ a cycle on each clock pin) and leakage. The specification
+# counts each memory at a fixed figure instead (macro_mw of the limits), so the copies keep
+# timing and pins and drop all power.
+PORT_LIB_DIR = $(PORT_WORK)/lib
+PORT_MACRO_LIBS = $(addprefix $(PORT_LIB_DIR)/,fakeregfile_64x64.lib fakeram7_256x32.lib fakeram_256x64.lib)
+
+$(PORT_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	awk 'skip { depth += gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) skip = 0; next } \
+	  /internal_power *\( *\) *{/ { skip = 1; depth = gsub(/{/, "{") - gsub(/}/, "}"); if (depth <= 0) skip = 0; next } \
+	  /^ *cell_leakage_power *:/ { sub(/:.*;/, ": 0;") } { print }' $< > $@
+	@! grep -q internal_power $@ || { echo "$@: internal power left"; exit 1; }
+	@grep -q 'cell_leakage_power : 0;' $@ || { echo "$@: no leakage figure found"; exit 1; }
+
+macro-views: $(PORT_LEFS) $(PORT_MACRO_LIBS)
 
 # stage inputs
 PORT_RTL = $(or $(VERILOG_FILES),$(addprefix $(CURDIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CURDIR)/designs/ohp_port.json)))
@@ -54,7 +69,7 @@ port_stage = @mkdir -p $(PORT_STAMPS); \
     rm -f $(PORT_STAMPS)/$(1) && $(PORT_ORFS) $(4) && echo "$$hash" > $(PORT_STAMPS)/$(1); \
   fi
 
-.PHONY: port-lefs port-synth port-floorplan port-place port-cts port-route port-route-repair port-final check-floorplan
+.PHONY: macro-views port-synth port-floorplan port-place port-cts port-route port-route-repair port-final check-floorplan
 
 port-synth: $(PORT_LEFS)
 	$(call port_stage,synth,,$(PORT_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
