@@ -78,6 +78,11 @@ partition (r15, func) it read the same worst clock slew as sign-off's ``clocks``
 three bad inputs there: an exception whose comment was removed, the fec inputs with no input
 delay, and a port-register bound of 5 ps.
 
+From ``make timing-audit`` on t16 (``build/checks/timing-audit/func_SS.log``)::
+
+    FAIL check_setup in func at SS: Warning: There are 7151 register/latch pins with multiple clocks.; Warning: There are 24 unconstrained endpoints.
+    FAIL port registers in func at SS: 56.6 ps off their clock's mean, host_in_ready at u_tst_ctrl/u_sync_rst/held$_DFF_PN0_ on clk_sys; ports host_in_ready, host_in_valid, host_out_last, host_out_ready, host_out_valid, host_in_data, host_out_data
+
 On t16 (func):
 
 .. list-table::
@@ -120,6 +125,38 @@ against 2% (build/signoff/ohp_top_power). Both configurations now name run-time 
 memories' Liberty without internal power and leakage (``make macro-views``), and the top takes
 each partition's power from the partition's run of the same workload.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run
+     - Power before
+     - Drop before
+     - Power after (commit e007260)
+     - Drop after
+   * - partition, func workload
+     - 87.4 mW (memories 65.0)
+     - 0.559% (limit 0.4)
+     - 36.0 mW (memories 13.6)
+     - 0.348%
+   * - partition, shift workload
+     - 34.2 mW
+     - 0.209%
+     - 23.2 mW
+     - 0.116%
+   * - top, func workload
+     - 715.5 mW (partitions at 87.42; t16's first sign-off had taken 34.22)
+     - 4.75% (limit 2); 1.86% in t16's first sign-off
+     - 304.3 mW (partitions at 36.02)
+     - 1.958%
+   * - top, shift workload
+     - partitions at 34.22
+     - 1.86%
+     - 197.2 mW (partitions at 23.22)
+     - 1.263%
+
+The top's func drop passes with 0.04 points to spare, at the bump column over the register
+files. It is judged at the measured power, which the limit already derates by 1.25.
+
 Where the top's routing fails
 -----------------------------
 
@@ -146,6 +183,46 @@ overflow and detailed routing no violation. The flow's final report gives setup 
 SS on the host read path (``cfg_addr[0]`` to ``cfg_rdata[5]``), 15 hold endpoints short, and
 9,550 um2 with the macros (57%). It has not been signed off, and its views
 (``build/port/views_r16``) feed the top's next run.
+
+The top's next run, t17 (variant ``t17``, the top's flow unchanged, over r16's views in
+``build/port/views_r16``), confirms the pin fix and shows what is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - t16 over r15
+     - t17 over r16
+   * - global-route overflow after 5 rounds
+     - 6,257 (M7 2,182)
+     - 4,929 (M7 2,604, M6 890, M5 882)
+   * - partition pins off the routing grid (DRT-0418)
+     - about 2,176
+     - 0
+   * - detailed-route violations after 4 iterations
+     - 11,112
+     - 7,040
+   * - of them at a partition's side edge
+     - most of 6,216 over the mirrored copies
+     - 21
+   * - in the west edge strip (``fec`` ports against VSS)
+     - 1,542
+     - 2,332
+   * - over the middle partitions P3 and P4
+     - 2,762
+     - 2,923
+
+From t17's global route (``5_1_grt.log``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M5              570814         75379           13.21%             0 /  1 / 882
+    M6              372699        101203           27.15%             4 /  1 / 890
+    M7             1415185        177294           12.53%             1 /  2 / 2604
+    Total          4422760       1043025           23.58%            13 /  5 / 4929
+
+What remains is the crossing traffic over the middle partitions and the west edge, where the
+``fec`` ports meet the supply rails that run to the die's edge (the top's core is as wide as
+its die). t17 has not been signed off.
 
 More iterations of detailed routing on t16's routed database, with nothing changed, stopped
 after 6 minutes with DRT-1231 (no access point) on a counter's scan-enable pin, so that

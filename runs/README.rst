@@ -307,3 +307,13 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 9,550 um2 with macros (flow)
      - 17
+   * - ``ohp_top`` t17 over r16's views, the top's flow unchanged
+     - 844ea9e
+     - GDS written; 7,040 detailed-route violations after 4 iterations
+     - 
+     - 
+     - 
+     - 4,929 after 5 rounds
+     - 7,040
+     - 
+     - 17

@@ -8,26 +8,28 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. The first full pass has a routed database and a GDS at both levels: the partition's run r15 and the top's run t16. `signoff run` has been run on both levels in both modes, the shift mode through a variant of each configuration whose power comes from the `shift` workload. The partition's two runs end **SIGNOFF OPEN** (commit d0c7538). At the top every check has reported in both modes except `clocks`, `sdc`, `constrained` and `exceptions`, whose port audit cannot end in a session at this size (runs/17); they stand as 'tool:' rows in `signoff/pending`, and the project's `make timing-audit` stands in for them. Every miss stands in `signoff/pending`.
+The design is **not signed off**. The first full pass has a routed database and a GDS at both levels: the partition's run r15 and the top's run t16. `signoff run` has been run on both levels in both modes, the shift mode through a variant of each configuration whose power comes from the `shift` workload. The partition's two runs end **SIGNOFF OPEN** (commit e007260). At the top every check has reported in both modes except `clocks`, `sdc`, `constrained` and `exceptions`, whose port audit cannot end in a session at this size (runs/17); they stand as 'tool:' rows in `signoff/pending`, and the project's `make timing-audit` stands in for them. Every miss stands in `signoff/pending`.
 
 **RTL freeze** was declared at commit 9438a90. One RTL change has been made since, for a failing check: the top's gate-level runs failed at the first clock because the partition's bench assertions fired before a reset had reached it, and they now start once a reset has been seen (commit 635ccea). The code is left out of synthesis, and the partition synthesized again gave r15's netlist but for source-line attributes, so r15 and t16 stand for the frozen RTL.
 
-The partition's next run, r16 (flow of commit 844ea9e: side pins on M4 alone, memory clock leaves split, repair 20% under the slew limit), routed with no violation; it is not signed off, and the top's next run over it had not ended when this commit was made. The figures below are r15's and t16's.
+The memories now count the specification's power alone (commit e007260): sign-off had also read the kit's placeholder internal power in their Liberty, which made the partition 87.4 mW with the func workload instead of 36.0 mW, and the top had counted each partition at its shift-workload figure in both modes (runs/17).
+
+The partition's next run, r16 (flow of commit 844ea9e: side pins on M4 alone, memory clock leaves split, repair 20% under the slew limit), routed with no violation; it is not signed off. The top's next run over r16's views, t17 (the top's flow unchanged), left 4,929 global-route overflow against t16's 6,257 and 7,040 detailed-route violations against 11,112, none of them now at the partitions' side edges; it is not signed off (runs/17). The figures below are r15's and t16's.
 
 ### `ohp_port`, run r15
 
 Run r15 (variant base, flow of commit d628fdc, 7 threads) split the tree's wide leaves and delayed the host read branch (runs/15), and routed with no global overflow and three detailed-route violations left, all at the monitor keep-out's north-west corner against its routing obstruction. Its die is 183.60 x 92.34 um, its core 182.52 x 91.26 um, and its utilization 53.5% at placement (cells and macros over the core less the keep-out, `make check-floorplan`) and 58.95% in the routed database (`scripts/cell_mix.tcl`, 3,853 hold buffers, tree and split buffers added), against the plan's 53% within 3 points.
 
-`signoff run` on the partition at commit d0c7538 (`--record`, build/signoff/ohp_port-func and ohp_port-shift) ends **SIGNOFF OPEN** in both runs: 22 check groups pass with the func workload and 23 with the shift workload, among them lvs, drc (38 of the die's 190 windows), equiv, rtl, gatesim, bench, coverage, mutants, power (87.4 mW and 34.2 mW), crossings, sdc, constrained and exceptions.
+`signoff run` on the partition at commit e007260 (`--record`, build/signoff/ohp_port-func and ohp_port-shift) ends **SIGNOFF OPEN** in both runs: 23 check groups pass in each, among them lvs, drc (38 of the die's 190 windows), equiv, rtl, gatesim, bench, coverage, mutants, power (36.0 mW with the func workload, 23.2 mW with shift), ir (0.348% and 0.116%), crossings, sdc, constrained and exceptions.
 
-| Partition item | Limit | Measured (r15, sign-off at d0c7538) |
+| Partition item | Limit | Measured (r15, sign-off at e007260) |
 |---|---|---|
 | setup at SS | met | -37.6 ps, `cfg_addr[0]` to `cfg_rdata[3]`, 7 endpoints |
 | hold at FF | met | -12.6 ps inside the resize tracker, 16 endpoints (met at SS and TT) |
 | clock slew at TT | 60 ps | 166.7 ps, 240 of 8,185 clock pins, on leaves that carry a memory's clock pin |
 | port skew | 48.4 ps | met |
 | data slew | 0.32 ns | 0.390 ns at SS, 147 pins |
-| IR drop | 0.4% | 0.559% VDD, 0.552% VSS at a north-row register file with the func workload; 0.209% with the shift workload |
+| IR drop | 0.4% | 0.348% with the func workload, 0.116% with shift |
 | routing | no violation | 3 at the keep-out corner (2 shorts of net `_00154_` and a spacing of `tag_data[208]` against the obstruction) |
 | mutants | 85% caught, 70% in control logic | 90.0% (27 of 30), 85.0% (17 of 20) |
 | coverage | 90% of lines and branches | 99.76% of lines, 99.73% of branches |
@@ -42,20 +44,24 @@ The project's own scripts on the partition's final netlist (r15): the scan shift
 
 Run t16 (variant base, 6 threads) placed the top's own cells in the channels and edge strips of a die of **195.696 x 822.69 um** (core 195.696 x 822.15 um), balanced its trunks against the partition's routed views, repaired hold in bulk with 5,741 of the kit's delay cells (runs/16), and routed. Global routing left 6,257 overflow after 5 rounds, with M8 added at no capacity for global routing only, and detailed routing left 11,112 violations after 4 iterations. Of those, 6,216 lie over the four mirrored partitions, most at their side edges, where their M6 side pins lie 8 nm off the top's tracks, and 1,542 in the west edge strip where the `fec` ports meet VSS; 1,775 of the 1,823 nets that cross a partition lie over the partitions' east halves (runs/17).
 
-`signoff run` on the top, t16, in both modes:
+`signoff run` on the top, t16, in both modes, gathered from the runs named in the last column (build/signoff/NAME):
 
 | Checks | func | shift | Runs |
 |---|---|---|---|
-| lock, placement, size, grid, corners, parasitics | pass | pass | df4d2d9 (func), this pass's `--only` runs |
-| design, bench, coverage, gatesim (16 of 16) | pass | pass | d0c7538, build/signoff/ohp_top_function and ohp_top-shift_function |
-| structure, crossings, macros | pass | pass | 635ccea, build/signoff/ohp_top_cfg; shift run of 10:15 with this configuration |
-| power, ir (bumps as 1,600 points) | pass | pass | df4d2d9 (func); ohp_top-shift_rest (shift) |
-| equiv, rtl | pass | see below | df4d2d9 (func) |
-| slack | setup -483.1 ps at SS (`bist_start` into the partitions, 3,596 endpoints); hold -68.9 ps at SS, -22.0 ps at FF | the same; shift hold -68.9 ps at SS, -26.3 ps at FF | build/signoff/ohp_top_tp and ohp_top-shift_tp |
-| electrical | slew 0.547 ns at SS (313 pins), capacitance 27.1 fF (8 pins) | the same | the same |
-| lvs, routing, drc | 434 shorts; 11,112 router violations; 18 of 21 rules at 332 of 1,660 windows | see below | df4d2d9 (func) |
-| mutants | see below | see below | |
-| clocks, sdc, constrained, exceptions | not ended ('tool:') | not ended ('tool:') | runs/17 |
+| lock, placement, size, grid | pass | pass | df4d2d9 (ohp_top); ohp_top-shift_rest |
+| corners, parasitics | pass | pass | d0c7538 (ohp_top_tp, ohp_top-shift_tp) |
+| design, bench, coverage, gatesim (16 of 16) | pass | pass | d0c7538 (ohp_top_function, ohp_top-shift_function) |
+| mutants | 26 of 30 (86.7%), 18 of 20 in control logic | the same | the same runs |
+| structure, crossings, macros | pass | pass, with pending rows since removed | 635ccea (ohp_top_cfg); ohp_top-shift_rest |
+| power, ir (bumps as 1,600 points) | pass: 304.3 mW, drop 1.958% against 2% | pass: 197.2 mW, drop 1.263% | e007260 (ohp_top-func, ohp_top-shift_power3) |
+| equiv, rtl | pass | pass | df4d2d9 (ohp_top); ohp_top-shift_layout |
+| slack | setup -483.1 ps at SS (`bist_start` into the partitions, 3,596 endpoints); hold -68.9 ps at SS, -22.0 ps at FF | shift hold -68.9 ps at SS, -26.3 ps at FF | d0c7538 (ohp_top_tp, ohp_top-shift_tp) |
+| electrical | slew 0.547 ns at SS (313 pins), capacitance 27.1 fF (8 pins) | the same | the same runs |
+| lvs | 434 shorts, VDD to VSS among them | the same | df4d2d9 (ohp_top); ohp_top-shift_layout |
+| routing | 11,112 router violations | the same | the same runs |
+| drc | 18 of 21 rules at 332 of the 1,660 windows | the same 18 rules | the same runs |
+| clocks, sdc, constrained, exceptions | not ended ('tool:'), `make timing-audit` in their place | the same | runs/17 |
+| levels, goals, record | levels open, since the partition's run is OPEN; goals pass; the bench's figures recorded | the same | e007260 (ohp_top-func_project, ohp_top-shift_project) |
 
 The project's own scripts on the final netlists of t16 and r15: BIST passes on all 80 memories (`make bist-gate-sim`, 25 s); hold cells are 5.10% of the top's cell area and SLVT 11.15% of its cells; flat timing with both levels' extracted parasitics (`make flat-timing`) misses setup by 467.7 ps and hold by 118.5 ps at SS in func, hold by 35.2 ps at FF, and in shift setup by 5,950 ps (the phase spacing of `shift_phase_spacing` in the pending list) and hold by 141.8 ps at SS, and at FF setup by 1,711 ps and hold by 73.3 ps; flat clock skew (`make clock-skew`) is 361.6 ps for `clk_sys` at SS and 194.6 ps at FF, and 195 to 296 ps for the shift phases at SS, against 100 ps; the scan shift simulation (`make scan-shift-sim`) flushes all 160 partition chains through the top's retiming and lockup latches and the top's own 18 chains, up to 443 stages from pin to pin, in the four phases. Flat timing reads the nets that cross a partition's edge with their pin loads alone: neither SPEF attaches to a driver inside a partition there (5,800 drivers), so its interface paths are optimistic (runs/17). The timing audit (`make timing-audit`, commit d0c7538) finds in both modes 7,151 register clock pins reached by two clocks, because the timer does not block the unselected input of the clock multiplexers, and 24 unconstrained endpoints at the partitions' constant tag bits; a clock-pin slew of 96.0 ps at TT; and in func at SS the host ports' registers up to 56.6 ps from clk_sys's mean arrival, against 48.4 ps.
 
@@ -63,12 +69,13 @@ The project's own scripts on the final netlists of t16 and r15: BIST passes on a
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Payload throughput, all eight ports | at least 25.3 words a cycle | 25.387 | d0c7538, partition sign-off bench (`test=workload,seed=1`) |
-| Latency less the skew absorbed | at most 11 cycles | 8 | d0c7538, same run |
-| Bench at both levels | BENCH PASS | pass | d0c7538, sign-off runs of both levels |
-| Line and branch coverage | 90% each | lines 99.76%, branches 99.73% in the partition; the top's passes, its figures in its report | d0c7538, sign-off runs |
+| Payload throughput, all eight ports | at least 25.3 words a cycle | 25.387 | e007260, partition sign-off bench (`test=workload,seed=1`) |
+| Latency less the skew absorbed | at most 11 cycles | 8 | e007260, same run |
+| Bench at both levels | BENCH PASS | pass | e007260 (partition), d0c7538 (top), sign-off runs |
+| Line and branch coverage | 90% each | lines 99.76%, branches 99.73% in the partition; the top's passes, its figures in its report | e007260 (partition), d0c7538 (top), sign-off runs |
 | Mutants caught, top | 85% (26 of 30), 70% in control logic | 26 of 30 (86.7%), 18 of 20 (90.0%) in control logic | d0c7538, build/signoff/ohp_top_function |
-| Mutants caught, partition | 85%, 70% in control logic | 27 of 30 (90.0%), 17 of 20 (85.0%) | d0c7538, partition sign-off runs |
+| Mutants caught, partition | 85%, 70% in control logic | 27 of 30 (90.0%), 17 of 20 (85.0%) | e007260, partition sign-off runs |
+| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition 0.348% (func), 0.116% (shift); top 1.958% (func), 1.263% (shift) | e007260, sign-off runs |
 | `ohp_port` utilization | 53% within 3 points | 53.5% placed, 58.95% routed | r15; `make check-floorplan`, `scripts/cell_mix.tcl` |
 | Scan chains | at most 443 in a partition, 450 pin to pin | partition chains of 409 or 410 flops; 377 to 443 from pin to pin at the top, retiming included | r15 and t16, `make scan-handoff` (`doc/handoff/shift_phase_plan.rst`) |
 | Hold buffers | under 8% of cell area | 6.05% in the partition; 5.10% at the top (5,741 delay cells) | r15 and t16, `scripts/cell_mix.tcl` |
@@ -77,12 +84,12 @@ The project's own scripts on the final netlists of t16 and r15: BIST passes on a
 | `ohp_port` detailed routing | no violation | 3 at the keep-out corner | r15 |
 | `ohp_top` global routing | no overflow | 6,257 after 5 rounds | t16; runs/16 |
 | `ohp_top` detailed routing | no violation | 11,112 after 4 iterations | t16 |
-| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 361.6 ps at SS, 194.6 ps at FF; phases 195.4 to 296.0 ps at SS | t16 on r15, `make clock-skew` |
-| Flat timing, both modes at SS and FF | met | func: setup -467.7 ps, hold -118.5 ps at SS, hold -35.2 ps at FF; shift: setup -5,950 ps, hold -141.8 ps at SS, setup -1,711 ps, hold -73.3 ps at FF | t16 on r15, `make flat-timing` |
+| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 361.6 ps at SS, 194.6 ps at FF; phases 195.4 to 296.0 ps at SS | t16 on r15, commit e007260, `make clock-skew` |
+| Flat timing, both modes at SS and FF | met | func: setup -467.7 ps, hold -118.5 ps at SS, hold -35.2 ps at FF; shift: setup -5,950 ps, hold -141.8 ps at SS, setup -1,711 ps, hold -73.3 ps at FF | t16 on r15, commit d0c7538, `make flat-timing` |
 | Top clocks and constraints, where sign-off's audit cannot end | check_setup clean, clock-pin slew 60 ps at TT, port registers within 48.4 ps of the mean | 7,151 clock pins with two clocks and 24 unconstrained endpoints in both modes; 96.0 ps; host registers 56.6 ps off at SS in func | d0c7538 on t16, `make timing-audit` |
-| Scan shift, every chain, four phases | passes | pass: 20 partition chains alone, 178 from the top's pins | t16 on r15, `make scan-shift-sim` |
-| BIST on all 80 memories, final netlists | passes | pass, all 80 | t16 on r15, `make bist-gate-sim` |
-| Control outputs known after reset (Icarus) | none unknown | none unknown | this commit, `make xprop-check` |
+| Scan shift, every chain, four phases | passes | pass: 20 partition chains alone, 178 from the top's pins | t16 on r15, commit 9438a90, `make scan-shift-sim` |
+| BIST on all 80 memories, final netlists | passes | pass, all 80 | t16 on r15, commit 9438a90, `make bist-gate-sim` |
+| Control outputs known after reset (Icarus) | none unknown | none unknown | commit 9438a90, `make xprop-check` |
 
 The figures of `runs/signoff.csv` were written by `signoff run --record`. The run records are in `runs/`.
 
@@ -98,6 +105,7 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make check-floorplan` | the placed partition against its floorplan and scan targets |
 | `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation, flat timing, clock skew, cell mix, BIST on all memories in a gate-level run, and the top's timing audit (`make timing-audit`), which stands in for sign-off's `clocks`, `sdc`, `constrained` and `exceptions` at the top |
 | `make own-checks-bad` | each of those scripts on a bad input, where it must fail |
+| `make macro-views` | run-time copies of the memories' LEF and Liberty that both sign-off configurations name |
 | `make scan-handoff` | writes the chain order of both levels and the shift phase plan into `doc/handoff/` |
 | `make model` | regenerates the reference model's cases in `tests/cases/` and shows them unchanged |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` in both modes and the project's scripts |
