@@ -105,11 +105,13 @@ On t16 (func):
      - within
      - within
 
-The 7,151 pins are the partitions' registers behind the clock multiplexers. The timer does not
-block the unselected input of the AO22 that ``clk_mux2`` is built from, so in ``func`` the shift
-phases reach every register behind a multiplexer as well as clk_sys, and clk_sys does in
-``shift``. A ``set_disable_timing`` on that input in each mode's SDC would remove them. The 24
-endpoints are the partitions' constant tag bits, which have no arc in the timing view.
+The 7,151 pins are the clock pins of the eight partitions and of the top's own registers
+behind the clock multiplexers of the spine segments and the central channel (configuration
+stages, counters, GCC stages, host units). The timer does not block the unselected input of
+the AO22 that ``clk_mux2`` is built from, so in ``func`` the shift phases reach every register
+behind a multiplexer as well as clk_sys, and clk_sys does in ``shift``. A
+``set_disable_timing`` on that input in each mode's SDC would remove them. The 24 endpoints
+are the partitions' constant tag bits, which have no arc in the timing view.
 
 Memory power
 ------------
