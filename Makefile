@@ -65,6 +65,5 @@ port-views-ready:
 signoff-top: macro-views port-views-ready top-final
 	@status=0; \
 	signoff run signoff/ohp_top.toml || status=1; \
-	signoff run signoff/ohp_top.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift \
-	  -D port_run=ohp_port-shift || status=1; \
+	signoff run signoff/ohp_top.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift || status=1; \
 	exit $$status

@@ -218,44 +218,47 @@ if {[dict size $over]} {
 }
 
 # Exceptions in the mode's SDC: each has a comment in the lines right above its group or
-# at its end, and each path exception names where it applies.
-set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay
-  set_case_analysis set_disable_timing set_clock_groups create_generated_clock set_logic_zero
-  set_logic_one set_clock_sense set_sense}
-set channel [open $sdc]
-set lines [split [read $channel] \n]
-close $channel
-set commented 0
-set statement ""
-set exceptions 0
-foreach line $lines {
-  set trimmed [string trim $line]
-  if {$statement eq ""} {
-    if {$trimmed eq ""} {
-      set commented 0
-      continue
-    }
-    if {[string match #* $trimmed]} {
-      set commented 1
-      continue
-    }
-  }
-  append statement " " [string trimright $trimmed \\]
-  if {[string match *\\ $trimmed]} continue
-  set command [lindex [split [string trim $statement]] 0]
-  if {$command in $exception_commands} {
-    incr exceptions
-    if {!$commented && ![regexp {;\s*#} $statement]} {
-      miss "exception without a comment in [file tail $sdc]: [string trim $statement]"
-    }
-    if {$command in {set_false_path set_multicycle_path set_max_delay set_min_delay}
-        && ![regexp -- {-(from|to|through)\M} $statement]} {
-      miss "exception with no -from, -to or -through in [file tail $sdc]: [string trim $statement]"
-    }
-  }
+# at its end, and each path exception names where it applies. The text is the same at every
+# corner, so the SS session reads it.
+if {$corner eq "SS"} {
+  set exception_commands {set_false_path set_multicycle_path set_max_delay set_min_delay
+    set_case_analysis set_disable_timing set_clock_groups create_generated_clock set_logic_zero
+    set_logic_one set_clock_sense set_sense}
+  set channel [open $sdc]
+  set lines [split [read $channel] \n]
+  close $channel
+  set commented 0
   set statement ""
+  set exceptions 0
+  foreach line $lines {
+    set trimmed [string trim $line]
+    if {$statement eq ""} {
+      if {$trimmed eq ""} {
+        set commented 0
+        continue
+      }
+      if {[string match #* $trimmed]} {
+        set commented 1
+        continue
+      }
+    }
+    append statement " " [string trimright $trimmed \\]
+    if {[string match *\\ $trimmed]} continue
+    set command [lindex [split [string trim $statement]] 0]
+    if {$command in $exception_commands} {
+      incr exceptions
+      if {!$commented && ![regexp {;\s*#} $statement]} {
+        miss "exception without a comment in [file tail $sdc]: [string trim $statement]"
+      }
+      if {$command in {set_false_path set_multicycle_path set_max_delay set_min_delay}
+          && ![regexp -- {-(from|to|through)\M} $statement]} {
+        miss "exception with no -from, -to or -through in [file tail $sdc]: [string trim $statement]"
+      }
+    }
+    set statement ""
+  }
+  puts "FIGURE audit_exceptions_$mode $exceptions"
 }
-puts "FIGURE audit_exceptions_$mode $exceptions"
 
 if {$failed} {
   exit 1

@@ -1,9 +1,9 @@
 include = ["signoff/ohp_top.limits.toml", "signoff/ohp_top.bumps.toml"]
 design = "designs/ohp_top.json"
-# The shift variant takes its power from the shift workload, and each partition counts with
-# the power of its own shift run: -D suffix=-shift -D workload=test=shift -D power_mode=shift
-# -D port_run=ohp_port-shift. Each variant has its own name, so that a pending row can name
-# the variant whose drop misses.
+# The shift variant takes its power from the shift workload: -D suffix=-shift
+# -D workload=test=shift -D power_mode=shift. Each variant has its own name, so that a pending
+# row can name the variant whose drop misses, and each partition counts with the power of the
+# partition's run of the same name.
 name = "ohp_top$suffix"
 patience = 12
 
@@ -25,7 +25,7 @@ name = "ohp_port"
 lef = "build/port/views/ohp_port.lef"
 gds = "build/port/results/asap7/ohp_port/base/6_final.gds"
 # the partition's own sign-off in the same workload, whose power each copy counts with
-report = "build/signoff/$port_run/report.json"
+report = "build/signoff/ohp_port$suffix/report.json"
 lib = { slow = "build/port/views/ohp_port_slow.lib", typical = "build/port/views/ohp_port_typical.lib", fast = "build/port/views/ohp_port_fast.lib" }
 
 [[macro]]
@@ -105,6 +105,5 @@ reason = "the delay steps are chains of kit delay cells whose delays are their f
 
 [vars]
 suffix = "-func"
-port_run = "ohp_port-func"
 workload = "test=workload,seed=1"
 power_mode = "func"

@@ -49,13 +49,13 @@ Run t16 (variant base, 6 threads) placed the top's own cells in the channels and
 | Checks | func | shift | Runs |
 |---|---|---|---|
 | lock, placement, size, grid | pass | pass | df4d2d9 (ohp_top); ohp_top-shift_rest |
-| corners, parasitics | pass | pass | d0c7538 (ohp_top_tp, ohp_top-shift_tp) |
+| corners, parasitics | pass | pass | 635ccea (ohp_top_tp, ohp_top-shift_tp; begun before that commit with only its patience of 12) |
 | design, bench, coverage, gatesim (16 of 16) | pass | pass | d0c7538 (ohp_top_function, ohp_top-shift_function) |
 | mutants | 26 of 30 (86.7%), 18 of 20 in control logic | the same | the same runs |
 | structure, crossings, macros | pass | pass, with pending rows since removed | 635ccea (ohp_top_cfg); ohp_top-shift_rest |
 | power, ir (bumps as 1,600 points) | pass: 304.3 mW, drop 1.958% against 2% | pass: 197.2 mW, drop 1.263% | e007260 (ohp_top-func, ohp_top-shift_power3) |
 | equiv, rtl | pass | pass | df4d2d9 (ohp_top); ohp_top-shift_layout |
-| slack | setup -483.1 ps at SS (`bist_start` into the partitions, 3,596 endpoints); hold -68.9 ps at SS, -22.0 ps at FF | shift hold -68.9 ps at SS, -26.3 ps at FF | d0c7538 (ohp_top_tp, ohp_top-shift_tp) |
+| slack | setup -483.1 ps at SS (`bist_start` into the partitions, 3,596 endpoints); hold -68.9 ps at SS, -22.0 ps at FF | shift hold -68.9 ps at SS, -26.3 ps at FF | 635ccea (ohp_top_tp, ohp_top-shift_tp; begun before that commit with only its patience of 12) |
 | electrical | slew 0.547 ns at SS (313 pins), capacitance 27.1 fF (8 pins) | the same | the same runs |
 | lvs | 434 shorts, VDD to VSS among them | the same | df4d2d9 (ohp_top); ohp_top-shift_layout |
 | routing | 11,112 router violations | the same | the same runs |
