@@ -203,7 +203,7 @@ Units of the top
      - returns read responses and GCC packets on ``host_out_``, one whole packet at a time
    * - Configuration fabric
      - ``cfg_fabric``
-     - carries requests to the eight partitions and the counter banks, one register stage per spine segment
+     - carries requests to the eight partitions and the counter banks, one register stage per spine segment; a counter bank registers its read request itself, in the same cycle as the segment's stage, so that its address decode starts beside the counters
    * - Counters
      - ``cnt_bank``
      - 32-bit event counters of one port, fed by the partition's ``evt_pulse``
@@ -272,7 +272,7 @@ Clocks, resets and modes
 
 There are two modes. In ``func`` (``test_mode`` and ``scan_en`` low) every functional register runs on ``clk_sys``. In ``shift`` (both high) the four phases are ``scan_clk`` delayed by 0, 1, 2 and 3 steps of about 1.25 ns at every corner. The phases come from one cascade of three delay steps, each phase tapping the one before, so that two neighbouring phases share all but one step and OCV acts on a single step. Phase *k* clocks partitions ``u_port(2k)`` and ``u_port(2k+1)`` and the top registers of spine segment *k*. The central top logic shifts on phase 0. Each partition has one clock port, ``clk``, fed by a multiplexer in the top that selects ``clk_sys`` or its phase.
 
-A delay step is two equal halves. Each half is an inverter, five HB3xp67 and a line of 31 HB1xp67 with a tap after every cell, and a tree of AO22x2 multiplexers five levels deep picks one of its 32 taps. Every half of the three steps takes the tap given by the top input ``scan_dly_sel`` (5 bits, tap 0 after the HB3xp67), since the steps have the same cells and loads and a corner moves them alike. The inverter ahead of each half makes an edge of ``scan_clk`` cross one half rising and the other falling, so both edges see the same delay and the phases keep the duty cycle of ``scan_clk``. Neighbouring taps are at most 80 ps apart in step delay at SS.
+A delay step is two equal halves. Each half is an inverter, five HB3xp67 and a line of 31 HB1xp67 with a tap after every cell, and a tree of AO22x2 multiplexers five levels deep picks one of its 32 taps. Each select bit is buffered once at the step's input and then driven to each half by its own BUFx4 and INVx3, with at most 8 multiplexer pins on any driver. Every half of the three steps takes the tap given by the top input ``scan_dly_sel`` (5 bits, tap 0 after the HB3xp67), since the steps have the same cells and loads and a corner moves them alike. The inverter ahead of each half makes an edge of ``scan_clk`` cross one half rising and the other falling, so both edges see the same delay and the phases keep the duty cycle of ``scan_clk``. Neighbouring taps are at most 80 ps apart in step delay at SS.
 
 ``scan_dly_sel`` is static. The tester sets it to the value of the corner at which the part is tested before ``scan_clk`` starts and holds it until ``scan_clk`` stops. The timing of every mode holds it by case analysis at the value of the corner being timed, in ``func`` too, since the retiming flops and lockup latches run on the phases in both modes. The flow times SS and FF in one session and holds the SS value. The value of each corner puts every step of the routed top inside the window below:
 

@@ -33,8 +33,9 @@ module cfg_fabric (
   input  logic [7:0]       cfg_rvalid,
   input  logic [7:0][31:0] cfg_rdata,
 
-  // counter banks, addressed by cfg_addr
-  output logic [7:0]       cnt_rd_valid,
+  // counter banks, which register their request
+  output logic [7:0]       cnt_req_valid,
+  output logic [3:0][10:0] cnt_req_addr,
   input  logic [7:0]       cnt_rsp_valid,
   input  logic [7:0][31:0] cnt_rsp_data
 );
@@ -159,7 +160,8 @@ module cfg_fabric (
       .cfg_wdata     (cfg_wdata[k]),
       .cfg_rvalid    (cfg_rvalid[2*k +: 2]),
       .cfg_rdata     (cfg_rdata[2*k +: 2]),
-      .cnt_rd_valid  (cnt_rd_valid[2*k +: 2]),
+      .cnt_req_valid (cnt_req_valid[2*k +: 2]),
+      .cnt_req_addr  (cnt_req_addr[k]),
       .cnt_rsp_valid (cnt_rsp_valid[2*k +: 2]),
       .cnt_rsp_data  (cnt_rsp_data[2*k +: 2]),
       .outer_rvalid  (outer_rvalid),

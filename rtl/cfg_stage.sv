@@ -19,8 +19,9 @@ module cfg_stage #(
   input  logic [1:0]      cfg_rvalid,
   input  logic [1:0][31:0] cfg_rdata,
 
-  // the pair's counter banks
-  output logic [1:0]      cnt_rd_valid,
+  // the pair's counter banks, which register the request themselves
+  output logic [1:0]      cnt_req_valid,
+  output logic [10:0]     cnt_req_addr,
   input  logic [1:0]      cnt_rsp_valid,
   input  logic [1:0][31:0] cnt_rsp_data,
 
@@ -43,12 +44,16 @@ module cfg_stage #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid <= '0;
-      cnt_rd_valid <= '0;
     end else begin
       cfg_valid <= hit & {2{~in_addr[11]}};
-      cnt_rd_valid <= hit & {2{in_addr[11] & ~in_write}};
     end
   end
+
+  // A counter read is registered in its bank, in the same cycle as cfg_valid here, so that
+  // the bank's address decode starts at a register beside it rather than at cfg_addr, whose
+  // wires run to both partitions (top setup -109.5 ps at SS into the counters, run t24).
+  assign cnt_req_valid = hit & {2{in_addr[11] & ~in_write}};
+  assign cnt_req_addr = in_addr[10:0];
 
   // request fields, common to both partitions and the outer segment
   // a plain enable, since the load comes from another shift phase and may not reach a gate enable

@@ -7,8 +7,8 @@ module cnt_bank
 
   input  logic [EVENTS-1:0] evt_pulse,
 
-  input  logic              rd_valid,
-  input  logic [10:0]       rd_addr,
+  input  logic              req_valid,
+  input  logic [10:0]       req_addr,
   output logic              rsp_valid,
   output logic [31:0]       rsp_data
 );
@@ -20,6 +20,9 @@ module cnt_bank
   localparam int PENDING_BITS = 5;
 
   logic [EVENTS-1:0]                   evt_q;
+  logic                                rd_valid;
+  logic                                rd_in_range;
+  logic [3:0]                          rd_index;
   logic                                rd_hit;
   logic [3:0]                          scan_index;
   logic [3:0]                          serve_index;
@@ -40,9 +43,28 @@ module cnt_bank
     end
   end
 
+  // Read request, registered here from the configuration stage's request, in the cycle in
+  // which the stage registers its partition requests. The decode below then starts at these
+  // registers beside the counters.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= req_valid;
+    end
+  end
+
+  // a plain enable; the fields count only while rd_valid is high
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      rd_in_range <= req_addr[10:4] == 7'd0;
+      rd_index <= req_addr[3:0];
+    end
+  end
+
   // counters 0x800 to 0x80f; a read beyond them returns 0 and only serves a counter
-  assign rd_hit = rd_valid & (rd_addr[10:4] == 7'd0);
-  assign serve_index = rd_valid ? rd_addr[3:0] : scan_index;
+  assign rd_hit = rd_valid & rd_in_range;
+  assign serve_index = rd_valid ? rd_index : scan_index;
   assign sum = count[serve_index] + 32'(pending[serve_index]);
 
   // a read returns the count before the event of its own cycle, which starts the new count

@@ -110,7 +110,8 @@ module ohp_top
   logic [7:0][PORT_SCAN_CHAINS-1:0]   port_scan_out;
 
   // counter banks
-  logic [7:0]       cnt_rd_valid;
+  logic [7:0]       cnt_req_valid;
+  logic [3:0][10:0] cnt_req_addr;
   logic [7:0]       cnt_rsp_valid;
   logic [7:0][31:0] cnt_rsp_data;
 
@@ -245,7 +246,8 @@ module ohp_top
     .cfg_wdata     (cfg_wdata),
     .cfg_rvalid    (cfg_rvalid),
     .cfg_rdata     (cfg_rdata),
-    .cnt_rd_valid  (cnt_rd_valid),
+    .cnt_req_valid (cnt_req_valid),
+    .cnt_req_addr  (cnt_req_addr),
     .cnt_rsp_valid (cnt_rsp_valid),
     .cnt_rsp_data  (cnt_rsp_data)
   );
@@ -277,8 +279,8 @@ module ohp_top
     .rst_n     (rst_seg_n[0]),
     .scan_en   (scan_en),
     .evt_pulse (evt_pulse[0]),
-    .rd_valid  (cnt_rd_valid[0]),
-    .rd_addr   (cfg_addr[0]),
+    .req_valid (cnt_req_valid[0]),
+    .req_addr  (cnt_req_addr[0]),
     .rsp_valid (cnt_rsp_valid[0]),
     .rsp_data  (cnt_rsp_data[0])
   );
@@ -288,8 +290,8 @@ module ohp_top
     .rst_n     (rst_seg_n[0]),
     .scan_en   (scan_en),
     .evt_pulse (evt_pulse[1]),
-    .rd_valid  (cnt_rd_valid[1]),
-    .rd_addr   (cfg_addr[0]),
+    .req_valid (cnt_req_valid[1]),
+    .req_addr  (cnt_req_addr[0]),
     .rsp_valid (cnt_rsp_valid[1]),
     .rsp_data  (cnt_rsp_data[1])
   );
@@ -299,8 +301,8 @@ module ohp_top
     .rst_n     (rst_seg_n[1]),
     .scan_en   (scan_en),
     .evt_pulse (evt_pulse[2]),
-    .rd_valid  (cnt_rd_valid[2]),
-    .rd_addr   (cfg_addr[1]),
+    .req_valid (cnt_req_valid[2]),
+    .req_addr  (cnt_req_addr[1]),
     .rsp_valid (cnt_rsp_valid[2]),
     .rsp_data  (cnt_rsp_data[2])
   );
@@ -310,8 +312,8 @@ module ohp_top
     .rst_n     (rst_seg_n[1]),
     .scan_en   (scan_en),
     .evt_pulse (evt_pulse[3]),
-    .rd_valid  (cnt_rd_valid[3]),
-    .rd_addr   (cfg_addr[1]),
+    .req_valid (cnt_req_valid[3]),
+    .req_addr  (cnt_req_addr[1]),
     .rsp_valid (cnt_rsp_valid[3]),
     .rsp_data  (cnt_rsp_data[3])
   );
@@ -321,8 +323,8 @@ module ohp_top
     .rst_n     (rst_seg_n[2]),
     .scan_en   (scan_en),
     .evt_pulse (evt_pulse[4]),
-    .rd_valid  (cnt_rd_valid[4]),
-    .rd_addr   (cfg_addr[2]),
+    .req_valid (cnt_req_valid[4]),
+    .req_addr  (cnt_req_addr[2]),
     .rsp_valid (cnt_rsp_valid[4]),
     .rsp_data  (cnt_rsp_data[4])
   );
@@ -332,8 +334,8 @@ module ohp_top
     .rst_n     (rst_seg_n[2]),
     .scan_en   (scan_en),
     .evt_pulse (evt_pulse[5]),
-    .rd_valid  (cnt_rd_valid[5]),
-    .rd_addr   (cfg_addr[2]),
+    .req_valid (cnt_req_valid[5]),
+    .req_addr  (cnt_req_addr[2]),
     .rsp_valid (cnt_rsp_valid[5]),
     .rsp_data  (cnt_rsp_data[5])
   );
@@ -343,8 +345,8 @@ module ohp_top
     .rst_n     (rst_seg_n[3]),
     .scan_en   (scan_en),
     .evt_pulse (evt_pulse[6]),
-    .rd_valid  (cnt_rd_valid[6]),
-    .rd_addr   (cfg_addr[3]),
+    .req_valid (cnt_req_valid[6]),
+    .req_addr  (cnt_req_addr[3]),
     .rsp_valid (cnt_rsp_valid[6]),
     .rsp_data  (cnt_rsp_data[6])
   );
@@ -354,8 +356,8 @@ module ohp_top
     .rst_n     (rst_seg_n[3]),
     .scan_en   (scan_en),
     .evt_pulse (evt_pulse[7]),
-    .rd_valid  (cnt_rd_valid[7]),
-    .rd_addr   (cfg_addr[3]),
+    .req_valid (cnt_req_valid[7]),
+    .req_addr  (cnt_req_addr[3]),
     .rsp_valid (cnt_rsp_valid[7]),
     .rsp_data  (cnt_rsp_data[7])
   );
