@@ -42,7 +42,6 @@ module host_rx (
   logic        skid_valid;
   logic        skid_next;
   logic [63:0] skid_data;
-  logic        head_gclk;
   logic        skid_gclk;
 
   assign take = host_in_valid & ready_q;
@@ -77,15 +76,13 @@ module host_rx (
     skid_data <= host_in_data;
   end
 
-  cg_icg u_head_gate (
-    .clk     (clk),
-    .en      (head_load),
-    .test_en (scan_en),
-    .gclk    (head_gclk)
-  );
-
-  always_ff @(posedge head_gclk) begin
-    head_data <= skid_valid ? skid_data : host_in_data;
+  // A plain enable, since head_load follows host_in_valid late in the cycle: through a clock
+  // gate it missed setup by 47.7 ps at SS (run t24), the gate's clock running ahead of its
+  // registers'.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= skid_valid ? skid_data : host_in_data;
+    end
   end
 
   // command decode

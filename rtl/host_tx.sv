@@ -77,7 +77,6 @@ module host_tx (
   // output stage at the pins
   logic valid_q;
   logic out_load;
-  logic out_gclk;
 
   assign out_load = (~valid_q | host_out_ready) & (skid_valid | load);
 
@@ -94,24 +93,22 @@ module host_tx (
   // rst_n asserts without a clock, so valid falls at once rather than at the next edge
   assign host_out_valid = valid_q & rst_n;
 
-  // the gate also opens in reset, so data and last are known from the first cycle on
-  cg_icg u_out_gate (
-    .clk     (clk),
-    .en      (out_load | ~rst_n),
-    .test_en (scan_en),
-    .gclk    (out_gclk)
-  );
-
-  always_ff @(posedge out_gclk) begin
+  // A plain enable, since host_out_ready arrives late in the cycle: a clock gate's enable is
+  // timed against the gate's own clock, which runs ahead of its registers', and missed setup
+  // by 54.2 ps at SS (run t24). The load also runs in reset, so data and last are known from
+  // the first cycle on.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_out_last <= 1'b0;
-    end else begin
+    end else if (out_load) begin
       host_out_last <= skid_valid ? skid_last : next_last;
     end
   end
 
-  always_ff @(posedge out_gclk) begin
-    host_out_data <= skid_valid ? skid_data : next_data;
+  always_ff @(posedge clk) begin
+    if (out_load | ~rst_n) begin
+      host_out_data <= skid_valid ? skid_data : next_data;
+    end
   end
 
 endmodule
