@@ -1,8 +1,8 @@
 # The shift phases come from a cascade of kit cells whose delay is the design. None of
 # these cells may be resized or removed, and the nets inside a delay step may not be
-# buffered. The nets that leave a step feed clock trees and stay free. The inverters of a
-# step's select stay free too, so that repair can size them for their fan-out of up to 32
-# multiplexer pins. Names keep the netlist's escaped brackets.
+# buffered. The nets that leave a step feed clock trees and stay free. A step's select
+# drivers are held as well: the RTL gives each at most 8 multiplexer pins, and repair does
+# not buffer the select, which case analysis holds. Names keep the netlist's escaped brackets.
 #
 # The clock multiplexers are left free. Their select is test_mode, which the flow leaves
 # free, and repair could not buffer that net ahead of held pins. The tree builder also
@@ -21,7 +21,6 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^u_tst_ctrl/(u_phase0_buf$|g_step\\?\[\d\\?\]\.u_dly_step/)} $name]
       && !($hold_retime && [string match {u_tst_ctrl/*u_scan_retime/*} $name])} continue
-  if {[string match {*/g_bit*.u_invert} $name]} continue
   $inst setDoNotTouch 1
   incr held
   if {![regexp {^u_tst_ctrl/g_step\\?\[\d\\?\]\.u_dly_step/} $name step]} continue
