@@ -32,11 +32,11 @@ set_false_path -from [get_ports {test_mode scan_en}]
 
 # delay step taps
 # The flow times SS and FF in one session and the select can hold one value, so it holds
-# SS's (3, as sdc/delay_select.tcl gives). Setup at SS then sees the steps that sign-off
+# SS's (0, as sdc/delay_select.tcl gives). Setup at SS then sees the steps that sign-off
 # sees, and FF serves only hold, where the flow leaves every crossing between phases to the
 # mode SDCs (below). With FF's value the steps at SS would be about 2.6 ns and phase 3 would
 # pass the next phase 0 edge. The flow reads a copy of this file, so the value is typed here.
-set flow_delay_select 3
+set flow_delay_select 0
 foreach port [get_ports {scan_dly_sel[*]}] {
   regexp {\[(\d+)\]$} [get_full_name $port] -> bit
   set_case_analysis [expr {($flow_delay_select >> $bit) & 1}] $port

@@ -105,8 +105,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # times both corners in one session, which already reads the phase clocks' latency more
 # pessimistically than one corner does. The margin only covers the move from placement
 # estimates to extracted parasitics on short paths and the few ps by which flat timing
-# reads hold at the partitions' pins worse than their Liberty views.
-export HOLD_SLACK_MARGIN = 5
+# reads hold at the partitions' pins worse than their Liberty views. In t24 the flow left
+# +9.4 ps at fast after its repair with a margin of 5 ps, and sign-off read -27.0 ps at FF
+# from the GCC collector to segment 1's stage, whose leaves arrive 110 ps apart once routed
+# (runs/22), so the margin is 25 ps.
+export HOLD_SLACK_MARGIN = 25
 # hold buffers that the time allows, about 1.5 a second at first at this size
 export TOP_HOLD_BUFFERS = 1200
 
