@@ -59,6 +59,7 @@ export SCAN_CHAINS_PARAMETER = PORT_SCAN_CHAINS
 export SCAN_MAX_FLOPS = 443
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
+export PRE_DETAIL_PLACE_TCL = $(PORT_FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PORT_FLOW_DIR)/post_place.tcl
 # Repair aims 20% under the kit's 320 ps slew limit. Routed, r15 left 147 pins over it at SS,
 # up to 0.390 ns, on nets that placement had estimated inside it.

@@ -149,6 +149,14 @@ foreach inst [lrange $rf_insts 0 3] {
   cut_rows [um [expr {$edge - $::plan_channel_end_width}] $core_x] \
     [um [expr {$height - $::plan_channel_end_depth}] $core_y] [um $edge $core_x] [um $height $core_y]
 }
+# The lower files' channels end at the files' north edge, where r21 dropped 0.580% of VDD and
+# 0.630% of VSS at a clock leaf buffer 1.1 um from the pin edge (runs/21).
+foreach inst [lrange $rf_insts 4 7] {
+  set edge [expr {double([[$inst getBBox] xMin]) / $dbu - $core_x}]
+  set top [expr {double([[$inst getBBox] yMax]) / $dbu - $core_y}]
+  cut_rows [um [expr {$edge - $::plan_channel_end_width}] $core_x] \
+    [um [expr {$top - $::plan_channel_end_depth_lower}] $core_y] [um $edge $core_x] [um $top $core_y]
+}
 
 # psi and gcc sram
 set gcc_inst [find_insts $::plan_gcc_master $::plan_gcc_pattern]

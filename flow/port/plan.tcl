@@ -21,10 +21,13 @@ set ::plan_rf_master fakeregfile_64x64
 set ::plan_rf_pattern {u_dsk_buffer.*}
 set ::plan_rf_x {39.0 92.0}
 
-# placement blockage at the north end of each upper file's pin channel, width along the pin
-# edge and depth from the core's north edge, in um
+# Rows cut at the ends of the register files' pin channels, width along the pin edge and
+# depth from the upper files' north end (the core's north edge) and from the lower files'
+# north end, in um. With 3 um at the upper files only, r21 still dropped 0.580% of VDD at
+# the lower files' north end and 0.419% just below the upper files' cut (limit 0.4%).
 set ::plan_channel_end_width 2.0
-set ::plan_channel_end_depth 3.0
+set ::plan_channel_end_depth 5.0
+set ::plan_channel_end_depth_lower 4.0
 
 # soft placement blockage between the two rows of register files, x1 y1 x2 y2 in um
 set ::plan_rf_middle {45.0 30.0 92.0 61.0}

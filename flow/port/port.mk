@@ -52,7 +52,8 @@ PORT_RTL = $(or $(VERILOG_FILES),$(addprefix $(CURDIR)/,$(shell python3 -c 'impo
 PORT_SYNTH_INPUTS = $(PORT_RTL) $(CURDIR)/designs/ohp_port.json $(PORT_CONFIG) $(CURDIR)/sdc/ohp_port_flow.sdc $(PORT_LEFS)
 PORT_FLOORPLAN_INPUTS = $(PORT_CONFIG) $(addprefix $(CURDIR)/flow/port/,plan.tcl floorplan.tcl pdn.tcl post_pdn.tcl keepout_routing.tcl pin_channels.tcl) \
   $(CURDIR)/flow/common/scan_replace.tcl
-PORT_PLACE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/common/scan_stitch.tcl $(CURDIR)/flow/port/post_global_place.tcl $(CURDIR)/flow/port/post_place.tcl
+PORT_PLACE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/common/scan_stitch.tcl $(CURDIR)/flow/port/post_global_place.tcl $(CURDIR)/flow/port/port_buffers.tcl \
+  $(CURDIR)/flow/port/post_place.tcl
 PORT_CTS_INPUTS = $(PORT_CONFIG) $(addprefix $(CURDIR)/flow/port/,pre_cts.tcl post_cts.tcl split_leaves.tcl memory_leaves.tcl clock_balance.tcl) $(CURDIR)/sdc/ohp_port_flow.sdc
 PORT_ROUTE_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/global_route_layers.tcl $(CURDIR)/flow/port/port.mk
 PORT_FINAL_INPUTS = $(PORT_CONFIG)

@@ -25,10 +25,12 @@ foreach entry $::sram_clock_pins {
 utl::info FLW 932 "[llength $::sram_clock_pins] memory clock pins on [llength $leaves] leaves of the register tree"
 
 source [file join [file dirname [info script]] split_leaves.tcl]
-source [file join [file dirname [info script]] memory_leaves.tcl]
 
 # early branches delayed to the latest, before hold repair sees the tree
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# clock buffers, the balancing chains included, out of the memories' pin-edge strips
+source [file join [file dirname [info script]] memory_leaves.tcl]
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
