@@ -1,8 +1,8 @@
-HANDOFF_PORT_CHAINS ?= $(CURDIR)/build/port/results/asap7/ohp_port/base/scan_chains.txt
-HANDOFF_TOP_CHAINS ?= $(CURDIR)/build/top/results/asap7/ohp_top/base/scan_chains.txt
+HANDOFF_PORT_CHAINS ?= $(PORT_RESULTS)/scan_chains.txt
+HANDOFF_TOP_CHAINS ?= $(TOP_RESULTS)/scan_chains.txt
 HANDOFF_WORK = $(CURDIR)/build/checks/handoff
 
-.PHONY: scan-handoff scan-handoff-bad
+.PHONY: scan-handoff scan-handoff-bad handoff handoff-bad
 
 # chain order and shift phase plan in doc/handoff
 scan-handoff:
@@ -29,3 +29,41 @@ scan-handoff-bad:
 	  $(HANDOFF_PORT_CHAINS) > $(HANDOFF_WORK)/port_long.txt
 	! scripts/scan_handoff $(HANDOFF_WORK)/port_long.txt $(HANDOFF_TOP_CHAINS) --out $(HANDOFF_WORK)/long
 	grep -q 'exceed a limit' $(HANDOFF_WORK)/long/shift_phase_plan.rst
+
+# hand-off views of both levels in build/handoff, with a manifest
+# The sources are those that make signoff signs off: each level's final results of its
+# variant, the partition's views folder that the top is timed with, and the top's sign-off
+# run in func, whose layout and extraction the top's timing models are written from.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/ohp_top-func
+HANDOFF_TOP_VIEWS ?= $(CURDIR)/build/handoff/top_views/$(TOP_VARIANT)
+HANDOFF_CORES ?= 2
+handoff_libraries = "$$($(TOP_ORFS) print-$(1)_NLDM_LIB_FILES | sed -n 's/^$(1)_NLDM_LIB_FILES: *//p')"
+
+handoff:
+	@scripts/handoff --port-variant $(PORT_VARIANT) --top-variant $(TOP_VARIANT) \
+	  --port-results $(PORT_RESULTS) --port-views $(PORT_VIEWS) \
+	  --top-results $(TOP_RESULTS) --top-signoff $(HANDOFF_TOP_SIGNOFF) --top-views $(HANDOFF_TOP_VIEWS) \
+	  --libraries slow $(call handoff_libraries,WC) --libraries typical $(call handoff_libraries,TC) \
+	  --libraries fast $(call handoff_libraries,BC) --threads $(HANDOFF_CORES) --out $(HANDOFF_DIR)
+
+# The hand-off must stop, before any view is written and without a manifest, on a top
+# sign-off folder that lacks the FF parasitics, and on a partition views folder whose stamp
+# names another database.
+HANDOFF_BAD = $(CURDIR)/build/checks_handoff
+
+handoff-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/signoff/parasitics $(HANDOFF_BAD)/views
+	ln -s $(abspath $(HANDOFF_TOP_SIGNOFF))/layout $(HANDOFF_BAD)/signoff/layout
+	ln -s $(addprefix $(abspath $(HANDOFF_TOP_SIGNOFF))/parasitics/,SS.spef TT.spef) $(HANDOFF_BAD)/signoff/parasitics/
+	! $(MAKE) --no-print-directory handoff HANDOFF_TOP_SIGNOFF=$(HANDOFF_BAD)/signoff \
+	  HANDOFF_DIR=$(HANDOFF_BAD)/spef > $(HANDOFF_BAD)/spef.log 2>&1
+	grep -q 'parasitics/FF.spef is missing' $(HANDOFF_BAD)/spef.log
+	test ! -e $(HANDOFF_BAD)/spef/manifest.txt
+	ln -s $(addprefix $(abspath $(PORT_VIEWS))/,*.lef *.lib *.spef) $(HANDOFF_BAD)/views/
+	sed '2s|.*|$(PORT_WORK)/results/asap7/ohp_port/other/6_final.odb|' $(PORT_VIEWS)/views.stamp > $(HANDOFF_BAD)/views/views.stamp
+	! $(MAKE) --no-print-directory handoff PORT_VIEWS=$(HANDOFF_BAD)/views \
+	  HANDOFF_DIR=$(HANDOFF_BAD)/views_out > $(HANDOFF_BAD)/views.log 2>&1
+	grep -q 'holds the views of build/port/results/asap7/ohp_port/other/6_final.odb' $(HANDOFF_BAD)/views.log
+	test ! -e $(HANDOFF_BAD)/views_out/manifest.txt
