@@ -1,28 +1,138 @@
 Bronzite-OHP integration notes
 ==============================
 
-``ohp_top`` is the receive overhead processor for the eight OTUC4 line ports of the switch. It is placed on the chip as one hard block of about 182 x 760 um. Inside it the eight ``ohp_port`` partitions stand in a single column, ``u_port0`` at the south, with the top's logic in the spine segments and the central channel between them. Each port takes four OTUC slices from the FEC block on the west edge and gives slot-tagged payload to the ODU demapper on the east edge. Function, ports and registers are given in the Bronzite-OHP specification and the Bronzite-OHP interface specification.
+``ohp_top`` is the receive overhead processor for the eight OTUC4 line ports of the switch. It is placed on the chip as one hard block of 195.696 x 822.69 um. Inside it the eight ``ohp_port`` partitions stand in a single column, ``u_port0`` at the south, with the top's logic in the spine segments and the central channel between them. Each port takes four OTUC slices from the FEC block on the west edge and gives slot-tagged payload to the ODU demapper on the east edge. Function, ports and registers are given in the Bronzite-OHP specification and the Bronzite-OHP interface specification.
 
-Placement
+Measured figures in these notes name their run, the partition r21 or the top t24 over it. Neither passes sign-off yet, and the final runs will replace these figures.
+
+Floorplan
 ---------
+
+The partition is 183.60 x 92.34 um, with its core 0.54 um in from the die on every side. In the top the partitions stand 6.048 um in from the west and east edges, and the rows are, from the south (t24 as placed):
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Edge
+   * - Row
+     - y, um
+     - Contents
+   * - edge strip
+     - 0 to 5.952
+     - port buffers
+   * - ``u_port0``, R0
+     - 5.952 to 98.292
+     -
+   * - S0
+     - 98.292 to 110.292
+     - segment 0: stages, counters, clock multiplexer and scan retiming of ``u_port0`` and ``u_port1``
+   * - ``u_port1``, MX
+     - 110.292 to 202.632
+     -
+   * - C1
+     - 202.632 to 208.512
+     - repeaters
+   * - ``u_port2``, R0
+     - 208.512 to 300.852
+     -
+   * - S1
+     - 300.852 to 312.852
+     - segment 1, for ``u_port2`` and ``u_port3``
+   * - ``u_port3``, MX
+     - 312.852 to 405.192
+     -
+   * - C2
+     - 405.192 to 417.024
+     - host units, GCC collector, test controller, configuration root
+   * - ``u_port4``, R0
+     - 417.024 to 509.364
+     -
+   * - S2
+     - 509.364 to 521.364
+     - segment 2, for ``u_port4`` and ``u_port5``
+   * - ``u_port5``, MX
+     - 521.364 to 613.704
+     -
+   * - C3
+     - 613.704 to 619.584
+     - repeaters
+   * - ``u_port6``, R0
+     - 619.584 to 711.924
+     -
+   * - S3
+     - 711.924 to 723.924
+     - segment 3, for ``u_port6`` and ``u_port7``
+   * - ``u_port7``, MX
+     - 723.924 to 816.264
+     -
+   * - edge strip
+     - 816.264 to 822.69
+     - port buffers
+
+The partitions route signals on M2 to M6. The top routes on M2 to M7 in its channels and on M7 alone over the partitions. M8 and M9 carry power.
+
+Each partition holds a 20 x 24 um keep-out for the chip's thermal and voltage monitor, at x 100 to 120 um and y 38 to 62 um of its core. It is free of cells and of signal routing on M1 to M6, and power straps cross it. The MX partitions mirror it in y. In the top's frame the keep-outs are at x 106.588 to 126.588 um, and the top blocks M7 over each of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Keep-out, y in the top, um
+   * - ``u_port0``, ``u_port1``
+     - 44.492 to 68.492, 140.092 to 164.092
+   * - ``u_port2``, ``u_port3``
+     - 247.052 to 271.052, 342.652 to 366.652
+   * - ``u_port4``, ``u_port5``
+     - 455.564 to 479.564, 551.164 to 575.164
+   * - ``u_port6``, ``u_port7``
+     - 658.124 to 682.124, 753.724 to 777.724
+
+Because the keep-outs stand in one column, the top also blocks M7 for the die's full height over the monitor band, x 102.588 to 130.588 um, which is the column widened by 4 um on each side. Only the M7 supply stubs cross the band. No vertical top net and no partition north pin lies in it. Beside it the top plans an M7 band for each bus that crosses the partitions: test (BIST status and reset) at x 74.588 to 84.588 um and configuration at 84.588 to 102.588 um to the west, GCC at 130.588 to 150.588 um to the east.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Edge and layer
+     - Place
    * - ``fec_pN_data``, ``fec_pN_valid``
-     - west, beside partition N
+     - west, M4
+     - beside partition N
    * - ``dmp_pN_data``, ``dmp_pN_valid``, ``dmp_pN_tag``
-     - east, beside partition N
-   * - ``host_in_``, ``host_out_``, ``clk_sys``, ``scan_clk``, ``rst_n``
-     - west, at the central channel
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - beside the spine segment of the chains' shift phase
+     - east, M4
+     - beside partition N
+   * - ``host_in_``, ``host_out_``, ``clk_sys``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_dly_sel``
+     - west, M4 and M6
+     - at C2, y 405.7 to 416.5 um
+   * - ``scan_in``, ``scan_out``
+     - west, M4 and M6
+     - beside the spine segment of the chain's phase: bits 0 to 39 and 160 to 166 at S0, 40 to 79 and 167 to 170 at S1, 80 to 119 and 171 to 174 at S2, 120 to 159 and 175 to 178 at S3
 
-Signals are routed on M1 to M7, and M8 and M9 carry power. The partitions alternate between R0 (``u_port0``, ``u_port2``, ``u_port4``, ``u_port6``) and MX.
+The partition's own pins, in its frame (r21):
 
-Each partition holds a 20 x 24 um keep-out for the chip's thermal and voltage monitor, at x 100 to 120 um and y 38 to 62 um in partition coordinates. It is mirrored in y in the MX partitions. The keep-out is free of cells and of signal routing on M1 to M7, and power straps cross it.
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Edge and layer
+     - Place
+   * - ``fec_data``, ``fec_valid``
+     - west, M4
+     - a quarter of the edge for each slice, slice 0 northmost
+   * - ``dmp_data``, ``dmp_valid``, ``dmp_tag``
+     - east, M4
+     - as on the west edge
+   * - ``cfg_``, ``evt_``, ``bist_``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - north, M5
+     - x 50.75 to 94.72 um, west of the monitor band
+   * - ``gcc_``
+     - north, M5
+     - x 126.49 to 178.72 um, east of the band
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - north, M5
+     - a pair above the strip of core that chain i covers, outside the band
 
 Clocks
 ------
@@ -43,13 +153,43 @@ Clocks
      - 100 ps / 10 ps
      - a test pin, asynchronous to ``clk_sys``
 
-``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low.
+``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low. In ``shift`` the test controller passes ``scan_clk`` through a cascade of three delay steps and takes the four phases from it, each one step after the one before. The step is selected by the static pin ``scan_dly_sel``, which the tester sets to the value of the corner at which the part is tested: SS 0, TT 10, FF 20. The timing of every mode holds it at the value of the corner being timed (``sdc/delay_select.tcl``). Where the part's speed is not known, the SS value is used. It shifts correctly on every part, with steps of about 0.5 ns at FF. With its corner's select each step of t24 lies between 1.110 and 1.308 ns, and phase 3 arrives 3.645 to 3.765 ns after phase 0, clear of the next phase 0 edge (``make phase-spacing``).
 
-In ``shift`` the test controller delays ``scan_clk`` through one cascade of buffer delay lines into four phases, each tapping the one before. A stagger step is 1.25 ns at the typical corner, 1.75 to 1.9 ns at SS and 0.9 ns at FF.
-
-The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one stagger step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. With the select of its corner a step is about 1.25 ns, or 1.31 ns with the 5% late derate, which leaves about 0.94 ns at the worst duty cycle. The tester sets ``scan_dly_sel`` to the value of the corner at which the part is tested (SS 0, TT 10, FF 20). Where the part's speed is not known, the SS value is used: it shifts correctly on every part, with steps of about 0.5 ns at FF.
+The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. The longest step at its corner's select, 1.308 ns, is 1.373 ns with the 5% late derate, which leaves 0.88 ns at the shortest high time.
 
 The clock multiplexers that switch each partition and spine segment between ``clk_sys`` and its shift phase have no glitch protection. ``test_mode`` must therefore change only while both clocks are stopped low, as the scan procedures below do.
+
+The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t24 over r21. The partition's figures from its own pin come from its sign-off (mean arrival) and its Liberty views (earliest to latest register on a rising ``clk``), both of r21. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's sign-off, the segment's clock multiplexer in the top, and an ideal edge in the Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - SS
+     - TT
+     - FF
+   * - top pin ``clk_sys``, partitions' ``clk`` pins
+     - 588.4 to 597.5 ps
+     - not measured
+     - 305.0 to 329.9 ps
+   * - top pin ``clk_sys``, every register of both levels
+     - 906.2 to 1,025.7 ps
+     - not measured
+     - 462.3 to 575.7 ps
+   * - partition pin ``clk``, its registers, in the top
+     - 329.9 to 428.7 ps
+     - not measured
+     - 175.1 to 246.1 ps
+   * - partition pin ``clk``, its registers, mean (partition sign-off)
+     - 428.6 ps
+     - 293.2 ps
+     - 217.2 ps
+   * - partition pin ``clk``, its registers (partition's Liberty view)
+     - 291.2 to 398.5 ps
+     - 211.9 to 297.1 ps
+     - 163.4 to 236.5 ps
+
+In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 894.2 to 1,002.4 ps at SS and of phase 3 at 4,730.8 to 4,829.2 ps, in the same run.
 
 Slice inputs and payload outputs
 --------------------------------
@@ -63,7 +203,7 @@ The ``dmp_`` outputs have no ready, so the demapper must take each word in the c
 Port timing
 -----------
 
-A budget is the part of the clock period used inside the block, so the outside delay is the period less the budget. Ports are timed against their clock at the top's pins.
+A budget is the part of the clock period used inside the block, so the outside delay is the period less the budget. Every port is timed against the mean clock arrival at the registers that it meets, so the insertion delay is not part of any budget.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +235,32 @@ A budget is the part of the clock period used inside the block, so the outside d
      - 20 ps in, 0 out
 
 Hold at the ports is met with the minimum outside delays above, and the chip's paths must not be shorter. Timing assumes that each input is driven by a ``BUFx2_ASAP7_75t_R`` and that each output drives 4 fF. A weaker driver or a larger load is taken out of the budget.
+
+The FEC and demapper budgets are split between the levels. The top keeps its port buffer and strip wire and the OCV of the clock paths that its pin and the partition's register do not share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Top, wire
+     - Top, OCV
+     - Partition
+     - Partition's SDC today
+   * - FEC pin to the input register
+     - 440 ps
+     - 40 ps
+     - 66 ps
+     - 334 ps
+     - 400 ps
+   * - output register to demapper pin
+     - 390 ps
+     - 50 ps
+     - 66 ps
+     - 274 ps
+     - 340 ps
+
+The partition's layouts of this pass were built to the 400 and 340 ps of the split before the revision, so the top's sign-off carries any miss at its own pins. On t24 every ``fec_`` input meets its budget there and the outputs meet theirs with 96.6 ps to spare at SS (sign-off timing, build/signoff/t24-timing). The north ports face registers of the spine segment. Their inputs keep 250 ps for the top and 718 ps for the partition, and their outputs 480 ps inside the partition and 488 ps outside. The host stream is the top's alone, and the scan ports keep 2.0 ns at both levels because the top retimes every chain in its segment.
 
 Power
 -----
@@ -130,11 +296,60 @@ The SRAMs are counted at fixed figures, which replace the placeholder internal p
      -
      - 13.2 mW
 
-The 80 SRAMs of the block draw 105.6 mW. The power of the standard cells in each mode is a measured figure (see `Measured figures`_). The ``func`` figure is taken with all ports at full load and random payload, and the ``shift`` figure with random scan data and the clock gates held open.
+The 80 SRAMs of the block draw 105.6 mW. The ``func`` power is taken with all ports at full load and random payload, and the ``shift`` power with random scan data and the clock gates held open. Both are at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``ohp_port``, r21
+     - ``ohp_top`` with its eight partitions, t24
+   * - ``func``
+     - 36.4 mW
+     - 307.6 mW
+   * - ``shift``
+     - 23.5 mW
+     - 199.2 mW
 
 The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is linear in current, so at the measured power the limit is 2.4%. Because the drops of the two levels add, the top keeps 2.0% and each partition 0.4%.
 
-The chip must place bumps on a 50 um pitch for each rail, landing on the top's M9 mesh. The eight register files of a partition draw 12 mW in a stripe 48 um wide at x 48 to 96 um of the partition, about 3 W/mm2. The MX partitions are mirrored in y only, so the stripe lies at the same x in every partition, and a column of bumps of each rail must run over it. The block's IR results hold for this bump plan only.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``func``, VDD / VSS
+     - ``shift``, VDD / VSS
+   * - ``ohp_top`` (t24)
+     - 2.0%
+     - 1.954% / 1.639%
+     - 1.262% / 1.058%
+   * - ``ohp_port`` (r21)
+     - 0.4%
+     - 0.580% / 0.630%
+     - 0.116% / 0.131%
+
+The partition misses its share in ``func``, at a clock buffer beside a register file, and the worst drops of the two levels add up to 2.53% of VDD against 2.4%. This stands open in the sign-off pending list.
+
+The block's IR results hold for this bump plan only (``signoff/ohp_top.bumps.toml``, written by ``make top-bumps``). The bumps are 16 um pads on a 50 um pitch for each rail, landing on the top's M9 mesh, with VDD and VSS rows alternating 25 um apart and centred on the die's height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Columns, x in um
+     - Rows, y in um
+   * - VDD
+     - 64
+     - 15.548, 65.548, 115.548, 165.548
+     - 16, from 36.345 to 786.345
+   * - VSS
+     - 51
+     - 40.548, 90.548, 140.548
+     - 17, from 11.345 to 811.345
+
+The eight register files of a partition draw 12 mW in a stripe 48 um wide, at x 44.4 to 92.5 um of the partition (r21), about 3 W/mm2. The MX partitions are mirrored in y only, so the stripe lies at the same x in every partition, x 50.4 to 98.5 um in the top, and a column of each rail runs over it. Sign-off takes each bump as four points along every M9 strap of its rail under the pad.
 
 Resets
 ------
@@ -184,16 +399,16 @@ A BIST run destroys the contents of the deskew files, the PSI SRAM and the GCC q
 Scan test
 ---------
 
-The design is full scan, with the flops of the reset synchronizer left off the chains. In ``shift`` phase k (0 to 3) clocks partitions ``u_port(2k)`` and ``u_port(2k+1)`` and the top registers of spine segment k, and the central top logic shifts on phase 0. The stagger spreads the package's shift current over four edges, two ports on each. A phase-k chain passes through retiming flops on phases 0 to k on its way in and on phases k-1 down to 0 on its way out, with a lockup latch at each hand-over to a later phase. A chain holds at most 450 flops from pin to pin. The number of chains, their pins, phases and lengths are given in the chain order file and the shift phase plan.
+The design is full scan, with the flops of the reset synchronizer left off the chains. In ``shift`` phase k (0 to 3) clocks partitions ``u_port(2k)`` and ``u_port(2k+1)`` and the top registers of spine segment k, and the central top logic shifts on phase 0. The stagger spreads the package's shift current over four edges, two ports on each. A phase-k chain passes through retiming flops on phases 0 to k on its way in and on phases k-1 down to 0 on its way out, with a lockup latch at each hand-over to a later phase. A chain holds at most 450 flops from pin to pin. The number of chains, their pins, phases and lengths are given in the chain order files and the shift phase plan.
 
 Scan test starts after a completed reset sequence, and ``rst_n`` is held high throughout. The reset synchronizer is not on a chain, and in ``func`` its output would otherwise reset the design in the capture cycle.
 
-``test_mode`` and ``scan_en`` are constant in the timing of each mode, so the time they take to settle through their fan-out is not checked. The tester must leave at least one ``scan_clk`` period after each change of either before the next clock edge.
+``test_mode``, ``scan_en`` and ``scan_dly_sel`` are constant in the timing of each mode, so the time they take to settle through their fan-out is not checked. The tester must leave at least one ``scan_clk`` period after each change of any of them before the next clock edge.
 
 Shift
 ~~~~~
 
-#. With ``clk_sys`` and ``scan_clk`` stopped low, raise ``test_mode`` and ``scan_en``.
+#. With ``clk_sys`` and ``scan_clk`` stopped low, set ``scan_dly_sel`` and raise ``test_mode`` and ``scan_en``.
 #. Run ``scan_clk`` to load and unload the chains. ``clk_sys`` stays low.
 
 Capture
@@ -202,46 +417,46 @@ Capture
 Capture must be done in ``func``:
 
 #. Stop ``scan_clk`` low after the last shift edge. ``clk_sys`` is already low.
-#. Wait until phase 3 is low. It lags ``scan_clk`` by three stagger steps, up to 5.7 ns at SS.
+#. Wait until phase 3 is low, at least one ``scan_clk`` period after ``scan_clk`` falls. Phase 3 lags ``scan_clk`` by up to 4.83 ns at SS (the latest phase 3 register, Clocks).
 #. Lower ``test_mode`` and ``scan_en``.
 #. Pulse ``clk_sys`` once.
 #. Return to shift by the steps above.
 
 A capture in ``shift`` would fail because the functional paths from phase 0 registers to phase 1 registers, such as the configuration root to the S1 stage, are built for 0.968 ns. The phase 1 register would then take the value that phase 0 launched in the same pulse. In ``func`` all registers capture on the same ``clk_sys`` edge. ``clk_sys`` is asynchronous to ``scan_clk``, and a running ``clk_sys`` would give an unknown number of captures.
 
-Note that at SS the three steps to phase 3 add up to 5.25 to 5.7 ns. The phase 3 edge then comes only 0.25 to 0.7 ns after the next phase 0 edge, and the shift current of those four ports is hardly spread. This is listed as open in the Bronzite-OHP design review.
-
 Hand-off files
 --------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, with a manifest of every file, its SHA-256 and its source. The views, their sources and what they rest on are described in the Bronzite-OHP hand-off views (``doc/handoff/views.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+   * - GDS
+     - layout of ``ohp_port`` and of ``ohp_top`` with the partitions merged
+   * - LEF
+     - abstracts of ``ohp_port`` and ``ohp_top`` with pins and supply pins
+   * - Liberty
+     - timing models of ``ohp_port`` and ``ohp_top`` at SS, TT and FF
+   * - netlist
+     - gate-level Verilog of ``ohp_port`` and ``ohp_top`` with the chains stitched
+   * - SPEF
+     - extracted parasitics of each level at SS, TT and FF
+   * - SDC
+     - constraints of each level for ``func`` and ``shift``
    * - the chain order files (``doc/handoff/ohp_port_scan_chains.txt``, ``doc/handoff/ohp_top_scan_chains.txt``)
      - each chain's ``scan_in`` and ``scan_out`` bits and its flops in shift order, as the stitching step wrote them
    * - the shift phase plan (``doc/handoff/shift_phase_plan.rst``)
      - the phase of each partition and spine segment, each chain's phase, its retiming flops and lockup latches, and its length from pin to pin
-   * - GDS
-     - layout of ``ohp_port`` and ``ohp_top``
-   * - LEF
-     - abstracts of ``ohp_port`` and ``ohp_top`` with pins, supply pins and the monitor keep-outs
-   * - Liberty
-     - timing models of ``ohp_port`` and ``ohp_top`` at SS and FF
-   * - netlist
-     - gate-level Verilog of ``ohp_port`` and ``ohp_top`` with the chains stitched
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - constraints of each level for ``func`` and ``shift``
 
 The kit gives typical timing only for the SRAMs, so timing figures that rest on an SRAM path are estimates.
 
 Measured figures
 ----------------
 
-This table takes its figures from the final sign-off run. None has been measured yet.
+The figures below are those of r21 and t24. The final sign-off run will replace them.
 
 .. list-table::
    :header-rows: 1
@@ -249,18 +464,24 @@ This table takes its figures from the final sign-off run. None has been measured
    * - Figure
      - ``func``
      - ``shift``
-   * - power of ``ohp_top``, all levels
-     - not yet measured
-     - not yet measured
-   * - worst static IR drop in the top
-     - not yet measured
-     - not yet measured
-   * - worst static IR drop in a partition
-     - not yet measured
-     - not yet measured
-   * - clock insertion delay from the pin, SS and FF
-     - not yet measured
-     - not yet measured
-   * - delay of each shift phase, SS and FF
+     - Run
+   * - power of ``ohp_top``, all levels, TT
+     - 307.6 mW
+     - 199.2 mW
+     - t24 over r21, sign-off power (t24-layout, t24-shiftpower)
+   * - worst static IR drop in the top, VDD / VSS
+     - 1.954% / 1.639%
+     - 1.262% / 1.058%
+     - same
+   * - worst static IR drop in a partition, VDD / VSS
+     - 0.580% / 0.630%
+     - 0.116% / 0.131%
+     - r21, sign-off (port_r21-func, port_r21-shift)
+   * - clock insertion from the top's pin to the registers, SS and FF
+     - 906.2 to 1,025.7 ps, 462.3 to 575.7 ps
+     - phase 0: 894.2 to 1,002.4 ps, 467.1 to 570.1 ps
+     - t24 over r21, ``make clock-skew``
+   * - mean arrival of each shift phase after ``scan_clk``, without derate, SS and FF
      -
-     - not yet measured
+     - SS: 893.0, 2,002.5, 3,290.3, 4,538.1 ps; FF: 493.4, 1,653.2, 2,916.8, 4,172.0 ps
+     - t24 over r21, ``make phase-spacing``
