@@ -92,10 +92,22 @@ set_false_path -hold -from [get_ports rst_n]
 # hold check. Scan inputs, lockup latches, clock-gate enables, the reset synchronizer and
 # the scan retiming flops are left out and keep full timing. The partitions' inputs all
 # come from registers of their own segment, so none of them ends such a path.
+# Each phase is made from the one before, so all_registers of a phase also returns the
+# registers of every later phase. A phase's own registers are those that the next phase does
+# not reach. Without that, flat timing of the partitions' registers put the fec inputs of
+# u_port6 and u_port7 under the bound (-3,026.9 ps at SS, t24), and paths inside one later
+# phase lost their hold check.
 proc functional_endpoints {phase} {
+  set later [dict create]
+  if {$phase < 3} {
+    foreach register [all_registers -clock scan_ph[expr {$phase + 1}] -edge_triggered] {
+      dict set later [get_property $register full_name] 1
+    }
+  }
   set registers {}
   foreach register [all_registers -clock scan_ph$phase -edge_triggered] {
     set name [get_property $register full_name]
+    if {[dict exists $later $name]} continue
     if {[string match *u_scan_retime* $name] || [string match *u_sync* $name]} continue
     lappend registers $register
   }
