@@ -14,6 +14,7 @@ help:
 	@echo "make model            regenerate the reference model's cases and compare"
 	@echo "make own-checks       the project's own scripts on the final layouts"
 	@echo "make signoff          every level to GDS, then signoff and the project's scripts"
+	@echo "make handoff          hand-off views of both levels in build/handoff"
 
 # sign-off checks that need only the sources
 lock:
@@ -36,6 +37,7 @@ include flow/port/port.mk
 include flow/port/views.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/capture.mk
 include scripts/handoff.mk
 
 test:

@@ -25,7 +25,7 @@ FLAT_ENV = FLAT_TOP_NETLIST=$(CHECKS_TOP_NETLIST) FLAT_PORT_NETLIST=$(CHECKS_POR
 .PHONY: own-checks own-checks-bad xprop-check scan-shift-sim flat-timing clock-skew partition-skew phase-spacing \
   cell-mix bist-gate-sim timing-audit
 
-own-checks: xprop-check scan-shift-sim flat-timing clock-skew partition-skew phase-spacing cell-mix bist-gate-sim \
+own-checks: xprop-check scan-shift-sim scan-capture-sim flat-timing clock-skew partition-skew phase-spacing cell-mix bist-gate-sim \
   timing-audit
 
 xprop-check:
