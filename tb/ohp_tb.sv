@@ -1968,10 +1968,96 @@ module ohp_tb;
     tasks_open--;
   endtask
 
-  // run 10: shift with random scan data and clock gates open
+  // run 10: shift with random scan data and clock gates open, then every chain judged at its pins
+  localparam int SHIFT_CYCLES = 2000;
+  localparam int CHAIN_LIMIT = 450;
+  localparam int SHIFT_FLUSH = CHAIN_LIMIT + 10;
+  localparam int PORT_CHAIN_BITS = 8 * PORT_SCAN_CHAINS;
+  localparam int TOP_CHAINS_LATE = 4;
+
+  logic [CHAINS-1:0] shift_in [SHIFT_CYCLES];
+  logic [CHAINS-1:0] shift_out [SHIFT_CYCLES];
+
+  // phases as in the shift phase plan: a port pair per phase, and the top chains that are not
+  // on phase 0 come last, four to each later phase
+  function automatic int chain_phase(int i);
+    int late;
+    if (i < PORT_CHAIN_BITS) begin
+      return i / (2 * PORT_SCAN_CHAINS);
+    end
+    late = i - (CHAINS - 3 * TOP_CHAINS_LATE);
+    return late < 0 ? 0 : 1 + late / TOP_CHAINS_LATE;
+  endfunction
+
+  // Delay in shift cycles after which scan_out follows scan_in, with flip set where it follows
+  // inverted. 0 where scan_out holds the constant flip, -1 where it does neither.
+  function automatic int chain_delay(int i, output bit flip);
+    bit same;
+    flip = shift_out[SHIFT_FLUSH][i];
+    same = 1'b1;
+    for (int t = SHIFT_FLUSH; t < SHIFT_CYCLES && same; t++) begin
+      same = shift_out[t][i] == flip;
+    end
+    if (same) begin
+      return 0;
+    end
+    for (int d = 1; d <= CHAIN_LIMIT; d++) begin
+      flip = shift_out[SHIFT_FLUSH][i] ^ shift_in[SHIFT_FLUSH - d][i];
+      same = 1'b1;
+      for (int t = SHIFT_FLUSH; t < SHIFT_CYCLES && same; t++) begin
+        same = shift_out[t][i] == (shift_in[t - d][i] ^ flip);
+      end
+      if (same) begin
+        return d;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A chain passes its retiming stages, 2k + 1 flops on phase k, and its own flops, at most 450
+  // in all. Its own flops may invert, the stages never do. A partition chain holds at least one
+  // flop, or it is a stub with a constant output, and the two partitions of a phase have the
+  // same chains behind the same stages, so their pins must behave alike.
+  function automatic void judge_chains();
+    int delay [CHAINS];
+    bit flip [CHAINS];
+    int stages;
+    int following;
+    int longest;
+    for (int i = 0; i < CHAINS; i++) begin
+      delay[i] = chain_delay(i, flip[i]);
+    end
+    following = 0;
+    longest = 0;
+    for (int i = 0; i < CHAINS; i++) begin
+      stages = 2 * chain_phase(i) + 1;
+      if (delay[i] > 0) begin
+        following++;
+        longest = delay[i] > longest ? delay[i] : longest;
+      end
+      if (delay[i] < 0) begin
+        fail($sformatf("scan_out[%0d] neither follows scan_in[%0d] within %0d shift cycles nor holds a constant", i,
+                       i, CHAIN_LIMIT));
+      end else if (i >= PORT_CHAIN_BITS && delay[i] == 0) begin
+        fail($sformatf("top chain scan_out[%0d] holds %0d and does not follow scan_in[%0d]", i, flip[i], i));
+      end else if (delay[i] > 0 && delay[i] < stages + (i < PORT_CHAIN_BITS ? 1 : 0)) begin
+        fail($sformatf("scan_out[%0d] follows scan_in[%0d] after %0d shift cycles, fewer than its %0d retiming stages",
+                       i, i, delay[i], stages));
+      end else if (delay[i] == stages && flip[i]) begin
+        fail($sformatf("scan_out[%0d] returns scan_in[%0d] inverted through its retiming stages alone", i, i));
+      end
+      if (i < PORT_CHAIN_BITS && (i / PORT_SCAN_CHAINS) % 2 == 1 &&
+          (delay[i] != delay[i - PORT_SCAN_CHAINS] || flip[i] != flip[i - PORT_SCAN_CHAINS])) begin
+        fail($sformatf("scan_out[%0d] (delay %0d, %0d) differs from scan_out[%0d] of the other partition on its phase (delay %0d, %0d)",
+                       i, delay[i], flip[i], i - PORT_SCAN_CHAINS, delay[i - PORT_SCAN_CHAINS],
+                       flip[i - PORT_SCAN_CHAINS]));
+      end
+    end
+    $display("note: shift: %0d chains follow scan_in, the longest after %0d cycles, and %0d hold a constant", following,
+             longest, CHAINS - following);
+  endfunction
+
   task automatic run_shift();
-    int shift_cycles;
-    shift_cycles = 2000;
     rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1985,19 +2071,27 @@ module ohp_tb;
     #20;
     scan_on = 1'b1;
     $display("FIGURE power_from_ns %0d", $rtoi($realtime) + 50);
-    for (int i = 0; i < shift_cycles; i++) begin
+    for (int i = 0; i < SHIFT_CYCLES; i++) begin
       @(negedge scan_clk);
+      now = i;
+      shift_out[i] = scan_out;
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = 1'($urandom_range(0, 1));
       end
+      shift_in[i] = scan_in;
       for (int p = 0; p < PORTS; p++) begin
         fec_data[p] = {16{$urandom()}};
       end
     end
     $display("FIGURE power_to_ns %0d", $rtoi($realtime));
-    $display("FIGURE shift_cycles %0d", shift_cycles);
+    $display("FIGURE shift_cycles %0d", SHIFT_CYCLES);
     scan_on = 1'b0;
-    $display("BENCH PASS");
+    judge_chains();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
     $finish;
   endtask
 
