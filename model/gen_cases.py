@@ -303,7 +303,7 @@ def case_resize():
     # commits take slots 8, 9 and 6 of each slice rather than the 5 of the other ports
     ahead = {1: 3, 4: 4, 5: 1}
     for p in range(8):
-        plain_port(case, p, rng, 245, (239 + ahead.get(p, 0)) % 240)
+        plain_port(case, p, rng, 240 if p == 6 else 245, (239 + ahead.get(p, 0)) % 240)
     ports = case.ports
 
     # no slot starts unallocated, so that each commit shows the whole working copy on the tags
@@ -312,7 +312,7 @@ def case_resize():
                          for k, owner in enumerate(config.owners)]
         config.owners[26] = 20
         config.msi_tables[0] = list(config.owners)
-        omfi_back(config, 7)
+        omfi_back(config, 12 if config.index == 6 else 7)
 
     # two successive resizes with a soft reset between them. In the first, a second client
     # arms only once its slot is acknowledged again, and five more hold contexts 2 to 6, the
@@ -393,12 +393,31 @@ def case_resize():
             tpid += 1
     resize(ports[4], 9, 0, CTRL_NORM, 30)
 
-    # one plain resize each on the last two ports
-    resize(ports[6], 6, 1, CTRL_ADD, 40)
-    resize(ports[6], 9, 1, CTRL_NORM, 40)
+    # eight clients hold every context, the last with 16 unacknowledged slots when context 3
+    # arms. Port 6 is five frames behind the others in MFAS, so that the records fill frames 6
+    # to 11 and the norm, on the slot of frame 11, comes after the OMFI steps back.
+    for s in range(4):
+        resize(ports[6], 6, s, CTRL_ADD, 90 + s)
+    for s in range(3):
+        resize(ports[6], 7, s, CTRL_ADD, 94 + s)
+    resize(ports[6], 7, 3, CTRL_ADD, 97, tsgs=0)
+    for frame in (8, 9, 10):
+        for s in range(4):
+            resize(ports[6], frame, s, CTRL_ADD, 97, tsgs=0)
+    for s in range(3):
+        resize(ports[6], 11, s, CTRL_REMOVE, 97, tsgs=0)
+    resize(ports[6], 11, 3, CTRL_ADD, 93)
+    resize(ports[6], 14, 3, CTRL_NORM, 93)
+
+    # two commits of context 0 on port 7 with no soft reset between them, the second after
+    # an MFAS jump, so that the rows of the first commit must have been released
     resize(ports[7], 6, 2, CTRL_ADD, 41)
     resize(ports[7], 6, 3, CTRL_REMOVE, 41)
     resize(ports[7], 9, 2, CTRL_NORM, 41)
+    ports[7].mfas_jumps.append((8, 240))
+    omfi_back(ports[7], 19)
+    resize(ports[7], 18, 1, CTRL_ADD, 50)
+    resize(ports[7], 21, 1, CTRL_NORM, 50)
 
     # a norm that cannot arm beside one that does
     resize(ports[5], 6, 0, CTRL_ADD, 21)
@@ -409,7 +428,7 @@ def case_resize():
 
     # every slice of the ports that are done loses its multiframe
     for config in ports:
-        if config.index not in (0, 3):
+        if config.index not in (0, 3, 6, 7):
             for frame in range(13, 18):
                 config.mfas_bad[frame] = 0xF
 
@@ -420,7 +439,7 @@ def case_resize():
     cycle = status_reads(case, end, range(8), step=14)
     cycle = counter_reads(case, cycle, range(8))
     for port, slots in ((0, (5, 25, 26, 45, 65, 34, 74, 6, 14, 54)), (1, (8, 28, 48, 68, 26)),
-                        (3, (5, 25, 45, 65, 52)), (4, (9, 29, 5)), (5, (6, 26, 46, 5)), (6, (25, 5)), (7, (45, 65, 54))):
+                        (3, (5, 25, 45, 65, 52)), (4, (9, 29, 5)), (5, (6, 26, 46, 5)), (6, (65, 70, 66, 10, 25)), (7, (45, 65, 34, 54))):
         cycle = table_reads(case, cycle, port, slots, step=14)
     return case
 
