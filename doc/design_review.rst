@@ -216,3 +216,45 @@ The section of the plan that revises it after the first full pass was reviewed i
      - The specification defines utilization as the floorplan's figure (53.5% in r15) and the README reports the routed figure beside it. The outline is fixed, so the routed figure is not a limit.
      - the floorplan check in CI on the placed partition
      - reported
+
+Mutants that no output shows
+----------------------------
+
+Sign-off draws mutants of the RTL at each level, and each survivor is answered with a testbench check that catches it. The mutants below survive because they change nothing at a port or in a register. Each was followed in the RTL to every reader of the changed signal. The design is not changed to remove them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 16 6
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - M1
+     - Top mutant 7 (``rtl/gcc_stage.sv``, line 36): the stage of spine segment 0 loses the reset of ``gcc_pop``, so a pop issued just before ``rst_n`` falls reaches partitions 0 and 1 in the first cycle of the segment reset.
+     - none
+     - No test is possible. The stage's source, the hand-on register of segment 1, is reset in the same cycle and the collector one cycle earlier, so the stray pop lasts one cycle. The partition registers ``rst_n`` at its pin, and its GCC queue is already in reset when the pop arrives. The pop then changes only the SRAM's read data, which reaches ``gcc_data`` only in the cycle after a read that the queue issues itself. ``rst_n`` lasts at least 16 cycles.
+     - bench run ``resets`` (``rst_n`` for 16 cycles in mid-traffic)
+     - survives in mut-top1
+   * - M2
+     - Top mutant 16 (``rtl/lib/mem_sp256x64.sv``, line 21): the GCC queue SRAM of port 0 is enabled in every cycle outside BIST, so it reads the queue's read address whenever the queue neither writes nor reads.
+     - none
+     - No test is possible. The write enable is unchanged, so no word changes. The read data is taken only into ``gcc_data`` in the cycle after a read that the queue issues, and by the BIST compare while BIST holds the multiplexer. In both cases the SRAM output holds that read's word. Sign-off's rule for unused reads of kit RAMs did not decide it at the top.
+     - bench runs ``deskew`` (pops meet record writes) and ``gcc_bist``
+     - survives in mut-top1
+   * - M3
+     - Top control mutant 93 (``rtl/fa_align.sv``, line 246): bit 2 of ``mfas_miss + 3'd1`` is inverted, so the miss count runs 0, 5, 2, 7, 4 instead of 0 to 4.
+     - none
+     - No test is possible. The count is read only in its compare with 4, which it reaches after the fourth bad MFAS in both cases, and a matching MFAS clears it in both. The multiframe is therefore lost at the fifth bad MFAS, as specified. The count is in no register.
+     - bench run ``align`` (four bad MFAS keep the multiframe, five lose it)
+     - survives in mut-top1
+   * - M4
+     - Partition mutant 30 (``rtl/oh_check.sv``, line 273): ``check_read`` is stuck at 1 in the PSI SRAM's enable, so the SRAM reads the host read address in every cycle without a capture, check read or host read.
+     - none
+     - No test is possible. Writes are unchanged, since the write enable is the capture. The read data is used only in the cycle after a check read (the compare) and in the cycle after a host read (into ``cfg_rdata``). In both cases the SRAM output holds that read's word.
+     - bench run ``bip_psi_host`` (PSI reads meet capture and check)
+     - survives in mut-port1
+
+Top mutants 18 and 22 (a scan return flop and a lockup latch inverted) are caught by the shift run's check of every chain at its pins, and partition mutants 20 and 29 (the resize tracker's focus count and read slot) by two resize cases (runs mut-top1 and mut-port1).
