@@ -105,7 +105,17 @@ proc clock_balance::assign {iterm given} {
     lappend inserted [list $iterm $count]
     set given [expr {$given + $count * $unit}]
   }
+
+  # A register hung on a node beside its leaf buffers is a level early, and no node below
+  # can lift it: in r22 one aligner flop on such a net arrived 74 ps before the port
+  # registers' mean at SS. It takes a chain of its own.
   foreach load $loads {
+    if {!$leaf && [dict exists $arrivals [$load getId]]} {
+      lassign [dict get $needs [$load getId]] own_lift own_common own_room
+      set own [expr {min(int(ceil(($own_lift - $given) / $unit)), int(floor(($own_room - $given) / $unit)))}]
+      if {$own > 0} { lappend inserted [list $load $own] }
+      continue
+    }
     assign $load $given
   }
 }
