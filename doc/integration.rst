@@ -3,12 +3,12 @@ Bronzite-OHP integration notes
 
 ``ohp_top`` is the receive overhead processor for the eight OTUC4 line ports of the switch. It is placed on the chip as one hard block of 195.696 x 822.69 um. Inside it the eight ``ohp_port`` partitions stand in a single column, ``u_port0`` at the south, with the top's logic in the spine segments and the central channel between them. Each port takes four OTUC slices from the FEC block on the west edge and gives slot-tagged payload to the ODU demapper on the east edge. Function, ports and registers are given in the Bronzite-OHP specification and the Bronzite-OHP interface specification.
 
-Measured figures in these notes name their run, the partition r21 or the top t24 over it. Neither passes sign-off yet, and the final runs will replace these figures.
+Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25. The top t25 was built over the views of r21, whose abstract is the same as r23's, had its GDS merged with r23's partition and was signed off over r23's views. A figure that has no counterpart in r23 or t25 is kept from r21 or t24, and this is said where it is given. The partition r23 passes the sign-off command in both modes but misses the project's own partition skew budget. The top t25 does not pass sign-off, and its open items stand in the sign-off pending list.
 
 Floorplan
 ---------
 
-The partition is 183.60 x 92.34 um, with its core 0.54 um in from the die on every side. In the top the partitions stand 6.048 um in from the west and east edges, and the rows are, from the south (t24 as placed):
+The partition is 183.60 x 92.34 um, with its core 0.54 um in from the die on every side. In the top the partitions stand 6.048 um in from the west and east edges, and the rows are, from the south (t25 as placed):
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ Pins
      - west, M4 and M6
      - beside the spine segment of the chain's phase: bits 0 to 39 and 160 to 166 at S0, 40 to 79 and 167 to 170 at S1, 80 to 119 and 171 to 174 at S2, 120 to 159 and 175 to 178 at S3
 
-The partition's own pins, in its frame (r21):
+The partition's own pins, in its frame (r23):
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +153,13 @@ Clocks
      - 100 ps / 10 ps
      - a test pin, asynchronous to ``clk_sys``
 
-``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low. In ``shift`` the test controller passes ``scan_clk`` through a cascade of three delay steps and takes the four phases from it, each one step after the one before. The step is selected by the static pin ``scan_dly_sel``, which the tester sets to the value of the corner at which the part is tested: SS 0, TT 10, FF 20. The timing of every mode holds it at the value of the corner being timed (``sdc/delay_select.tcl``). Where the part's speed is not known, the SS value is used. It shifts correctly on every part, with steps of about 0.5 ns at FF. With its corner's select each step of t24 lies between 1.110 and 1.308 ns, and phase 3 arrives 3.645 to 3.765 ns after phase 0, clear of the next phase 0 edge (``make phase-spacing``).
+``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low. In ``shift`` the test controller passes ``scan_clk`` through a cascade of three delay steps and takes the four phases from it, each one step after the one before. The step is selected by the static pin ``scan_dly_sel``, which the tester sets to the value of the corner at which the part is tested: SS 0, TT 10, FF 20. The timing of every mode holds it at the value of the corner being timed (``sdc/delay_select.tcl``). Where the part's speed is not known, the SS value is used. It shifts correctly on every part, with steps of about 0.5 ns at FF. With its corner's select each step of t25 over r23 lies between 1.181 and 1.302 ns, and phase 3 arrives 3.655 to 3.791 ns after phase 0, clear of the next phase 0 edge (``make phase-spacing``).
 
-The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. The longest step at its corner's select, 1.308 ns, is 1.373 ns with the 5% late derate, which leaves 0.88 ns at the shortest high time.
+The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. The longest step at its corner's select, 1.302 ns at TT in t25, is 1.367 ns with the 5% late derate, which leaves 0.88 ns at the shortest high time.
 
 The clock multiplexers that switch each partition and spine segment between ``clk_sys`` and its shift phase have no glitch protection. ``test_mode`` must therefore change only while both clocks are stopped low, as the scan procedures below do.
 
-The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t24 over r21. The partition's figures from its own pin come from its sign-off (mean arrival) and its Liberty views (earliest to latest register on a rising ``clk``), both of r21. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's sign-off, the segment's clock multiplexer in the top, and an ideal edge in the Liberty view.
+The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t25 over r23. The partition's figures from its own pin are all of r23. Its late arrivals come from ``make partition-skew``, which runs at SS only, its mean arrival from its sign-off (build/signoff/port_r23-func2), and its earliest and latest clock pin on a rising ``clk`` from its Liberty views (build/port/views_r23). The earliest clock pin in the Liberty views is that of the PSI SRAM (``u_oh_check.u_psi_ram``), not a register. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's SDC, the segment's clock multiplexer in the top, and an ideal edge in the Liberty view.
 
 .. list-table::
    :header-rows: 1
@@ -169,27 +169,31 @@ The insertion delay of ``clk_sys`` is given below. The arrivals in the top are l
      - TT
      - FF
    * - top pin ``clk_sys``, partitions' ``clk`` pins
-     - 588.4 to 597.5 ps
-     - not measured
-     - 305.0 to 329.9 ps
+     - 539.2 to 555.8 ps
+     - not measured in this pass
+     - 273.4 to 304.6 ps
    * - top pin ``clk_sys``, every register of both levels
-     - 906.2 to 1,025.7 ps
-     - not measured
-     - 462.3 to 575.7 ps
+     - 843.2 to 969.3 ps
+     - not measured in this pass
+     - 435.7 to 542.3 ps
    * - partition pin ``clk``, its registers, in the top
-     - 329.9 to 428.7 ps
-     - not measured
-     - 175.1 to 246.1 ps
+     - 304.0 to 410.1 ps
+     - not measured in this pass
+     - 162.3 to 238.1 ps
+   * - partition pin ``clk``, its registers, late (``make partition-skew``)
+     - 396.1 to 499.9 ps, mean 442.4 ps
+     - not measured in this pass
+     - not measured in this pass
    * - partition pin ``clk``, its registers, mean (partition sign-off)
-     - 428.6 ps
-     - 293.2 ps
-     - 217.2 ps
-   * - partition pin ``clk``, its registers (partition's Liberty view)
-     - 291.2 to 398.5 ps
-     - 211.9 to 297.1 ps
-     - 163.4 to 236.5 ps
+     - 413.6 ps
+     - 283.4 ps
+     - 210.5 ps
+   * - partition pin ``clk``, its clock pins (partition's Liberty view)
+     - 205.6 to 379.9 ps
+     - 151.2 to 284.6 ps
+     - 119.0 to 227.6 ps
 
-In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 894.2 to 1,002.4 ps at SS and of phase 3 at 4,730.8 to 4,829.2 ps, in the same run.
+In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 857.3 to 961.9 ps at SS and of phase 3 at 4,694.9 to 4,805.5 ps, in the same run.
 
 Slice inputs and payload outputs
 --------------------------------
@@ -260,7 +264,7 @@ The FEC and demapper budgets are split between the levels. The top keeps its por
      - 274 ps
      - 340 ps
 
-The partition's layouts of this pass were built to the 400 and 340 ps of the split before the revision, so the top's sign-off carries any miss at its own pins. On t24 every ``fec_`` input meets its budget there and the outputs meet theirs with 96.6 ps to spare at SS (sign-off timing, build/signoff/t24-timing). The north ports face registers of the spine segment. Their inputs keep 250 ps for the top and 718 ps for the partition, and their outputs 480 ps inside the partition and 488 ps outside. The host stream is the top's alone, and the scan ports keep 2.0 ns at both levels because the top retimes every chain in its segment.
+The partition's layouts of this pass were built to the 400 and 340 ps of the split before the revision, so the top's sign-off carries any miss at its own pins. On t25 over r23's views the outputs meet their budget with 141.1 ps to spare at SS, but 21 ``fec_`` inputs of ``u_port0`` to ``u_port5`` miss theirs by up to 11.8 ps (``fec_p5_valid[1]``). Seventeen of them are valid bits and four are ``fec_pN_data[485]`` (sign-off timing, build/signoff/t25-timing). The same layout over r21's views met every ``fec_`` input with 17.7 ps to spare (build/signoff/t25r21-timing), so the miss comes from r23's model, whose setup time at these pins is about 35 ps longer at SS than r21's (``fec_valid[1]``, -76.5 against -111.4 ps rising). The north ports face registers of the spine segment. Their inputs keep 250 ps for the top and 718 ps for the partition, and their outputs 480 ps inside the partition and 488 ps outside. The host stream is the top's alone, and the scan ports keep 2.0 ns at both levels because the top retimes every chain in its segment.
 
 Power
 -----
@@ -302,14 +306,14 @@ The 80 SRAMs of the block draw 105.6 mW. The ``func`` power is taken with all po
    :header-rows: 1
 
    * - Mode
-     - ``ohp_port``, r21
-     - ``ohp_top`` with its eight partitions, t24
+     - ``ohp_port``, r23
+     - ``ohp_top`` with its eight partitions, t25 over r23
    * - ``func``
-     - 36.4 mW
-     - 307.6 mW
+     - 36.3 mW
+     - 306.3 mW
    * - ``shift``
-     - 23.5 mW
-     - 199.2 mW
+     - 23.4 mW
+     - 198.6 mW
 
 The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is linear in current, so at the measured power the limit is 2.4%. Because the drops of the two levels add, the top keeps 2.0% and each partition 0.4%.
 
@@ -320,16 +324,16 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
      - Share
      - ``func``, VDD / VSS
      - ``shift``, VDD / VSS
-   * - ``ohp_top`` (t24)
+   * - ``ohp_top`` (t25 over r23)
      - 2.0%
-     - 1.954% / 1.639%
-     - 1.262% / 1.058%
-   * - ``ohp_port`` (r21)
+     - 1.946% / 1.632%
+     - 1.257% / 1.054%
+   * - ``ohp_port`` (r23)
      - 0.4%
-     - 0.580% / 0.630%
-     - 0.116% / 0.131%
+     - 0.367% / 0.273%
+     - 0.116% / 0.115%
 
-The partition misses its share in ``func``, at a clock buffer beside a register file, and the worst drops of the two levels add up to 2.53% of VDD against 2.4%. This stands open in the sign-off pending list.
+Both levels meet their shares in both modes. The worst drops of the two levels add up to 2.31% of VDD and 1.91% of VSS in ``func``, against 2.4%. The partition's figures come from its sign-off (build/signoff/port_r23-func2 and port_r23-shift) and the top's from its sign-off in groups (build/signoff/t25-layout and t25-shiftpower), in which each partition draws the power of its own run.
 
 The block's IR results hold for this bump plan only (``signoff/ohp_top.bumps.toml``, written by ``make top-bumps``). The bumps are 16 um pads on a 50 um pitch for each rail, landing on the top's M9 mesh, with VDD and VSS rows alternating 25 um apart and centred on the die's height:
 
@@ -349,7 +353,7 @@ The block's IR results hold for this bump plan only (``signoff/ohp_top.bumps.tom
      - 40.548, 90.548, 140.548
      - 17, from 11.345 to 811.345
 
-The eight register files of a partition draw 12 mW in a stripe 48 um wide, at x 44.4 to 92.5 um of the partition (r21), about 3 W/mm2. The MX partitions are mirrored in y only, so the stripe lies at the same x in every partition, x 50.4 to 98.5 um in the top, and a column of each rail runs over it. Sign-off takes each bump as four points along every M9 strap of its rail under the pad.
+The eight register files of a partition draw 12 mW in a stripe 48 um wide, at x 44.4 to 92.5 um of the partition (r23, placed as in r21), about 3 W/mm2. The MX partitions are mirrored in y only, so the stripe lies at the same x in every partition, x 50.4 to 98.5 um in the top, and a column of each rail runs over it. Sign-off takes each bump as four points along every M9 strap of its rail under the pad.
 
 Resets
 ------
@@ -417,7 +421,7 @@ Capture
 Capture must be done in ``func``:
 
 #. Stop ``scan_clk`` low after the last shift edge. ``clk_sys`` is already low.
-#. Wait until phase 3 is low, at least one ``scan_clk`` period after ``scan_clk`` falls. Phase 3 lags ``scan_clk`` by up to 4.83 ns at SS (the latest phase 3 register, Clocks).
+#. Wait until phase 3 is low, at least one ``scan_clk`` period after ``scan_clk`` falls. Phase 3 lags ``scan_clk`` by up to 4.81 ns at SS (the latest phase 3 register, Clocks).
 #. Lower ``test_mode`` and ``scan_en``.
 #. Pulse ``clk_sys`` once.
 #. Return to shift by the steps above.
@@ -427,7 +431,7 @@ A capture in ``shift`` would fail because the functional paths from phase 0 regi
 Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff``, with a manifest of every file, its SHA-256 and its source. The views, their sources and what they rest on are described in the Bronzite-OHP hand-off views (``doc/handoff/views.rst``).
+``make handoff`` writes the views of both levels into ``build/handoff``, with a manifest of every file, its SHA-256 and its source. The views, their sources and what they rest on are described in the Bronzite-OHP hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +460,7 @@ The kit gives typical timing only for the SRAMs, so timing figures that rest on 
 Measured figures
 ----------------
 
-The figures below are those of r21 and t24. The final sign-off run will replace them.
+The figures below come from r23 and t25, the final runs of this pass. Runs are named by their folder in build/signoff or by the target that made them.
 
 .. list-table::
    :header-rows: 1
@@ -465,23 +469,51 @@ The figures below are those of r21 and t24. The final sign-off run will replace 
      - ``func``
      - ``shift``
      - Run
+   * - worst setup slack of ``ohp_port``, SS
+     - +20.9 ps
+     - +1,358.3 ps
+     - r23, sign-off (port_r23-func2, port_r23-shift)
+   * - worst hold slack of ``ohp_port``, FF
+     - +1.9 ps
+     - +1.9 ps
+     - same
+   * - worst setup slack of ``ohp_top``, SS
+     - -44.7 ps, 111 endpoints
+     - +1,417.3 ps
+     - t25 over r23, sign-off timing (t25-timing)
+   * - worst hold slack of ``ohp_top``
+     - +4.3 ps at FF
+     - -3.8 ps at SS, 2 endpoints
+     - same
+   * - flat setup slack of both levels, SS
+     - -36.7 ps
+     - +950.0 ps, recovery from ``rst_n`` at the reset synchronizer
+     - t25 over r23, ``make flat-timing``
+   * - flat hold slack of both levels, SS / FF
+     - +25.1 ps / +0.4 ps
+     - -18.5 ps / -0.5 ps, from ``scan_in[97]`` to its first retiming flop
+     - same
+   * - clock skew inside a partition, from its ``clk`` pin, SS
+     - 103.8 ps (budget 60 ps)
+     - 103.8 ps
+     - r23, ``make partition-skew``
    * - power of ``ohp_top``, all levels, TT
-     - 307.6 mW
-     - 199.2 mW
-     - t24 over r21, sign-off power (t24-layout, t24-shiftpower)
+     - 306.3 mW
+     - 198.6 mW
+     - t25 over r23, sign-off power (t25-layout, t25-shiftpower)
    * - worst static IR drop in the top, VDD / VSS
-     - 1.954% / 1.639%
-     - 1.262% / 1.058%
+     - 1.946% / 1.632%
+     - 1.257% / 1.054%
      - same
    * - worst static IR drop in a partition, VDD / VSS
-     - 0.580% / 0.630%
-     - 0.116% / 0.131%
-     - r21, sign-off (port_r21-func, port_r21-shift)
+     - 0.367% / 0.273%
+     - 0.116% / 0.115%
+     - r23, sign-off (port_r23-func2, port_r23-shift)
    * - clock insertion from the top's pin to the registers, SS and FF
-     - 906.2 to 1,025.7 ps, 462.3 to 575.7 ps
-     - phase 0: 894.2 to 1,002.4 ps, 467.1 to 570.1 ps
-     - t24 over r21, ``make clock-skew``
+     - 843.2 to 969.3 ps, 435.7 to 542.3 ps
+     - phase 0: 857.3 to 961.9 ps, 468.4 to 546.4 ps
+     - t25 over r23, ``make clock-skew``
    * - mean arrival of each shift phase after ``scan_clk``, without derate, SS and FF
      -
-     - SS: 893.0, 2,002.5, 3,290.3, 4,538.1 ps; FF: 493.4, 1,653.2, 2,916.8, 4,172.0 ps
-     - t24 over r21, ``make phase-spacing``
+     - SS: 863.5, 2,088.0, 3,269.2, 4,518.8 ps; FF: 475.3, 1,699.4, 2,911.2, 4,185.3 ps
+     - t25 over r23, ``make phase-spacing``

@@ -3,16 +3,16 @@ Bronzite-OHP hand-off views
 
 The hand-off gives chip integration the layout, abstract, timing models, netlist, parasitics and constraints of both levels, ``ohp_port`` and ``ohp_top``, with the chain order and the shift phase plan. ``make handoff`` writes them into ``build/handoff/ohp_port`` and ``build/handoff/ohp_top`` and lists every file in ``build/handoff/manifest.txt`` with its SHA-256 and the file or command that it came from. The views are generated and are not committed.
 
-The current views are those of the partition r21 (flow of commit 17885c5) and the top t24 (flow of commit 16baed0) over it, written by:
+The final runs of this pass are the partition r23 (flow of commit 16e067c) and the top t25 (flow of commit 11c754e). The top t25 was built over r21's views, whose abstract is the same as r23's, and its GDS was merged again with r23's partition. Their hand-off is written by:
 
 .. code-block:: text
 
-   make handoff PORT_VARIANT=r21 TOP_VARIANT=t24 PORT_VIEWS=$PWD/build/port/views_r21 \
-     HANDOFF_TOP_SIGNOFF=$PWD/build/signoff/t24-timing
+   make handoff PORT_VARIANT=r23 TOP_VARIANT=t25 PORT_VIEWS=$PWD/build/port/views_r23 \
+     HANDOFF_TOP_SIGNOFF=$PWD/build/signoff/t25-timing
 
-Neither level is signed off. The open items of both runs stand in the sign-off pending list and in the README.
+This command was not run in this pass. The partition's views of r23 were written by ``make port-views`` into build/port/views_r23, but no abstract or timing model of the top t25 exists yet, and build/handoff still holds the views of r21 and t24. The partition r23 passes the sign-off command in both modes (build/signoff/port_r23-func2 and port_r23-shift). The top t25 does not, and its open items stand in the sign-off pending list and in the README.
 
-The top's abstract and models take about 7 minutes on 2 threads (``HANDOFF_CORES``). They are kept in ``build/handoff/top_views/<variant>`` and written again only when the content of a database, a SPEF, a partition model or the script differs from their stamp. Every other file is copied again on each run.
+The top's abstract and models took about 7 minutes on 2 threads (``HANDOFF_CORES``) for t24. They are kept in ``build/handoff/top_views/<variant>`` and written again only when the content of a database, a SPEF, a partition model or the script differs from their stamp. Every other file is copied again on each run.
 
 Sources
 -------
@@ -24,19 +24,19 @@ Every view comes from the databases that ``make signoff`` signs off, chosen by t
 
    * - Variable
      - Default
-     - r21 / t24
+     - r23 / t25
    * - ``PORT_VARIANT``
      - ``base``
-     - ``r21``
+     - ``r23``
    * - ``TOP_VARIANT``
      - ``base``
-     - ``t24``
+     - ``t25``
    * - ``PORT_VIEWS``, the partition's views that the top is timed with
      - ``build/port/views``
-     - ``build/port/views_r21``
+     - ``build/port/views_r23``
    * - ``HANDOFF_TOP_SIGNOFF``, the top's sign-off run in ``func``
      - ``build/signoff/ohp_top-func``
-     - ``build/signoff/t24-timing``
+     - ``build/signoff/t25-timing``
 
 The target checks its inputs before it writes anything. It stops with the missing file's name when a result, a view, a sign-off layout or one corner's parasitics is absent. It also stops when the partition's views were made from another database than the variant's, when the sign-off run read another layout than the top's final one, when a netlist holds no scan flop, when the committed chain order is not the variant's own, and when an SDC sources a file in a form that it cannot follow. ``make handoff-bad`` shows two of these stops, a missing FF SPEF of the top and a views folder of another variant. Each must fail without a manifest.
 
@@ -73,7 +73,7 @@ Each level's folder holds the files below, named after the level (``ohp_port.gds
      - ``make scan-handoff``
      - ``make scan-handoff``, with the shift phase plan
 
-The netlists leave out taps, fill and decap cells. The r21 netlist holds 8,290 scan flops and the t24 netlist 7,272, as counted by ``make handoff``.
+The netlists leave out taps, fill and decap cells. The r23 netlist holds 8,290 scan flops and the t25 netlist 7,312. These were counted in each level's ``6_final.v`` with the cell pattern that ``make handoff`` uses (``SDF*``), since the target was not run on them. It counted 8,290 in r21 and 7,272 in t24.
 
 Timing models
 -------------
@@ -82,7 +82,7 @@ Both levels' models are written by OpenSTA's ``write_timing_model`` on the route
 
 The partition's model has one clock, ``clk``, at 968 ps. The top's model has ``clk_sys`` at 968 ps and ``scan_clk`` at 5.0 ns, each on its own pin. Each clock multiplexer passes both, so every port has arcs to both clocks, and chip timing must treat them as asynchronous, as the block's SDCs do. ``scan_dly_sel`` is held at the value of the model's corner (SS 0, TT 10, FF 20), which the tester must also use.
 
-The top's models give ``min_clock_tree_path`` and ``max_clock_tree_path`` as OpenSTA writes them for a design that contains models. It picks the earliest and latest sink with the partitions' internal insertion counted and then writes only the top's own part of the delay to that sink. At TT and FF the minimum is therefore larger than the maximum (TT 525.6 and 348.9 ps, FF 399.8 and 278.5 ps on a rising ``clk_sys``). These two figures must not be used for clock balancing. The insertion of each level is given in the Bronzite-OHP integration notes (Clocks).
+The top's models give ``min_clock_tree_path`` and ``max_clock_tree_path`` as OpenSTA writes them for a design that contains models. It picks the earliest and latest sink with the partitions' internal insertion counted and then writes only the top's own part of the delay to that sink. At TT and FF the minimum is therefore larger than the maximum (TT 525.6 and 348.9 ps, FF 399.8 and 278.5 ps on a rising ``clk_sys``, in the models of t24, since t25 has none yet). These two figures must not be used for clock balancing. The insertion of each level is given in the Bronzite-OHP integration notes (Clocks).
 
 What the views rest on
 ----------------------
