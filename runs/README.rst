@@ -557,3 +557,43 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 8 (detailed route); 12 at sign-off
      - 7,086 um2 of cells
      - 22
+   * - ``ohp_port`` r22, clock buffers off the pin edges, channel ends cut, port buffers held
+     - d618226
+     - GDS; sign-off in func
+     - +23.7 ps
+     - 0
+     - +3.4 ps at FF
+     - 0
+     - 0
+     - 6,589 um2 of cells
+     - 23
+   * - ``ohp_port`` r23, r22 with the port buffers' supply pins and an early flop's own delay chain
+     - 16e067c
+     - GDS; sign-off whole in both modes with --record
+     - +20.9 ps
+     - 0
+     - +1.9 ps at FF
+     - 0
+     - 0
+     - 6,589 um2 of cells
+     - 23
+   * - ``ohp_top`` t25 over r21's views (r23's GDS merged), counter requests in the banks, plain host enables, select drivers, hold margin 25 ps
+     - 11c754e
+     - GDS; sign-off in groups over r23's views
+     - -44.7 ps
+     - -1.838 ns
+     - met in func; -3.8 ps in shift at SS
+     - 162 (M3)
+     - 4 (detailed route); 6 at sign-off
+     - 7,464 um2 of cells
+     - 24
+   * - ``ohp_top`` t26, t25 with slew and setup repair after the tree
+     - b07d991
+     - GDS; timing sign-off over r23's views
+     - -60.9 ps
+     - -3.987 ns
+     - -34.5 ps at FF
+     - 162 (M3)
+     - 4 (detailed route)
+     - 
+     - 24
