@@ -393,15 +393,6 @@ read_sdc $::env(TOP_FLOW_SDC)
 utl::info FLW 1019 "flow SDC read after the balancing at [clock format [clock seconds] -format %T]"
 estimate_parasitics -placement
 
-# Slew and setup with margins, ahead of hold. The flow has no repair after this stage, and
-# t25 met setup here by 13.3 ps but missed it by 44.7 ps at sign-off (host_out_ready into
-# the output register), with 58 pins over the 0.32 ns slew limit at SS once routed.
-repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin 40 -skip_last_gasp -verbose
-detailed_placement
-estimate_parasitics -placement
-utl::info FLW 1029 "slew and setup repair done at [clock format [clock seconds] -format %T]"
-
 # Hold in bulk, ahead of the flow's repair. The balancing aligns the phase 0 retiming roots
 # with the latest branch of the phase, so the retiming flops behind the scan_in pins are
 # clocked up to about 110 ps after the phase's mean arrival, from which the pins' budget
