@@ -95,7 +95,7 @@ slew:
 
 Repair on placement parasitics does not see the routed growth of these paths, and the
 resizing moved the C2 and S1 cells enough to open new hold misses. t25 stays the top of this
-pass. The host output path (input delay 488 ps from ``clk_sys``'s mean arrival, then the
+pass, and the change was reverted (commit cc73e9a). The host output path (input delay 488 ps from ``clk_sys``'s mean arrival, then the
 enable of 65 flops in C2) needs its register nearer the west pins or a larger input budget;
 neither was tried.
 

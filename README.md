@@ -54,7 +54,7 @@ r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at 
 | clocks, sdc, constrained, exceptions | not run on t25: with signoff 1.6d on t24 the audit behind them passed about 23.5 ports a minute and was stopped unfinished (runs/24) | not reported |
 | goals, record | not judged: a run in groups measures only its groups' figures | same |
 
-The counter banks and the host clock gates are gone from the setup misses. What remains: `host_out_ready` into the output register (39 endpoints, -44.7 ps), the GCC collector's stages into its entries (29), the counters' request registers into the counters (21), and `fec_p*_valid` at five partitions (17, -11.8 ps). The flow read +13.3 ps at the tree stage and has no repair after it. t26 added slew repair with a 25% margin and setup repair with a 40 ps margin after the tree, and came out worse: setup -60.9 ps at 151 endpoints, hold in func -34.5 ps at FF at 68 endpoints, slew at 44 pins (build/signoff/t26-timing, runs/24). t25 stays the top of this pass.
+The counter banks and the host clock gates are gone from the setup misses. What remains: `host_out_ready` into the output register (39 endpoints, -44.7 ps), the GCC collector's stages into its entries (29), the counters' request registers into the counters (21), and `fec_p*_valid` at five partitions (17, -11.8 ps). The flow read +13.3 ps at the tree stage and has no repair after it. t26 added slew repair with a 25% margin and setup repair with a 40 ps margin after the tree, and came out worse: setup -60.9 ps at 151 endpoints, hold in func -34.5 ps at FF at 68 endpoints, slew at 44 pins (build/signoff/t26-timing, runs/24). t25 stays the top of this pass, and the change was reverted (commit cc73e9a).
 
 ### The project's own checks
 
