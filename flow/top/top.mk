@@ -48,7 +48,7 @@ top_stage = @mkdir -p $(TOP_STAMPS); \
     rm -f $(TOP_STAMPS)/$(1) && $(TOP_ORFS) $(4) && echo "$$hash" > $(TOP_STAMPS)/$(1); \
   fi
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-picture \
+.PHONY: top-eco top-synth top-abstract top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-picture \
   top-net-table top-congestion early-top
 
 top-synth:
@@ -122,3 +122,45 @@ top-congestion:
 
 early-top: top-synth
 	signoff run signoff/ohp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Timing ECO on a routed variant: flow/top/eco.tcl removes the hold cells that extracted
+# parasitics show to be spare, repairs slew, setup by sizing and hold, routes the changed
+# nets globally and every net again in detail; the flow's finishing stages then write the
+# ECO variant's final database and GDS. The ECO variant keeps the source's synthesis
+# netlist, SDC and chain order, which it does not change (it removes, adds and resizes
+# buffers and delay cells, and moves no flop in a chain).
+TOP_ECO_FROM ?= base
+TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/ohp_top/$(TOP_ECO_FROM)
+TOP_ECO_INPUTS = $(TOP_CONFIG) $(CURDIR)/sdc/ohp_top_flow.sdc \
+  $(addprefix $(CURDIR)/flow/top/,eco.tcl off_partitions.tcl global_route.tcl post_global_route.tcl) \
+  $(wildcard $(TOP_PORT_VIEWS)/ohp_port.lef $(TOP_PORT_VIEWS)/ohp_port_slow.lib $(TOP_PORT_VIEWS)/ohp_port_fast.lib)
+TOP_ECO_ITERATIONS = 20
+# hold kept at the pins whose hold cells are removed, hold margin of the repair after it,
+# setup margin of the sizing, slew margin, in ps and percent
+TOP_ECO_RECOVER_MARGIN = 12
+TOP_ECO_HOLD_MARGIN = 8
+TOP_ECO_SETUP_MARGIN = 30
+TOP_ECO_SLEW_MARGIN = 10
+# the C2 clk_sys trunk's north branch on M7: net, column and the rows at both ends (um)
+TOP_ECO_TRUNK_GUIDES = clock_trunk_sys_C2_out 94.62 411.54 516.42
+
+top-eco:
+	@test -f $(TOP_ECO_SOURCE)/6_final.odb || { echo "top-eco: $(TOP_ECO_SOURCE)/6_final.odb is missing"; exit 1; }
+	@test "$(TOP_VARIANT)" != "$(TOP_ECO_FROM)" || { echo "top-eco: give the ECO a variant of its own"; exit 1; }
+	@mkdir -p $(TOP_STAMPS); \
+	hash=$$( { sha256sum $(TOP_ECO_SOURCE)/6_final.odb | cut -c1-64; cat $(TOP_ECO_INPUTS); \
+	  echo '$(TOP_VARIANT) $(TOP_ECO_FROM) $(TOP_CORES) $(TOP_ECO_ITERATIONS) $(TOP_ECO_RECOVER_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_TRUNK_GUIDES)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$hash" = "$$(cat $(TOP_STAMPS)/eco 2>/dev/null)" ]; then \
+	  echo "top-eco: inputs unchanged since $(TOP_STAMPS)/eco"; \
+	else \
+	  rm -f $(TOP_STAMPS)/eco && mkdir -p $(TOP_RESULTS) $(TOP_WORK)/logs/asap7/ohp_top/$(TOP_VARIANT) && \
+	  cp $(addprefix $(TOP_ECO_SOURCE)/,1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt) $(TOP_RESULTS)/ && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	    ECO_IN_ODB=$(TOP_ECO_SOURCE)/6_final.odb TOP_FLOW_SDC=$(CURDIR)/sdc/ohp_top_flow.sdc \
+	    ECO_DRT_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_RECOVER_MARGIN=$(TOP_ECO_RECOVER_MARGIN) \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_TRUNK_GUIDES='$(TOP_ECO_TRUNK_GUIDES)' > /dev/null && \
+	  grep -q "FLW-1201\] after" $(TOP_WORK)/logs/asap7/ohp_top/$(TOP_VARIANT)/5_5_eco.log && \
+	  $(TOP_ORFS) do-finish do-gds && \
+	  echo "$$hash" > $(TOP_STAMPS)/eco; \
+	fi
