@@ -1,7 +1,7 @@
 CHECKS_WORK = $(CURDIR)/build/checks
 CHECKS_THREADS ?= 3
 CHECKS_PORT_RESULTS ?= $(CURDIR)/build/port/results/asap7/ohp_port/base
-CHECKS_TOP_RESULTS ?= $(CURDIR)/build/top/results/asap7/ohp_top/base
+CHECKS_TOP_RESULTS ?= $(CURDIR)/build/top/results/asap7/ohp_top/$(TOP_SIGNOFF_VARIANT)
 CHECKS_PORT_SIGNOFF ?= $(CURDIR)/build/signoff/ohp_port-func
 CHECKS_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/ohp_top-func
 

@@ -275,7 +275,7 @@ proc trunk_guides {name column south north} {
   }
 
   # runs along both rows, a via stack at the column and at each pin's gcell, and the column
-  set layers [lmap name {M1 M2 M3 M4 M5 M6 M7} { $tech findLayer $name }]
+  set layers [lmap layer_name {M1 M2 M3 M4 M5 M6 M7} { $tech findLayer $layer_name }]
   set west [tcl::mathfunc::min $x {*}$pins_x]
   set east [tcl::mathfunc::max [expr {$x + $gcell}] {*}$pins_x]
   set stacks [list [list $x 1]]
@@ -283,8 +283,8 @@ proc trunk_guides {name column south north} {
     if {($pin_x - $west) % $gcell == 0 && $pin_x < $east} { lappend stacks [list $pin_x 0] }
   }
   foreach row [list $y1 $y2] {
-    foreach name {M2 M4 M6} {
-      set layer [$tech findLayer $name]
+    foreach layer_name {M2 M4 M6} {
+      set layer [$tech findLayer $layer_name]
       odb::dbGuide_create $net $layer $layer [odb::new_Rect $west $row $east [expr {$row + $gcell}]] 0
     }
     foreach stack $stacks {
