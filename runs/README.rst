@@ -597,3 +597,23 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 4 (detailed route)
      - 
      - 24
+   * - ``ohp_top`` t25e, ECO round on t25: spare hold cells out, slew repair, sizing at a 10 ps margin
+     - 92b7fd1, before its last settings
+     - GDS; sign-off of timing, layout and LVS over r23's views
+     - -30.0 ps
+     - -0.798 ns
+     - -0.6 ps in shift at FF
+     - 
+     - 4 at sign-off, one net
+     - 6,954.5 um2 of cells
+     - 25
+   * - ``ohp_top`` t25f, ECO round on t25e: buffering at a 30 ps margin, the C2 trunk's guides on M7
+     - 92b7fd1
+     - GDS; sign-off in groups over r23's views
+     - -19.1 ps
+     - -0.155 ns
+     - met
+     - 
+     - 0
+     - 6,918.3 um2 of cells
+     - 25
