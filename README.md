@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25f, two rounds of the top's timing ECO on t25, signed off over r23's views) does not: it misses setup at SS by 19.1 ps at 29 endpoints and slew at 5 pins at SS, and sign-off's audit of its clocks and constraints does not end within a session. Its routing, LVS, DRC, hold in both modes at every corner, IR drop and cell mix now pass. The project's partition skew, flat clock skew and flat hold in `shift` miss too. Every miss stands in `signoff/pending`, and each names its run.
+The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25f, two rounds of the top's timing ECO on t25, signed off over r23's views) does not: it misses setup at SS by 19.1 ps at 29 endpoints and slew at 5 pins at SS, and sign-off's audit of its clocks and constraints does not end within a session. Its routing, LVS, DRC, hold in both modes at every corner, IR drop and cell mix now pass. The project's partition skew, flat clock skew, flat hold in `shift` and the top's timing audit (clock slew at TT at 25 retiming flops, 24 unconstrained constant outputs) miss too. Every miss stands in `signoff/pending`, and each names its run.
 
 This pass added the top's timing ECO (`make top-eco`, `flow/top/eco.tcl`) as a stage of `make signoff` (runs/25). It removes the hold cells that extracted parasitics show to be spare, repairs slew, setup and hold, draws the C2 `clk_sys` trunk's north branch on M7 clear of the VSS strap, and routes every net again. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function.
 
