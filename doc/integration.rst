@@ -3,12 +3,12 @@ Bronzite-OHP integration notes
 
 ``ohp_top`` is the receive overhead processor for the eight OTUC4 line ports of the switch. It is placed on the chip as one hard block of 195.696 x 822.69 um. Inside it the eight ``ohp_port`` partitions stand in a single column, ``u_port0`` at the south, with the top's logic in the spine segments and the central channel between them. Each port takes four OTUC slices from the FEC block on the west edge and gives slot-tagged payload to the ODU demapper on the east edge. Function, ports and registers are given in the Bronzite-OHP specification and the Bronzite-OHP interface specification.
 
-Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25. The top t25 was built over the views of r21, whose abstract is the same as r23's, had its GDS merged with r23's partition and was signed off over r23's views. A figure that has no counterpart in r23 or t25 is kept from r21 or t24, and this is said where it is given. The partition r23 passes the sign-off command in both modes but misses the project's own partition skew budget. The top t25 does not pass sign-off, and its open items stand in the sign-off pending list.
+Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25f. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25f is t25 after two rounds of the top's timing ECO (``make top-eco``), t25e from t25 and t25f from t25e, both over r23's views. The ECO removed spare hold cells, repaired slew, setup and hold, and routed every net again, but it did not move the floorplan, pins, bumps or power grid, nor change the buffers of the clock tree. Figures of these are given from t25 where no run of t25f measured them again, and a figure that has no counterpart in r23, t25 or t25f is kept from r21 or t24. Each such case is said where it is given. The partition r23 passes the sign-off command in both modes but misses the project's own partition skew budget. The top t25f was signed off over r23's views in groups and does not pass. It misses setup at SS by 19.1 ps and slew at five pins. Of the project's own checks it misses flat clock skew, flat hold in ``shift`` at SS and the timing audit, which finds 24 unconstrained endpoints at the partitions' constant tag bits and 25 clock pins over 60 ps of slew at TT. Its routing and LVS are clean, and its DRC found no marker in a judged rule on the 332 of the die's 1,660 windows that it ran on (build/signoff/t25f-layout and t25f-decks). The open items stand in the sign-off pending list.
 
 Floorplan
 ---------
 
-The partition is 183.60 x 92.34 um, with its core 0.54 um in from the die on every side. In the top the partitions stand 6.048 um in from the west and east edges, and the rows are, from the south (t25 as placed):
+The partition is 183.60 x 92.34 um, with its core 0.54 um in from the die on every side. In the top the partitions stand 6.048 um in from the west and east edges, and the rows are, from the south (t25 as placed, which the ECO rounds to t25f did not move):
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +91,8 @@ Because the keep-outs stand in one column, the top also blocks M7 for the die's 
 Pins
 ----
 
+The top's pins were placed in t25, and the ECO rounds to t25f did not move them.
+
 .. list-table::
    :header-rows: 1
 
@@ -153,13 +155,13 @@ Clocks
      - 100 ps / 10 ps
      - a test pin, asynchronous to ``clk_sys``
 
-``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low. In ``shift`` the test controller passes ``scan_clk`` through a cascade of three delay steps and takes the four phases from it, each one step after the one before. The step is selected by the static pin ``scan_dly_sel``, which the tester sets to the value of the corner at which the part is tested: SS 0, TT 10, FF 20. The timing of every mode holds it at the value of the corner being timed (``sdc/delay_select.tcl``). Where the part's speed is not known, the SS value is used. It shifts correctly on every part, with steps of about 0.5 ns at FF. With its corner's select each step of t25 over r23 lies between 1.181 and 1.302 ns, and phase 3 arrives 3.655 to 3.791 ns after phase 0, clear of the next phase 0 edge (``make phase-spacing``).
+``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low. In ``shift`` the test controller passes ``scan_clk`` through a cascade of three delay steps and takes the four phases from it, each one step after the one before. The step is selected by the static pin ``scan_dly_sel``, which the tester sets to the value of the corner at which the part is tested: SS 0, TT 10, FF 20. The timing of every mode holds it at the value of the corner being timed (``sdc/delay_select.tcl``). Where the part's speed is not known, the SS value is used. It shifts correctly on every part, with steps of about 0.5 ns at FF. With its corner's select each step of t25f over r23 lies between 1.181 and 1.303 ns, and phase 3 arrives 3.657 to 3.792 ns after phase 0, clear of the next phase 0 edge (``make phase-spacing``).
 
-The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. The longest step at its corner's select, 1.302 ns at TT in t25, is 1.367 ns with the 5% late derate, which leaves 0.88 ns at the shortest high time.
+The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. The longest step at its corner's select, 1.303 ns at TT in t25f, is 1.368 ns with the 5% late derate, which leaves 0.88 ns at the shortest high time.
 
 The clock multiplexers that switch each partition and spine segment between ``clk_sys`` and its shift phase have no glitch protection. ``test_mode`` must therefore change only while both clocks are stopped low, as the scan procedures below do.
 
-The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t25 over r23. The partition's figures from its own pin are all of r23. Its late arrivals come from ``make partition-skew``, which runs at SS only, its mean arrival from its sign-off (build/signoff/port_r23-func2), and its earliest and latest clock pin on a rising ``clk`` from its Liberty views (build/port/views_r23). The earliest clock pin in the Liberty views is that of the PSI SRAM (``u_oh_check.u_psi_ram``), not a register. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's SDC, the segment's clock multiplexer in the top, and an ideal edge in the Liberty view.
+The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t25f over r23 (build/checks_t25f). The partition's figures from its own pin are all of r23. Its late arrivals come from ``make partition-skew``, which runs at SS only, its mean arrival from its sign-off (build/signoff/port_r23-func2), and its earliest and latest clock pin on a rising ``clk`` from its Liberty views (build/port/views_r23). The earliest clock pin in the Liberty views is that of the PSI SRAM (``u_oh_check.u_psi_ram``), not a register. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's SDC, the segment's clock multiplexer in the top, and an ideal edge in the Liberty view.
 
 .. list-table::
    :header-rows: 1
@@ -169,17 +171,17 @@ The insertion delay of ``clk_sys`` is given below. The arrivals in the top are l
      - TT
      - FF
    * - top pin ``clk_sys``, partitions' ``clk`` pins
-     - 539.2 to 555.8 ps
+     - 541.3 to 561.6 ps
      - not measured in this pass
-     - 273.4 to 304.6 ps
+     - 274.8 to 306.9 ps
    * - top pin ``clk_sys``, every register of both levels
-     - 843.2 to 969.3 ps
+     - 845.3 to 974.3 ps
      - not measured in this pass
-     - 435.7 to 542.3 ps
+     - 437.0 to 544.2 ps
    * - partition pin ``clk``, its registers, in the top
      - 304.0 to 410.1 ps
      - not measured in this pass
-     - 162.3 to 238.1 ps
+     - 162.2 to 238.1 ps
    * - partition pin ``clk``, its registers, late (``make partition-skew``)
      - 396.1 to 499.9 ps, mean 442.4 ps
      - not measured in this pass
@@ -193,7 +195,9 @@ The insertion delay of ``clk_sys`` is given below. The arrivals in the top are l
      - 151.2 to 284.6 ps
      - 119.0 to 227.6 ps
 
-In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 857.3 to 961.9 ps at SS and of phase 3 at 4,694.9 to 4,805.5 ps, in the same run.
+In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 855.4 to 960.0 ps at SS and of phase 3 at 4,695.2 to 4,805.3 ps, in the same run.
+
+The spread of the arrivals at every register of one clock is the flat skew, and it misses the specification's 100 ps. In t25f it is 129.0 ps at SS and 107.2 ps at FF for ``clk_sys``, against 126.1 and 106.6 ps in t25. In ``shift`` the phases spread by 104.6 to 149.3 ps at SS, the most at phase 1, and by 76.6 to 105.2 ps at FF, where only phase 1 is over.
 
 Slice inputs and payload outputs
 --------------------------------
@@ -264,7 +268,7 @@ The FEC and demapper budgets are split between the levels. The top keeps its por
      - 274 ps
      - 340 ps
 
-The partition's layouts of this pass were built to the 400 and 340 ps of the split before the revision, so the top's sign-off carries any miss at its own pins. On t25 over r23's views the outputs meet their budget with 141.1 ps to spare at SS, but 21 ``fec_`` inputs of ``u_port0`` to ``u_port5`` miss theirs by up to 11.8 ps (``fec_p5_valid[1]``). Seventeen of them are valid bits and four are ``fec_pN_data[485]`` (sign-off timing, build/signoff/t25-timing). The same layout over r21's views met every ``fec_`` input with 17.7 ps to spare (build/signoff/t25r21-timing), so the miss comes from r23's model, whose setup time at these pins is about 35 ps longer at SS than r21's (``fec_valid[1]``, -76.5 against -111.4 ps rising). The north ports face registers of the spine segment. Their inputs keep 250 ps for the top and 718 ps for the partition, and their outputs 480 ps inside the partition and 488 ps outside. The host stream is the top's alone, and the scan ports keep 2.0 ns at both levels because the top retimes every chain in its segment.
+The partition's layouts of this pass were built to the 400 and 340 ps of the split before the revision, so the top's sign-off carries any miss at its own pins. On t25f over r23's views the outputs meet their budget with 138.8 ps to spare at SS, but 13 ``fec_`` inputs of ``u_port0``, ``u_port1``, ``u_port4`` and ``u_port5`` miss theirs by up to 8.0 ps (``fec_p5_valid[1]``). Twelve of them are valid bits and one is ``fec_p5_data[485]`` (sign-off timing, build/signoff/t25f-timing). In t25 the miss was 21 inputs and up to 11.8 ps. t25 over r21's views met every ``fec_`` input with 17.7 ps to spare (build/signoff/t25r21-timing), so the miss comes from r23's model, whose setup time at these pins is about 35 ps longer at SS than r21's (``fec_valid[1]``, -76.5 against -111.4 ps rising). t25f was not timed over r21's views. The north ports face registers of the spine segment. Their inputs keep 250 ps for the top and 718 ps for the partition, and their outputs 480 ps inside the partition and 488 ps outside. The host stream is the top's alone, and the scan ports keep 2.0 ns at both levels because the top retimes every chain in its segment.
 
 Power
 -----
@@ -307,13 +311,13 @@ The 80 SRAMs of the block draw 105.6 mW. The ``func`` power is taken with all po
 
    * - Mode
      - ``ohp_port``, r23
-     - ``ohp_top`` with its eight partitions, t25 over r23
+     - ``ohp_top`` with its eight partitions, t25f over r23
    * - ``func``
      - 36.3 mW
      - 306.3 mW
    * - ``shift``
      - 23.4 mW
-     - 198.6 mW
+     - 198.2 mW
 
 The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is linear in current, so at the measured power the limit is 2.4%. Because the drops of the two levels add, the top keeps 2.0% and each partition 0.4%.
 
@@ -324,16 +328,16 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
      - Share
      - ``func``, VDD / VSS
      - ``shift``, VDD / VSS
-   * - ``ohp_top`` (t25 over r23)
+   * - ``ohp_top`` (t25f over r23)
      - 2.0%
      - 1.946% / 1.632%
-     - 1.257% / 1.054%
+     - 1.256% / 1.054%
    * - ``ohp_port`` (r23)
      - 0.4%
      - 0.367% / 0.273%
      - 0.116% / 0.115%
 
-Both levels meet their shares in both modes. The worst drops of the two levels add up to 2.31% of VDD and 1.91% of VSS in ``func``, against 2.4%. The partition's figures come from its sign-off (build/signoff/port_r23-func2 and port_r23-shift) and the top's from its sign-off in groups (build/signoff/t25-layout and t25-shiftpower), in which each partition draws the power of its own run.
+Both levels meet their shares in both modes. The worst drops of the two levels add up to 2.31% of VDD and 1.91% of VSS in ``func``, against 2.4%. The partition's figures come from its sign-off (build/signoff/port_r23-func2 and port_r23-shift) and the top's from its sign-off in groups (build/signoff/t25f-layout and t25f-shiftpower), in which each partition draws the power of its own run.
 
 The block's IR results hold for this bump plan only (``signoff/ohp_top.bumps.toml``, written by ``make top-bumps``). The bumps are 16 um pads on a 50 um pitch for each rail, landing on the top's M9 mesh, with VDD and VSS rows alternating 25 um apart and centred on the die's height:
 
@@ -460,7 +464,7 @@ The kit gives typical timing only for the SRAMs, so timing figures that rest on 
 Measured figures
 ----------------
 
-The figures below come from r23 and t25, the final runs of this pass. Runs are named by their folder in build/signoff or by the target that made them.
+The figures below come from r23 and t25f, the final runs of this pass. Runs are named by their folder in build/signoff or by the target that made them.
 
 .. list-table::
    :header-rows: 1
@@ -478,20 +482,20 @@ The figures below come from r23 and t25, the final runs of this pass. Runs are n
      - +1.9 ps
      - same
    * - worst setup slack of ``ohp_top``, SS
-     - -44.7 ps, 111 endpoints
-     - +1,417.3 ps
-     - t25 over r23, sign-off timing (t25-timing)
+     - -19.1 ps, 29 endpoints
+     - +1,443.2 ps
+     - t25f over r23, sign-off timing (t25f-timing)
    * - worst hold slack of ``ohp_top``
-     - +4.3 ps at FF
-     - -3.8 ps at SS, 2 endpoints
+     - +8.3 ps at FF
+     - +0.6 ps at SS
      - same
    * - flat setup slack of both levels, SS
-     - -36.7 ps
-     - +950.0 ps, recovery from ``rst_n`` at the reset synchronizer
-     - t25 over r23, ``make flat-timing``
+     - +1.2 ps
+     - +950.4 ps, recovery from ``rst_n`` at the reset synchronizer
+     - t25f over r23, ``make flat-timing``
    * - flat hold slack of both levels, SS / FF
-     - +25.1 ps / +0.4 ps
-     - -18.5 ps / -0.5 ps, from ``scan_in[97]`` to its first retiming flop
+     - +0.2 ps / +1.9 ps
+     - -11.7 ps / +1.9 ps, from ``scan_in[119]`` to its first retiming flop
      - same
    * - clock skew inside a partition, from its ``clk`` pin, SS
      - 103.8 ps (budget 60 ps)
@@ -499,21 +503,29 @@ The figures below come from r23 and t25, the final runs of this pass. Runs are n
      - r23, ``make partition-skew``
    * - power of ``ohp_top``, all levels, TT
      - 306.3 mW
-     - 198.6 mW
-     - t25 over r23, sign-off power (t25-layout, t25-shiftpower)
+     - 198.2 mW
+     - t25f over r23, sign-off power (t25f-layout, t25f-shiftpower)
    * - worst static IR drop in the top, VDD / VSS
      - 1.946% / 1.632%
-     - 1.257% / 1.054%
+     - 1.256% / 1.054%
      - same
    * - worst static IR drop in a partition, VDD / VSS
      - 0.367% / 0.273%
      - 0.116% / 0.115%
      - r23, sign-off (port_r23-func2, port_r23-shift)
    * - clock insertion from the top's pin to the registers, SS and FF
-     - 843.2 to 969.3 ps, 435.7 to 542.3 ps
-     - phase 0: 857.3 to 961.9 ps, 468.4 to 546.4 ps
-     - t25 over r23, ``make clock-skew``
+     - 845.3 to 974.3 ps, 437.0 to 544.2 ps
+     - phase 0: 855.4 to 960.0 ps, 466.9 to 545.1 ps
+     - t25f over r23, ``make clock-skew``
+   * - flat clock skew, SS / FF, against the specification's 100 ps
+     - 129.0 / 107.2 ps
+     - worst phase 149.3 / 105.2 ps (phase 1)
+     - same
    * - mean arrival of each shift phase after ``scan_clk``, without derate, SS and FF
      -
-     - SS: 863.5, 2,088.0, 3,269.2, 4,518.8 ps; FF: 475.3, 1,699.4, 2,911.2, 4,185.3 ps
-     - t25 over r23, ``make phase-spacing``
+     - SS: 861.7, 2,086.4, 3,267.8, 4,519.1 ps; FF: 474.0, 1,698.6, 2,911.4, 4,185.4 ps
+     - t25f over r23, ``make phase-spacing``
+
+Flat timing meets setup in ``func`` where sign-off misses it. For ``host_out_ready`` the flat run counts the port delay from a mean ``clk_sys`` arrival of 903.9 ps at SS and sign-off from 925.3 ps, and its worst path (into ``u_host_tx/host_out_data[35]``) reads +2.2 ps flat against -19.1 ps. The worst ``fec_`` input, timed through the partition's netlist rather than its model, reads +1.2 ps flat against -8.0 ps.
+
+Against t25, t25f is worse in flat hold in ``func`` at SS (+0.2 against +25.1 ps, still met), in flat clock skew (129.0 and 107.2 against 126.1 and 106.6 ps at SS and FF) and in the margin of the ``dmp_`` outputs (138.8 against 141.1 ps, Port timing).
