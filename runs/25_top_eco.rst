@@ -134,3 +134,11 @@ shift mode's audit had not begun when this record was written.
 Not run on t25f: bench, coverage and mutants (the RTL is t25's, build/signoff/t25-function),
 a whole ``signoff run --record``, and the partition's own skew (r23 unchanged). The DRC of
 t25e was stopped unfinished once t25f was routed.
+
+The procedures that both levels' ECOs share (extraction, the record of cells and nets, the
+legalization with untouched cells locked, the count of changed nets and the removal of every
+wire) were moved into flow/common/eco.tcl afterwards. Both stages were run again on it up to
+detailed routing: ``make port-eco`` from r23 (r23e, 47 cells changed, 99 nets with new
+guides) and ``make top-eco`` from t25f (t25g, 106 hold cells removed, setup at slow -9.7 ps
+after repair, 614 nets with new guides, the trunk's guides drawn again); t25g was stopped in
+detailed routing, and neither variant was signed off.

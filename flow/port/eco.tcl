@@ -21,20 +21,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # hold repair may use the kit's delay cells, as in the flow (PORT_DONT_USE)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-proc eco_parasitics {tag} {
-  # ASAP7 has one extraction rule set, so both corners read the same file.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set ::eco_spef $::env(RESULTS_DIR)/eco_$tag.spef
-  write_spef $::eco_spef
-  eco_read_spef
-}
-
-proc eco_read_spef {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::eco_spef
-  }
-}
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 proc eco_report {tag} {
   utl::info FLW 1101 [format "%s: setup at slow %.1f ps (total %.1f ps), hold at fast %.1f ps (total %.1f ps, %d endpoints)" \
@@ -56,22 +43,7 @@ eco_report before
 
 remove_fillers
 
-# what each cell was before the repair
-set was [dict create]
-foreach inst [$block getInsts] {
-  dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set was_pins [dict create]
-foreach net [$block getNets] {
-  dict set was_pins [$net getName] [net_pins $net]
-}
+eco_record $block
 
 # Clock buffers out of the north end of the register files' pin channels. The channels
 # between the upper files run into the core's north edge, and their last rows are fed only
@@ -156,65 +128,12 @@ if {$::env(ECO_SETUP_MARGIN) ne ""} {
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-# Cells that the repair left as they were stay locked while the new and resized ones are
-# legalized, so that no untouched wire loses its pin.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $was $name] && [dict get $was $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  } else {
-    dict set touched $inst 1
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-}
-check_placement
-
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $was $name] || [dict get $was $name] ne $now} {
-    incr changed
-    dict set touched $inst 1
-  }
-}
-foreach name [dict keys $was] {
-  if {[$block findInst $name] eq "NULL"} { incr changed }
-}
-utl::info FLW 1103 "$changed cells new, resized, moved or removed"
-
-# nets of the touched cells
-set rerouted [dict create]
-dict for {inst unused} $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set rerouted $net 1
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $was_pins $name] || [dict get $was_pins $name] ne [net_pins $net] || [$net getWire] eq "NULL"} {
-    dict set rerouted $net 1
-  }
-}
-utl::info FLW 1107 "[dict size $rerouted] nets with new guides"
+lassign [eco_legalize $block] changed removed
+utl::info FLW 1103 "[expr {$changed + $removed}] cells new, resized, moved or removed"
+utl::info FLW 1107 "[eco_changed_nets $block] nets with new guides"
 global_route -end_incremental
 
-# The detailed router does not keep a routed net's wires beside new ones: with only the
-# touched nets' wires removed, its first pass of r17g counted 668,557 violations at 30%.
-# Every wire goes, and every net is routed again along its guide, which is the flow's own
-# guide for every net that the round did not touch.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+eco_destroy_wires $block
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -123,7 +123,7 @@ port-final: port-route-repair
 # change (the ECO adds and resizes buffers, and moves no flop in a chain).
 PORT_ECO_FROM ?= base
 PORT_ECO_SOURCE = $(PORT_WORK)/results/asap7/ohp_port/$(PORT_ECO_FROM)
-PORT_ECO_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/eco.tcl $(CURDIR)/sdc/ohp_port_flow.sdc \
+PORT_ECO_INPUTS = $(PORT_CONFIG) $(CURDIR)/flow/port/eco.tcl $(CURDIR)/flow/common/eco.tcl $(CURDIR)/sdc/ohp_port_flow.sdc \
   $(CURDIR)/flow/port/global_route_layers.tcl
 PORT_ECO_ITERATIONS = 40
 # setup repair only where a margin is given (r17g's made the host read path worse)

@@ -1,4 +1,4 @@
-# Timing ECO on the routed top: hold-cell recovery, slew, setup by sizing and hold repair on
+# Timing ECO on the routed top: hold-cell recovery, slew, setup and hold repair on
 # extracted parasitics, then an incremental global route and a detailed route of every net
 # along its guide. It reads ECO_IN_ODB (a variant's 6_final.odb) and writes 5_route.odb of
 # the ECO variant, from which the flow's finishing stages write the final database and the
@@ -16,20 +16,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # new and resized cells are legalized off the partitions, as in the flow
 source [file join [file dirname [info script]] off_partitions.tcl]
 
-proc eco_parasitics {tag} {
-  # ASAP7 has one extraction rule set, so both corners read the same file.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set ::eco_spef $::env(RESULTS_DIR)/eco_$tag.spef
-  write_spef $::eco_spef
-  eco_read_spef
-}
-
-proc eco_read_spef {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::eco_spef
-  }
-}
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 proc eco_report {tag} {
   utl::info FLW 1201 [format "%s: setup at slow %.1f ps (total %.1f ps), hold at fast %.1f ps, at slow %.1f ps (%d endpoints)" \
@@ -53,22 +40,7 @@ eco_report before
 
 remove_fillers
 
-# what each cell and net was before the round
-set was [dict create]
-foreach inst [$block getInsts] {
-  dict set was [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set was_pins [dict create]
-foreach net [$block getNets] {
-  dict set was_pins [$net getName] [net_pins $net]
-}
+eco_record $block
 
 # Hold-cell recovery. The tree stage puts delay cells ahead of every pin short of its hold
 # margin of 25 ps on placement estimates, and repair adds buffers (post_cts.tcl). Read on
@@ -194,47 +166,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 1
 eco_report repaired
 
-# Cells that the round left as they were stay locked while the new and resized ones are
-# legalized, so that no untouched wire loses its pin.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $was $name] && [dict get $was $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  } else {
-    dict set touched $inst 1
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-}
-check_placement
-
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $was $name] || [dict get $was $name] ne $now} {
-    incr changed
-    dict set touched $inst 1
-  }
-}
-set gone 0
-foreach name [dict keys $was] {
-  if {[$block findInst $name] eq "NULL"} { incr gone }
-}
-utl::info FLW 1205 "$changed cells new, resized or moved, $gone removed"
-
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $was_pins $name] || [dict get $was_pins $name] ne [net_pins $net] || [$net getWire] eq "NULL"} {
-    incr rerouted
-  }
-}
-utl::info FLW 1206 "$rerouted nets with new or changed pins"
+lassign [eco_legalize $block] changed removed
+utl::info FLW 1205 "$changed cells new, resized or moved, $removed removed"
+utl::info FLW 1206 "[eco_changed_nets $block] nets with new guides"
 global_route -end_incremental
 
 # The clk_sys trunk out of C2 runs north over u_port4 to S2. Global routing put that branch
@@ -305,14 +239,7 @@ if {[llength $::env(ECO_TRUNK_GUIDES)]} {
 
 source [file join [file dirname [info script]] post_global_route.tcl]
 
-# The detailed router does not keep a routed net's wires beside new ones (the partition's
-# r17g, runs/18), so every wire goes and every net is routed again along its guide, which is
-# the flow's own guide for every net that the round did not touch.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+eco_destroy_wires $block
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_ITERATIONS) \
   -drc_report_iter_step 5 -verbose 1
 filler_placement $::env(FILL_CELLS)

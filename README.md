@@ -33,7 +33,7 @@ r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at 
 
 ![ohp_top as routed: partitions as their M6 supply pins in grey, spine fences in blue, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
 
-`ohp_top` as routed (run t25f: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f over r23's views, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25f TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
+`ohp_top` as routed (run t25f: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f over r23's views by `make top-eco` of commit 92b7fd1, t25e with its earlier settings, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25f TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
 
 `signoff run` on t25f in groups (`--only`; `-D variant=t25f -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 50db3c4): build/signoff/t25f-timing, t25f-function, t25f-layout, t25f-decks and t25f-shiftpower. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed.
 
@@ -56,7 +56,7 @@ The ECO's first round (t25e) removed 8,933 of the 15,096 hold cells and repaired
 
 ### The project's own checks
 
-On the sign-off netlists and parasitics of t25f and r23 (build/checks_t25f):
+On the sign-off netlists and parasitics of t25f and r23 (build/checks_t25f, the project's scripts as of commit 42399a0):
 
 * Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.181 to 1.251 ns at SS, 1.235 to 1.303 ns at TT and 1.213 to 1.274 ns at FF, phase 3 at 3.657, 3.792 and 3.711 ns after phase 0.
 * Flat timing reads every loaded driver with parasitics. In func it meets setup (+1.2 ps at SS) and hold (+0.2 ps at SS, +1.9 ps at FF); in shift it meets setup (+950.4 ps at SS) and misses hold by 11.7 ps at SS, from a `scan_in` pin to a retiming flop, and meets it at FF (+1.9 ps).
@@ -69,6 +69,8 @@ On the sign-off netlists and parasitics of t25f and r23 (build/checks_t25f):
 * The top's timing audit (`make timing-audit`, build/checks_t25f/timing-audit) fails on two findings. `check_setup` reports 24 unconstrained endpoints, the partitions' constant tag bits `dmp_p*_tag[5]`, `[6]` and `[20]`, and the clock slew at TT reaches 110.0 ps at a retiming flop of `g_seg[3]` (25 of 8,293 clock pins over 60 ps). Port registers and exception comments pass. On t25 it found the same (108.9 ps, 29 pins), so neither comes from the ECO.
 
 ### Targets
+
+A row that names t25f measures the layout of the ECO of commit 92b7fd1 and, for the project's scripts, their state at commit 42399a0; r23 is the partition's flow of commit 16e067c.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
