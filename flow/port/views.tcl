@@ -99,5 +99,33 @@ if {$corner eq ""} {
   set_clock_latency -source 0 [all_clocks]
 
   write_timing_model -library_name ohp_port_$corner -cell_name ohp_port $out/ohp_port_$corner.lib
+
+  # Outputs driven by a tie cell are constant, and the model gives them no arc, so at the top
+  # each stood as an unconstrained endpoint (the tag bits dmp_tag[5], [6] and [20], whose slot
+  # numbers never reach them). The model states their value as the pin's function, from
+  # which the top's timing takes the constant.
+  set constants [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[string match TIELO* [$master getName]]} { dict set constants [$bterm getName] 0 }
+    if {[string match TIEHI* [$master getName]]} { dict set constants [$bterm getName] 1 }
+  }
+  set channel [open $out/ohp_port_$corner.lib r]
+  set text [read $channel]
+  close $channel
+  dict for {name value} $constants {
+    set group "    pin(\"$name\") \{\n      direction : output;\n"
+    set at [string first $group $text]
+    if {$at < 0} { utl::error FLW 993 "no pin group for the constant output $name in the $corner model" }
+    set end [expr {$at + [string length $group]}]
+    set text "[string range $text 0 [expr {$end - 1}]]      function : \"$value\";\n[string range $text $end end]"
+  }
+  set channel [open $out/ohp_port_$corner.lib w]
+  puts -nonewline $channel $text
+  close $channel
+  utl::info FLW 994 "[dict size $constants] constant outputs: [join [lsort -dictionary [dict keys $constants]] {, }]"
   utl::info FLW 991 "$corner timing model of $source"
 }

@@ -17,6 +17,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source [file join [file dirname [info script]] off_partitions.tcl]
 
 source [file join [file dirname [info script]] .. common eco.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 
 proc eco_report {tag} {
   utl::info FLW 1201 [format "%s: setup at slow %.1f ps (total %.1f ps), hold at fast %.1f ps, at slow %.1f ps (%d endpoints)" \
@@ -36,6 +37,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 eco_read_spef
+# Flat timing reads scan_in's hold against phase 0's mean arrival over every register, the
+# partitions' included, which lies ahead of the mean over the top's own registers that this
+# SDC takes: in t25f flat timing missed hold at SS by 11.7 ps from scan_in[119] where the
+# top's own timing left 0.6 ps. The repair reads the scan inputs' hold with ECO_SCAN_HOLD_EXTRA
+# ps less input delay than the SDC's 20 ps; their setup keeps its 3 ns budget.
+set_input_delay {*}[at_mean_arrival scan_ph0] -min [expr {20 - $::env(ECO_SCAN_HOLD_EXTRA)}] \
+  [get_ports {scan_in[*]}]
 eco_report before
 
 remove_fillers
@@ -156,6 +164,15 @@ global_route -start_incremental
 estimate_parasitics -placement
 eco_read_spef
 eco_report recovered
+
+# netlist and clock steps (flow/top/eco_clock.tcl), ahead of the repairs that restore hold
+eco_remove_dead_buffers $block
+estimate_parasitics -placement
+eco_read_spef
+eco_balance_segments $block $::env(ECO_SEGMENT_TOLERANCE) $::env(ECO_SEGMENT_MASTERS)
+eco_late_clock $block host_out_ready $::env(ECO_SETUP_MARGIN) BUFx4_ASAP7_75t_R 2
+eco_split_clock_leaves $block $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_RADIUS)
+eco_report clocks
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 # Setup with sizing and buffering. Every net is routed again after the round, and in t25e

@@ -124,15 +124,17 @@ early-top: top-synth
 	signoff run signoff/ohp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Timing ECO on a routed variant: flow/top/eco.tcl removes the hold cells that extracted
-# parasitics show to be spare, repairs slew, setup by sizing and hold, routes the changed
-# nets globally and every net again in detail; the flow's finishing stages then write the
-# ECO variant's final database and GDS. The ECO variant keeps the source's synthesis
-# netlist, SDC and chain order, which it does not change (it removes, adds and resizes
-# buffers and delay cells, and moves no flop in a chain).
+# parasitics show to be spare and the buffers that drive nothing, evens the partitions'
+# clock pins, clocks host_out_ready's registers later and copies clock leaves that stand
+# far from their pins (flow/top/eco_clock.tcl), repairs slew, setup and hold, routes the
+# changed nets globally and every net again in detail; the flow's finishing stages then
+# write the ECO variant's final database and GDS. The ECO variant keeps the source's
+# synthesis netlist, SDC and chain order, which it does not change (it removes, adds and
+# resizes buffers and delay cells, and moves no flop in a chain).
 TOP_ECO_FROM ?= base
 TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/ohp_top/$(TOP_ECO_FROM)
 TOP_ECO_INPUTS = $(TOP_CONFIG) $(CURDIR)/sdc/ohp_top_flow.sdc $(CURDIR)/flow/common/eco.tcl \
-  $(addprefix $(CURDIR)/flow/top/,eco.tcl off_partitions.tcl global_route.tcl post_global_route.tcl) \
+  $(addprefix $(CURDIR)/flow/top/,eco.tcl eco_clock.tcl off_partitions.tcl global_route.tcl post_global_route.tcl) \
   $(wildcard $(TOP_PORT_VIEWS)/ohp_port.lef $(TOP_PORT_VIEWS)/ohp_port_slow.lib $(TOP_PORT_VIEWS)/ohp_port_fast.lib)
 TOP_ECO_ITERATIONS = 20
 # hold kept at the pins whose hold cells are removed, hold margin of the repair after it,
@@ -143,13 +145,26 @@ TOP_ECO_SETUP_MARGIN = 30
 TOP_ECO_SLEW_MARGIN = 10
 # the C2 clk_sys trunk's north branch on M7: net, column and the rows at both ends (um)
 TOP_ECO_TRUNK_GUIDES = clock_trunk_sys_C2_out 94.62 411.54 516.42
+# hold read from scan_in with this much less input delay (ps), for flat timing's reference
+TOP_ECO_SCAN_HOLD_EXTRA = 25
+# partition clock pins: the spread left between segments (ps) and the masters that may take
+# the place of a segment's delay cells
+TOP_ECO_SEGMENT_TOLERANCE = 4
+TOP_ECO_SEGMENT_MASTERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+# register clock pins over this slew at SS (ps) and farther than the radius (um) from their
+# leaf buffer get a copy of it
+TOP_ECO_CLOCK_SLEW = 55
+TOP_ECO_CLOCK_RADIUS = 25
+TOP_ECO_SETTINGS = $(TOP_ECO_ITERATIONS) $(TOP_ECO_RECOVER_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
+  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_TRUNK_GUIDES) $(TOP_ECO_SCAN_HOLD_EXTRA) \
+  $(TOP_ECO_SEGMENT_TOLERANCE) $(TOP_ECO_SEGMENT_MASTERS) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_RADIUS)
 
 top-eco:
 	@test -f $(TOP_ECO_SOURCE)/6_final.odb || { echo "top-eco: $(TOP_ECO_SOURCE)/6_final.odb is missing"; exit 1; }
 	@test "$(TOP_VARIANT)" != "$(TOP_ECO_FROM)" || { echo "top-eco: give the ECO a variant of its own"; exit 1; }
 	@mkdir -p $(TOP_STAMPS); \
 	hash=$$( { sha256sum $(TOP_ECO_SOURCE)/6_final.odb | cut -c1-64; cat $(TOP_ECO_INPUTS); \
-	  echo '$(TOP_VARIANT) $(TOP_ECO_FROM) $(TOP_CORES) $(TOP_ECO_ITERATIONS) $(TOP_ECO_RECOVER_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_TRUNK_GUIDES)'; } | sha256sum | cut -c1-64 ); \
+	  echo '$(TOP_VARIANT) $(TOP_ECO_FROM) $(TOP_CORES) $(TOP_ECO_SETTINGS)'; } | sha256sum | cut -c1-64 ); \
 	if [ "$$hash" = "$$(cat $(TOP_STAMPS)/eco 2>/dev/null)" ]; then \
 	  echo "top-eco: inputs unchanged since $(TOP_STAMPS)/eco"; \
 	else \
@@ -159,7 +174,10 @@ top-eco:
 	    ECO_IN_ODB=$(TOP_ECO_SOURCE)/6_final.odb TOP_FLOW_SDC=$(CURDIR)/sdc/ohp_top_flow.sdc \
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_RECOVER_MARGIN=$(TOP_ECO_RECOVER_MARGIN) \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_TRUNK_GUIDES='$(TOP_ECO_TRUNK_GUIDES)' > /dev/null && \
+	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_TRUNK_GUIDES='$(TOP_ECO_TRUNK_GUIDES)' \
+	    ECO_SCAN_HOLD_EXTRA=$(TOP_ECO_SCAN_HOLD_EXTRA) ECO_SEGMENT_TOLERANCE=$(TOP_ECO_SEGMENT_TOLERANCE) \
+	    ECO_SEGMENT_MASTERS='$(TOP_ECO_SEGMENT_MASTERS)' ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
+	    ECO_CLOCK_RADIUS=$(TOP_ECO_CLOCK_RADIUS) > /dev/null && \
 	  grep -q "FLW-1201\] after" $(TOP_WORK)/logs/asap7/ohp_top/$(TOP_VARIANT)/5_5_eco.log && \
 	  $(TOP_ORFS) do-finish do-gds && \
 	  echo "$$hash" > $(TOP_STAMPS)/eco; \
