@@ -44,11 +44,30 @@ eco_read_spef
 # ps less input delay than the SDC's 20 ps; their setup keeps its 3 ns budget.
 set_input_delay {*}[at_mean_arrival scan_ph0] -min [expr {20 - $::env(ECO_SCAN_HOLD_EXTRA)}] \
   [get_ports {scan_in[*]}]
+# The shift mode times every input against the phase of its registers (sdc/ohp_top_shift.sdc),
+# which this SDC, written for func's budgets, leaves out: in t25h hold from host_out_ready
+# missed by 8.6 ps at SS in shift once its registers were clocked later, unseen by the
+# repair. The repair reads the shift mode's minimum input delays beside func's.
+for {set phase 0} {$phase < 4} {incr phase} {
+  set phase_clock($phase) [at_mean_arrival scan_ph$phase]
+}
+for {set port 0} {$port < 8} {incr port} {
+  set_input_delay -add_delay {*}$phase_clock([expr {$port / 2}]) -min 20 \
+    [get_ports "fec_p${port}_data[*] fec_p${port}_valid[*]"]
+}
+set_input_delay -add_delay {*}$phase_clock(0) -min 20 \
+  [get_ports {host_in_data[*] host_in_valid host_in_last host_out_ready}]
 eco_report before
 
 remove_fillers
 
 eco_record $block
+
+# late clock buffers of an earlier round go ahead of hold recovery (flow/top/eco_clock.tcl)
+if {[eco_collapse_late_clocks $block]} {
+  estimate_parasitics -placement
+  eco_read_spef
+}
 
 # Hold-cell recovery. The tree stage puts delay cells ahead of every pin short of its hold
 # margin of 25 ps on placement estimates, and repair adds buffers (post_cts.tcl). Read on
@@ -106,6 +125,25 @@ foreach corner {fast slow} {
     }
   }
 }
+# A chain that ends at a gate's input, not at a register, is judged by the hold of the
+# paths through that pin: t25h's hold repair put a 161 ps cell on the enable branch of
+# host_out_ready's registers while they were clocked late, and that cell held their setup.
+set through 0
+foreach pin $load_pins {
+  set name [get_full_name $pin]
+  if {[dict exists $hold_at $name]} continue
+  foreach corner {fast slow} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -through $pin \
+                   -group_path_count 1 -endpoint_path_count 1 -slack_max 1e6] {
+      set slack [expr {[$end slack] * 1e12}]
+      if {![dict exists $hold_at $name $corner] || $slack < [dict get $hold_at $name $corner]} {
+        dict set hold_at $name $corner $slack
+      }
+    }
+  }
+  incr through
+}
+utl::info FLW 1225 "$through load pins inside logic timed through"
 set removed 0
 set kept 0
 set serial 0
@@ -169,8 +207,8 @@ eco_report recovered
 eco_remove_dead_buffers $block
 estimate_parasitics -placement
 eco_read_spef
-eco_balance_segments $block $::env(ECO_SEGMENT_TOLERANCE) $::env(ECO_SEGMENT_MASTERS)
-eco_late_clock $block host_out_ready $::env(ECO_SETUP_MARGIN) BUFx4_ASAP7_75t_R 2
+eco_balance_segments $block $::env(ECO_SEGMENT_MARGIN) $::env(ECO_SEGMENT_TOLERANCE) $::env(ECO_SEGMENT_MASTERS)
+eco_late_clock $block host_out_ready $::env(ECO_LATE_CLOCK_MARGIN) BUFx4_ASAP7_75t_R $::env(ECO_LATE_CLOCK_WINDOW)
 eco_split_clock_leaves $block $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_RADIUS)
 eco_report clocks
 

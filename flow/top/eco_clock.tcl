@@ -10,11 +10,12 @@ proc eco_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# the mean of the pins' own shapes (a partition's pin, not its middle)
 proc eco_centre {iterms} {
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
     incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
@@ -106,15 +107,15 @@ proc eco_remove_dead_buffers {block} {
 }
 
 # clk_sys reaches each segment's two partitions through the segment's delay cells
-# (func_S<k>_delay*), its clock multiplexer and one buffer (clock_ports_S<k>). In t25f the
-# pins arrived at 538.0 to 558.6 ps at SS, and the partitions of the two early segments
-# missed input setup at fec_p*_valid by up to 8.0 ps while those of the latest had 37 ps of
-# hold left at FF. Each segment more than the tolerance below the latest gets a slower cell
-# in place of one or more of its delay cells: the step of each candidate master is read on
-# the first cell, and the count and master that come closest to the latest without passing
-# it by more than the tolerance are applied.
-# clk_sys's rising arrival at the segment's two partition pins, midway between early and
-# late, at the slow corner, in ps (the phases reach the same pins through the multiplexers)
+# (func_S<k>_delay*), its clock multiplexer and one buffer (clock_ports_S<k>). The fec
+# inputs' budget counts from the top's mean arrival, and the partitions' view asks for the
+# data ahead of its clock pin, so their setup follows the pin's arrival: in t25f the pins
+# arrived at 538.0 to 558.6 ps at SS and the two earliest segments missed setup at
+# fec_p*_valid by up to 8.0 ps, while the partitions' outputs kept 157 ps and their fec
+# inputs 37 ps of hold at FF. A segment whose fec inputs have less than the margin of
+# setup gets slower cells in place of some of its delay cells: each candidate master's step
+# is read on one cell, and the mix of at most two masters that comes closest to the
+# shortfall without falling short of it by more than the tolerance is applied.
 proc eco_segment_arrival {segment} {
   # brings the arrivals up to date, which reading a vertex's paths does not
   sta::worst_slack_cmd max
@@ -128,26 +129,45 @@ proc eco_segment_arrival {segment} {
   return [expr {([lindex $arrivals 0] + [lindex $arrivals 1]) / 2.0}]
 }
 
-proc eco_balance_segments {block tolerance masters} {
-  set arrivals {}
-  foreach segment {0 1 2 3} {
-    dict set arrivals $segment [eco_segment_arrival $segment]
+# worst setup at the slow corner into the segment's partitions' fec inputs, in ps
+proc eco_segment_fec_slack {segment} {
+  set pins {}
+  foreach port [list [expr {2 * $segment}] [expr {2 * $segment + 1}]] {
+    lappend pins {*}[get_pins "u_port$port/fec_*"]
   }
-  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-  utl::info FLW 1212 [format "partition clock pins at SS by segment: %s ps, target %.1f ps" \
-    [join [lmap {segment time} $arrivals {format "S%d %.1f" $segment $time}] {, }] $target]
+  set worst 1e9
+  foreach end [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [$end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+proc eco_balance_segments {block margin tolerance masters} {
   set swapped 0
   foreach segment {0 1 2 3} {
-    set start [dict get $arrivals $segment]
-    if {$target - $start <= $tolerance} continue
+    set start [eco_segment_arrival $segment]
+    set slack [eco_segment_fec_slack $segment]
+    set need [expr {$margin - $slack}]
+    utl::info FLW 1212 [format "segment S%d: partition clock pins at %.1f ps at SS, fec setup %.1f ps" \
+      $segment $start $slack]
+    if {$need <= $tolerance} continue
+    # the delay cells that keep the trunk's own master
+    set count [dict create]
     set cells {}
     foreach inst [$block getInsts] {
-      if {[string match func_S${segment}_delay* [$inst getName]]} { lappend cells $inst }
+      if {[string match func_S${segment}_delay* [$inst getName]]} {
+        lappend cells $inst
+        dict incr count [[$inst getMaster] getName]
+      }
     }
-    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells]
     if {![llength $cells]} { utl::error FLW 1213 "segment S$segment has no delay cells" }
+    set original [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
+    set kept {}
+    foreach inst $cells {
+      if {[[$inst getMaster] getName] eq $original} { lappend kept $inst }
+    }
+    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $kept]
     set first [lindex $cells 0]
-    set original [[$first getMaster] getName]
     set steps {}
     foreach master_name $masters {
       if {$master_name eq $original} continue
@@ -155,73 +175,154 @@ proc eco_balance_segments {block tolerance masters} {
       dict set steps $master_name [expr {[eco_segment_arrival $segment] - $start}]
       replace_cell [$first getName] $original
     }
-    set best ""
-    set best_error [expr {$target - $start}]
-    dict for {master_name step} $steps {
-      if {$step <= 0} continue
-      for {set count 1} {$count <= [llength $cells]} {incr count} {
-        set reached [expr {$start + $count * $step}]
-        if {$reached > $target + $tolerance} break
-        if {abs($target - $reached) < abs($best_error)} {
-          set best_error [expr {$target - $reached}]
-          set best [list $master_name $count]
+    set names [dict keys $steps]
+    set best {}
+    set best_error 1e9
+    foreach first_name $names {
+      foreach second_name $names {
+        if {[string compare $second_name $first_name] < 0} continue
+        for {set one 0} {$one <= [llength $cells]} {incr one} {
+          for {set two 0} {$one + $two <= [llength $cells]} {incr two} {
+            if {$second_name eq $first_name && $two} break
+            set gain [expr {$one * [dict get $steps $first_name] + $two * [dict get $steps $second_name]}]
+            if {$gain < $need - $tolerance} continue
+            if {abs($gain - $need) < $best_error} {
+              set best_error [expr {abs($gain - $need)}]
+              set best [list $first_name $one $second_name $two]
+            }
+          }
         }
       }
     }
-    if {$best eq ""} {
-      utl::warn FLW 1214 [format "segment S%d stays at %.1f ps: no master in {%s} steps less than %.1f ps" \
-        $segment $start $masters [expr {$target - $start + $tolerance}]]
+    if {![llength $best]} {
+      utl::warn FLW 1214 [format "segment S%d: no mix of {%s} gives %.1f ps" $segment $masters $need]
       continue
     }
-    lassign $best master_name count
-    foreach inst [lrange $cells 0 [expr {$count - 1}]] {
-      replace_cell [$inst getName] $master_name
-      incr swapped
+    lassign $best first_name one second_name two
+    set index 0
+    foreach {master_name number} [list $first_name $one $second_name $two] {
+      for {set n 0} {$n < $number} {incr n} {
+        replace_cell [[lindex $cells $index] getName] $master_name
+        incr index
+        incr swapped
+      }
     }
-    utl::info FLW 1215 [format "segment S%d: %d delay cells to %s, %.1f to %.1f ps (steps: %s)" \
-      $segment $count $master_name $start [eco_segment_arrival $segment] \
-      [join [lmap {name step} $steps {format "%s %+.1f" $name $step}] {, }]]
+    utl::info FLW 1215 [format "segment S%d: %d cells to %s and %d to %s for %.1f ps: %.1f to %.1f ps, fec setup %.1f ps (steps: %s)" \
+      $segment $one $first_name $two $second_name $need $start [eco_segment_arrival $segment] \
+      [eco_segment_fec_slack $segment] [join [lmap {name step} $steps {format "%s %+.1f" $name $step}] {, }]]
   }
   return $swapped
 }
 
 # Useful skew for registers captured from an input whose budget counts from clk_sys's mean
-# arrival. In t25f host_out_ready reached the output stage of u_host_tx, whose clock leaf
-# arrived about 130 ps ahead of that mean at SS, and missed setup by 19.1 ps. Registers of
-# such paths short of the margin have their clock pins moved behind a buffer on their clock
-# net, placed at their centre, one level a round until they meet it or the levels run out.
-# The hold repair that follows restores the hold that the later clock takes from the paths
-# into them.
-proc eco_late_clock {block port margin master_name levels} {
-  set added 0
-  for {set level 0} {$level < $levels} {incr level} {
-    set pins {}
-    foreach end [find_timing_paths -from [get_ports $port] -path_delay max -corner slow \
-                   -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
-      set pin [$end pin]
-      if {[$pin is_top_level_port]} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[[$inst getMaster] isBlock]} continue
-      set clock_pin ""
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} { set clock_pin $iterm }
+# arrival. In t25f host_out_ready reached the output stage of u_host_tx through the long
+# enable and missed setup by 19.1 ps. Registers of such paths short of the margin have
+# their clock pins moved behind a buffer on their clock net, placed at their centre. The
+# project's timing audit holds every port register within 48.4 ps of its clock's mean
+# (5% of the period): in t25h, which allowed two levels, the second put 21 of them 60 to
+# 81 ps after it, and the hold repair that followed put a 161 ps delay cell on the
+# enable's branch. So one level is taken, and a buffer whose registers pass the window
+# (ECO_LATE_CLOCK_WINDOW, ps, at the slow corner) is taken out again. Each round first takes
+# out the buffers of earlier rounds, so that hold recovery frees the delay cells that
+# their hold needed, and then puts back what its own timing asks for.
+proc eco_collapse_late_clocks {block} {
+  set removed 0
+  while 1 {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match eco_late_clock_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      set deeper 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match eco_late_clock_* [[$iterm getInst] getName]]} { set deeper 1 }
       }
-      if {$clock_pin eq ""} continue
-      dict lappend pins [[$clock_pin getNet] getName] $clock_pin
+      if {$deeper} continue
+      eco_unbuffer $inst
+      incr removed
+      set found 1
     }
-    if {![dict size $pins]} break
-    dict for {net_name iterms} $pins {
-      set name eco_late_clock_[incr ::eco_late_serial]
-      eco_buffer_ahead $block [lsort -unique $iterms] $master_name $name
-      incr added
-      utl::info FLW 1216 "$name: [llength [lsort -unique $iterms]] clock pins of $port's registers moved off $net_name"
+    if {!$found} break
+  }
+  utl::info FLW 1223 "$removed late clock buffers of earlier rounds taken out"
+  return $removed
+}
+
+# moves a buffer's loads to its input net and removes it
+proc eco_unbuffer {inst} {
+  set source [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $source
+    $load setDoNotTouch $held
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# each clk_sys register clock pin's offset from the mean at the slow corner, in ps, as the
+# timing audit reads it
+proc eco_clock_offsets {} {
+  lassign [::clock_arrival::measure clk_sys] name pins means
+  set mean [dict get $means slow]
+  set offsets [dict create]
+  dict for {pin corners} $pins {
+    if {[dict exists $corners slow]} {
+      dict set offsets [get_full_name $pin] [expr {([dict get $corners slow] - $mean) * 1e12}]
+    }
+  }
+  return $offsets
+}
+
+proc eco_late_clock {block port margin master_name window} {
+  set pins {}
+  foreach end [find_timing_paths -from [get_ports $port] -path_delay max -corner slow \
+                 -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    dict lappend pins [[$clock_pin getNet] getName] $clock_pin
+  }
+  set added {}
+  dict for {net_name iterms} $pins {
+    set name eco_late_clock_[incr ::eco_late_serial]
+    lappend added [eco_buffer_ahead $block [lsort -unique $iterms] $master_name $name]
+    utl::info FLW 1216 "$name: [llength [lsort -unique $iterms]] clock pins of $port's registers moved off $net_name"
+  }
+  if {[llength $added]} {
+    estimate_parasitics -placement
+    eco_read_spef
+    set offsets [eco_clock_offsets]
+    set kept 0
+    foreach inst $added {
+      set worst -1e9
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [get_full_name [eco_iterm_pin $iterm]]
+        if {[dict exists $offsets $name]} { set worst [expr {max($worst, [dict get $offsets $name])}] }
+      }
+      if {$worst > $window} {
+        utl::info FLW 1224 [format "%s taken out: its registers would stand %.1f ps after clk_sys's mean" [$inst getName] $worst]
+        eco_unbuffer $inst
+      } else {
+        incr kept
+      }
     }
     estimate_parasitics -placement
     eco_read_spef
+  } else {
+    set kept 0
   }
-  set worst [eco_worst_from $port]
-  utl::info FLW 1217 [format "%s: %d late clock buffers, worst setup from the port %.1f ps" $port $added $worst]
-  return $added
+  utl::info FLW 1217 [format "%s: %d late clock buffers kept of %d, worst setup from the port %.1f ps" \
+    $port $kept [llength $added] [eco_worst_from $port]]
+  return $kept
 }
 
 proc eco_worst_from {port} {

@@ -147,17 +147,23 @@ TOP_ECO_SLEW_MARGIN = 10
 TOP_ECO_TRUNK_GUIDES = clock_trunk_sys_C2_out 94.62 411.54 516.42
 # hold read from scan_in with this much less input delay (ps), for flat timing's reference
 TOP_ECO_SCAN_HOLD_EXTRA = 25
-# partition clock pins: the spread left between segments (ps) and the masters that may take
-# the place of a segment's delay cells
+# partition clock pins: the setup that each segment's fec inputs keep, the shortfall left
+# (ps) and the masters that may take the place of a segment's delay cells
+TOP_ECO_SEGMENT_MARGIN = 10
 TOP_ECO_SEGMENT_TOLERANCE = 4
 TOP_ECO_SEGMENT_MASTERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+# setup from host_out_ready below which its registers' clocks get a later leaf, and how far
+# after clk_sys's mean the leaf may put them (ps, under the timing audit's 48.4)
+TOP_ECO_LATE_CLOCK_MARGIN = 5
+TOP_ECO_LATE_CLOCK_WINDOW = 35
 # register clock pins over this slew at SS (ps) and farther than the radius (um) from their
 # leaf buffer get a copy of it
 TOP_ECO_CLOCK_SLEW = 55
 TOP_ECO_CLOCK_RADIUS = 25
 TOP_ECO_SETTINGS = $(TOP_ECO_ITERATIONS) $(TOP_ECO_RECOVER_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
   $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_TRUNK_GUIDES) $(TOP_ECO_SCAN_HOLD_EXTRA) \
-  $(TOP_ECO_SEGMENT_TOLERANCE) $(TOP_ECO_SEGMENT_MASTERS) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_CLOCK_RADIUS)
+  $(TOP_ECO_SEGMENT_MARGIN) $(TOP_ECO_SEGMENT_TOLERANCE) $(TOP_ECO_SEGMENT_MASTERS) $(TOP_ECO_CLOCK_SLEW) \
+  $(TOP_ECO_CLOCK_RADIUS) $(TOP_ECO_LATE_CLOCK_MARGIN) $(TOP_ECO_LATE_CLOCK_WINDOW)
 
 top-eco:
 	@test -f $(TOP_ECO_SOURCE)/6_final.odb || { echo "top-eco: $(TOP_ECO_SOURCE)/6_final.odb is missing"; exit 1; }
@@ -175,9 +181,11 @@ top-eco:
 	    ECO_DRT_ITERATIONS=$(TOP_ECO_ITERATIONS) ECO_RECOVER_MARGIN=$(TOP_ECO_RECOVER_MARGIN) \
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	    ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_TRUNK_GUIDES='$(TOP_ECO_TRUNK_GUIDES)' \
-	    ECO_SCAN_HOLD_EXTRA=$(TOP_ECO_SCAN_HOLD_EXTRA) ECO_SEGMENT_TOLERANCE=$(TOP_ECO_SEGMENT_TOLERANCE) \
+	    ECO_SCAN_HOLD_EXTRA=$(TOP_ECO_SCAN_HOLD_EXTRA) ECO_SEGMENT_MARGIN=$(TOP_ECO_SEGMENT_MARGIN) \
+	    ECO_SEGMENT_TOLERANCE=$(TOP_ECO_SEGMENT_TOLERANCE) \
 	    ECO_SEGMENT_MASTERS='$(TOP_ECO_SEGMENT_MASTERS)' ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
-	    ECO_CLOCK_RADIUS=$(TOP_ECO_CLOCK_RADIUS) > /dev/null && \
+	    ECO_CLOCK_RADIUS=$(TOP_ECO_CLOCK_RADIUS) ECO_LATE_CLOCK_MARGIN=$(TOP_ECO_LATE_CLOCK_MARGIN) \
+	    ECO_LATE_CLOCK_WINDOW=$(TOP_ECO_LATE_CLOCK_WINDOW) > /dev/null && \
 	  grep -q "FLW-1201\] after" $(TOP_WORK)/logs/asap7/ohp_top/$(TOP_VARIANT)/5_5_eco.log && \
 	  $(TOP_ORFS) do-finish do-gds && \
 	  echo "$$hash" > $(TOP_STAMPS)/eco; \
