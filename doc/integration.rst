@@ -5,6 +5,8 @@ Bronzite-OHP integration notes
 
 Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25f. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25f is t25 after two rounds of the top's timing ECO (``make top-eco``), t25e from t25 and t25f from t25e, both over r23's views. The ECO removed spare hold cells, repaired slew, setup and hold, and routed every net again, but it did not move the floorplan, pins, bumps or power grid, nor change the buffers of the clock tree. Figures of these are given from t25 where no run of t25f measured them again, and a figure that has no counterpart in r23, t25 or t25f is kept from r21 or t24. Each such case is said where it is given. The partition r23 passes the sign-off command in both modes but misses the project's own partition skew budget. The top t25f was signed off over r23's views in groups and does not pass. It misses setup at SS by 19.1 ps and slew at five pins. Of the project's own checks it misses flat clock skew, flat hold in ``shift`` at SS and the timing audit, which finds 24 unconstrained endpoints at the partitions' constant tag bits and 25 clock pins over 60 ps of slew at TT. Its routing and LVS are clean, and its DRC found no marker in a judged rule on the 332 of the die's 1,660 windows that it ran on (build/signoff/t25f-layout and t25f-decks). The open items stand in the sign-off pending list.
 
+A later round of the top's ECO, t25h (runs/26 and the README), changed three things that these notes give from t25f, and its figures were not carried into every section below. Each segment's ``clk_sys`` delay cells were made slower, so the partitions' ``clk`` pins arrive 10 to 20 ps later at SS than the t25f figures below (midway between early and late: S0 510.5 to 522.3 ps, S1 517.8 to 529.9 ps, S2 508.7 to 523.1 ps, S3 unchanged at 526.6 ps, as the ECO's own timing read them). Forty-three registers of ``u_host_tx``'s output stage are clocked through one or two added buffers, up to 81.4 ps after ``clk_sys``'s mean at SS. The partition's timing views give the tie-driven outputs ``dmp_tag[5]``, ``[6]`` and ``[20]`` their constant as the pin's function. The hand-off views were last built on t25f.
+
 Floorplan
 ---------
 

@@ -617,3 +617,23 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 6,918.3 um2 of cells
      - 25
+   * - ``ohp_top`` t25h, ECO round on t25f: dead buffers out, segments' delay cells, host leaves at two levels, clock leaf copies, partition views with constant outputs
+     - 48f9cf4
+     - GDS; sign-off in groups over r23's views
+     - -4.6 ps
+     - -0.032 ns
+     - -8.6 ps in shift at SS (host output stage)
+     - 
+     - 0
+     - 6,945.5 um2 of cells
+     - 26
+   * - ``ohp_top`` t25i, ECO round on t25h: earlier late leaves out, one level within 35 ps of the mean, segments raised for the fec inputs, hold recovery through logic, shift hold at the ports
+     - e16aa36
+     - GDS; sign-off of timing, layout and function over r23's views (DRC stopped)
+     - -11.8 ps
+     - -0.090 ns
+     - -10.0 ps at FF (host output stage)
+     - 
+     - 0
+     - 6,939.1 um2 of cells
+     - 26

@@ -84,7 +84,7 @@ Timing models
 
 Both levels' models are written by OpenSTA's ``write_timing_model`` on the routed database with extracted parasitics, one corner per session, so that the fast model keeps its own clock-to-output. No driving cell, derate or source latency is set, since the reader applies its own to the model's arcs as to any cell's. The test controls are left free, so the models hold the arcs of both modes.
 
-The partition's model has one clock, ``clk``, at 968 ps. The top's model has ``clk_sys`` at 968 ps and ``scan_clk`` at 5.0 ns, each on its own pin. Each clock multiplexer passes both, so every port has arcs to both clocks, and chip timing must treat them as asynchronous, as the block's SDCs do. ``scan_dly_sel`` is held at the value of the model's corner (SS 0, TT 10, FF 20), which the tester must also use.
+Outputs of the partition that a tie cell drives (``dmp_tag[5]``, ``[6]`` and ``[20]``) carry their constant as the pin's ``function`` in each model, written by ``flow/port/views.tcl`` since commit 48f9cf4, so that the reader takes them as constant rather than as unconstrained endpoints. The hand-off below was built before that change, on t25f, and its partition models lack the attribute. The partition's model has one clock, ``clk``, at 968 ps. The top's model has ``clk_sys`` at 968 ps and ``scan_clk`` at 5.0 ns, each on its own pin. Each clock multiplexer passes both, so every port has arcs to both clocks, and chip timing must treat them as asynchronous, as the block's SDCs do. ``scan_dly_sel`` is held at the value of the model's corner (SS 0, TT 10, FF 20), which the tester must also use.
 
 The top's models give ``min_clock_tree_path`` and ``max_clock_tree_path`` as OpenSTA writes them for a design that contains models. It picks the earliest and latest sink with the partitions' internal insertion counted and then writes only the top's own part of the delay to that sink. The two figures therefore need not be ordered or track across corners. On a rising ``clk_sys`` the models of t25f give SS 412.2 and 837.2 ps, TT 292.5 and 327.3 ps and FF 223.8 and 259.6 ps, and those of t24 had the minimum above the maximum at TT (525.6 and 348.9 ps) and FF (399.8 and 278.5 ps). These two figures must not be used for clock balancing. The insertion of each level is given in the Bronzite-OHP integration notes (Clocks).
 

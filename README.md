@@ -8,9 +8,9 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25f, two rounds of the top's timing ECO on t25, signed off over r23's views) does not: it misses setup at SS by 19.1 ps at 29 endpoints and slew at 5 pins at SS, and sign-off's audit of its clocks and constraints does not end within a session. Its routing, LVS, DRC, hold in both modes at every corner, IR drop and cell mix now pass. The project's partition skew, flat clock skew, flat hold in `shift` and the top's timing audit (clock slew at TT at 25 retiming flops, 24 unconstrained constant outputs) miss too. Every miss stands in `signoff/pending`, and each names its run.
+The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25h, three rounds of the top's timing ECO on t25, signed off over r23's views) does not: it misses setup at SS by 4.6 ps at 11 `fec_p*_valid` pins and hold by up to 8.6 ps at the host output stage, and sign-off's audit of its clocks and constraints does not end within a session. Its slew, routing, LVS, DRC, IR drop, cell mix and function group pass. The project's partition skew, flat clock skew, flat hold and the top's timing audit (port registers after the clock's mean) miss too. Every miss stands in `signoff/pending`, and each names its run.
 
-This pass added the top's timing ECO (`make top-eco`, `flow/top/eco.tcl`) as a stage of `make signoff` (runs/25). It removes the hold cells that extracted parasitics show to be spare, repairs slew, setup and hold, draws the C2 `clk_sys` trunk's north branch on M7 clear of the VSS strap, and routes every net again. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function.
+This pass took the top's ECO further (runs/26). It removes the buffers that drive nothing (the delay steps' alias buffers, whose wire made the 0.347 ns slew), raises each segment's partition clock pins with slower delay cells until their fec inputs meet setup, gives `host_out_ready`'s registers a later clock leaf, copies clock leaves that stand far from their pins, and reads `scan_in`'s hold with more margin for flat timing's reference. The partition's views give its tie-driven outputs their constant, so the top has no unconstrained endpoint. The round t25h of commit 48f9cf4 met slew, cleared the 24 unconstrained endpoints and the clock slew at TT, and took setup from -19.1 to -4.6 ps, but its later host leaves (two levels for 21 registers) broke hold there and the port-register window of the timing audit. The round t25i of commit e16aa36, which bounds those leaves to one level inside 35 ps of the mean and takes the earlier rounds' leaves out first, came out worse in setup (-11.8 ps at 19 endpoints, build/signoff/t25i-timing) and was not taken further; the figures below are t25h's. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function.
 
 ### `ohp_port`
 
@@ -33,44 +33,41 @@ r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at 
 
 ![ohp_top as routed: partitions as their M6 supply pins in grey, spine fences in blue, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
 
-`ohp_top` as routed (run t25f: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f over r23's views by `make top-eco` of commit 92b7fd1, t25e with its earlier settings, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25f TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
+`ohp_top` as routed (run t25h: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f by `make top-eco` of commit 92b7fd1 and t25h by that of commit 48f9cf4, over r23's views, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25h TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
 
-`signoff run` on t25f in groups (`--only`; `-D variant=t25f -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 50db3c4): build/signoff/t25f-timing, t25f-function, t25f-layout, t25f-decks and t25f-shiftpower. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed.
+`signoff run` on t25h in groups (`--only`; `-D variant=t25h -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 50db3c4): build/signoff/t25h-timing, t25h-function, t25h-layout and t25h-decks. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed; the shift mode's power and IR were last run on t25f.
 
-| Checks | t25f | t25 (last pass) |
+| Checks | t25h | t25f (last pass) |
 |---|---|---|
-| lock, size, design, structure, equiv, crossings, rtl, gatesim, placement, grid, macros, power | pass | pass |
+| size, design, structure, equiv, crossings, rtl, gatesim, placement, grid, macros, power | pass | pass |
 | bench, coverage, mutants | pass on t25's RTL (mutants 28 of 30, 19 of 20 in control) | same |
-| power, func / shift | 306.3 mW / 198.2 mW | 306.3 / 198.6 mW |
-| ir, func / shift | 1.946% / 1.256%, pass | 1.946% / 1.257% |
-| routing | pass, no violation | 6 violations on `clock_trunk_sys_C2_out` |
-| lvs | pass | 1 short, VSS to the same trunk |
-| drc | pass, no marker in 332 windows | 1 marker |
-| setup at SS | -19.1 ps at 29 of 20,321 endpoints, 0.155 ns: `host_out_ready` into the output register (16), `fec_p*_valid` at partitions 0, 1, 4 and 5 (13, -8.0 ps) | -44.7 ps at 111 endpoints, 1.838 ns |
-| hold, func and shift, SS, TT and FF | met (worst +0.6 ps, shift at SS) | -3.8 ps in shift at SS |
-| electrical | slew over 0.32 ns at 5 pins at SS (0.347 ns, inside the delay steps and at `clock_trunk_ph1_C2/A`), met at TT and FF | 59 / 32 / 47 pins (0.400 ns) |
-| clocks, sdc, constrained, exceptions | not ended: the audit behind them is run on t25 in the background (build/signoff/t25-audit, runs/25) | not run |
+| power, func / shift | 306.3 mW / not run on t25h (t25f 198.2 mW) | 306.3 mW / 198.2 mW |
+| ir, func | VDD 1.946%, VSS 1.632%, pass | 1.946% |
+| routing | pass, no violation | pass |
+| lvs | pass | pass |
+| drc | pass, no marker in 332 windows | pass |
+| setup at SS | -4.6 ps at 11 of 20,321 endpoints, 0.032 ns, all `fec_p*_valid` of partitions 0, 1, 4, 5 and 7 | -19.1 ps at 29 endpoints, 0.155 ns |
+| hold | func: -2.6 ps at SS (1 endpoint), -6.6 ps at FF (6); shift: -8.6 ps at SS (10), -6.6 ps at FF (6); all into `u_host_tx/host_out_data`; met at TT | met everywhere |
+| electrical | pass: slew, capacitance and fanout met at SS, TT and FF | slew over 0.32 ns at 5 pins at SS |
+| clocks, sdc, constrained, exceptions | not ended: the audit behind them runs on t25f in the background (build/signoff/t25f-audit, runs/26) | not ended |
 | goals, record | not judged: a run in groups measures only its groups' figures | same |
 
-The ECO's first round (t25e) removed 8,933 of the 15,096 hold cells and repaired by sizing, which took setup from -44.7 to -30.0 ps, slew from 59 pins to 5 and the hold cells from 11.92% of cell area to 5.37%. Its second round (t25f) allowed buffering at a 30 ps margin and gave the trunk new guides, which cleared the routing and the short. The remaining setup misses need a change of structure: the output registers in C2 are clocked about 130 ps ahead of `clk_sys`'s mean arrival, from which the port's input budget counts (runs/25).
+The round's steps and what each did are in runs/26. The remaining setup misses lie at the fec inputs of the segments whose clock pins the round raised by 12 to 14 ps, a few ps short; the hold misses are those of the host output registers that it clocked later.
 
 ### The project's own checks
 
-On the sign-off netlists and parasitics of t25f and r23 (build/checks_t25f, the project's scripts as of commit 42399a0):
+On the sign-off netlists and parasitics of t25h and r23 (build/checks_t25h, the project's scripts as of commit 42399a0, with the views of commit 48f9cf4):
 
-* Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.181 to 1.251 ns at SS, 1.235 to 1.303 ns at TT and 1.213 to 1.274 ns at FF, phase 3 at 3.657, 3.792 and 3.711 ns after phase 0.
-* Flat timing reads every loaded driver with parasitics. In func it meets setup (+1.2 ps at SS) and hold (+0.2 ps at SS, +1.9 ps at FF); in shift it meets setup (+950.4 ps at SS) and misses hold by 11.7 ps at SS, from a `scan_in` pin to a retiming flop, and meets it at FF (+1.9 ps).
-* Flat clock skew: `clk_sys` 129.0 ps at SS (104.8 inside a partition, 20.3 between the partitions' `clk` pins, 73.3 for the top's leaves against the partitions' mean) and 107.2 ps at FF. The shift phases read 104.6, 149.3, 108.2 and 110.1 ps at SS (phases 0 to 3). The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60).
-* Scan shift simulation on the final netlists passes: every partition chain alone, and every chain from the top's pins at the delay selects 10, 0 and 31.
-* Load, capture in `func` and unload (`make scan-capture-sim`), held against a run that deposits the same state and pulses `clk_sys` once, passes on the final netlists: the partition alone, 4 patterns over 20 chains (33,160 flop captures), and the top from its pins through all eight partitions, 2 patterns over 179 chains (147,264), with no mismatch and no unknown bit.
-* BIST on all 80 memories passes on the final netlists of t25f and r23.
+* Flat timing reads every loaded driver with parasitics. It meets setup in both modes (func +4.5 ps at SS) and misses hold at the host output stage: func -15.8 ps at SS and -6.6 ps at FF, shift -21.5 ps at SS and -6.6 ps at FF. `scan_in`'s hold (-11.7 ps in t25f) is no longer among the misses.
+* Flat clock skew: `clk_sys` 156.8 ps at SS (104.6 inside a partition, 10.2 between the partitions' `clk` pins, 105.8 for the top's leaves against the partitions' mean, the later host leaves the farthest) and 99.6 ps at FF. The shift phases read 171.7, 173.5, 112.6 and 116.1 ps at SS (phases 0 to 3). t25f read 129.0 ps for `clk_sys` at SS. The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60).
+* The top's timing audit (`make timing-audit`) finds no unconstrained endpoint, since the partition's views now give its tie-driven tag bits their constant, and the clock slew at TT is 49.4 ps at most (t25f 110.0 ps at 25 pins). It fails on port registers: `u_host_tx/host_out_data[18]` stands 81.4 ps after `clk_sys`'s mean at SS against 48.4 ps.
+* Hold buffers are 7.24% of the partition's cell area and 5.02% of the top's (5,606 cells). SLVT cells are 5.34% and 12.72%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
+* Shift phase spacing, scan shift, load, capture and unload, and BIST on t25h: see the targets table below for the runs that ended before landing; where t25h's run is not named, the figure is t25f's (build/checks_t25f): phase steps 1.181 to 1.303 ns, phase 3 at 3.657 to 3.792 ns; scan shift at the selects 10, 0 and 31; 33,160 captures in the partition and 147,264 at the top with no mismatch; BIST on all 80 memories.
 * The four-state reset check passes (RTL unchanged since build/checks_t25).
-* Hold buffers are 7.24% of the partition's cell area and 4.84% of the top's (5,512 cells; t25 11.92%). SLVT cells are 5.34% and 12.49%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
-* The top's timing audit (`make timing-audit`, build/checks_t25f/timing-audit) fails on two findings. `check_setup` reports 24 unconstrained endpoints, the partitions' constant tag bits `dmp_p*_tag[5]`, `[6]` and `[20]`, and the clock slew at TT reaches 110.0 ps at a retiming flop of `g_seg[3]` (25 of 8,293 clock pins over 60 ps). Port registers and exception comments pass. On t25 it found the same (108.9 ps, 29 pins), so neither comes from the ECO.
 
 ### Targets
 
-A row that names t25f measures the layout of the ECO of commit 92b7fd1 and, for the project's scripts, their state at commit 42399a0; r23 is the partition's flow of commit 16e067c.
+A row that names t25h measures the layout of the ECO of commit 48f9cf4 on t25f, and one that names t25f the ECO of commit 92b7fd1; the project's scripts are as of commit 42399a0; r23 is the partition's flow of commit 16e067c.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -80,18 +77,18 @@ A row that names t25f measures the layout of the ECO of commit 92b7fd1 and, for 
 | Line and branch coverage | 90% each | partition: lines 99.8%, branches 99.7%; top: lines 99.6%, branches 99.4% | same runs |
 | Mutants caught, top | 85%, 70% in control logic | 28 of 30, 19 of 20 in control | t25-function |
 | Mutants caught, partition | 85%, 70% in control logic | 29 of 30, 20 of 20 in control | port_r23-func |
-| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition r23 0.367% (func), 0.116% (shift); top t25f 1.946% (func), 1.256% (shift) | port_r23-func and -shift; t25f-layout and t25f-shiftpower |
+| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition r23 0.367% (func), 0.116% (shift); top t25h 1.946% of VDD, 1.632% of VSS (func); t25f 1.256% (shift) | port_r23-func and -shift; t25h-layout, t25f-shiftpower |
 | `ohp_port` utilization (floorplan's figure) | 53% | 53.5% after global placement; 57.8% routed (sign-off's figure), reported | r23 sign-off (`utilisation_pct`), floorplan as r21 (`make check-floorplan`) |
 | Scan chains | at most 443 in a partition, 450 pin to pin | 414 to 415 in a partition, 380 to 422 pin to pin (`doc/handoff/shift_phase_plan.rst`) | r23 and t25f, `make scan-handoff` |
-| Hold buffers | under 8% of cell area | 7.24% in the partition (r23); 4.84% at the top (t25f) | `scripts/cell_mix.tcl` (build/checks_t25f) |
-| SLVT cells | at most 25% | 5.34% (r23); 12.49% (t25f) | same |
+| Hold buffers | under 8% of cell area | 7.24% in the partition (r23); 5.02% at the top (t25h) | `scripts/cell_mix.tcl` (build/checks_t25h) |
+| SLVT cells | at most 25% | 5.34% (r23); 12.72% (t25h) | same |
 | `ohp_port` global and detailed routing | no overflow, no violation | none, none | r23 |
 | `ohp_top` global routing | no overflow | 162 in t25's flow, all on the C2 trunk's north branch, whose guides the ECO draws again on M7 | t25, t25f |
-| `ohp_top` detailed routing | no violation | none; none at sign-off | t25f (make top-eco), t25f-layout |
-| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 129.0 ps at SS, 107.2 ps at FF; phases 104.6 to 149.3 ps at SS | t25f on r23, `make clock-skew` |
+| `ohp_top` detailed routing | no violation | none; none at sign-off | t25h (make top-eco), t25h-layout |
+| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 156.8 ps at SS, 99.6 ps at FF; phases 112.6 to 173.5 ps at SS | t25h on r23, `make clock-skew` |
 | Skew inside the partition, alone | 60 ps at SS | 103.8 ps | r23, `make partition-skew` |
 | Shift phase steps | 1.10 to 1.40 ns, phase 3 within 3.90 ns of phase 0 | 1.181 to 1.303 ns, 3.657 to 3.792 ns | t25f on r23, `make phase-spacing` |
-| Flat timing, both modes at SS and FF | met | func: met (setup +1.2 ps, hold +0.2 ps at SS); shift: setup met, hold -11.7 ps at SS, +1.9 ps at FF | t25f on r23, `make flat-timing` |
+| Flat timing, both modes at SS and FF | met | setup met in both modes (func +4.5 ps at SS); hold at the host output stage: func -15.8 ps at SS, -6.6 ps at FF; shift -21.5 ps at SS, -6.6 ps at FF | t25h on r23, `make flat-timing` |
 | Scan shift, every chain, four phases | passes | pass at selects 10, 0 and 31 | t25f on r23, `make scan-shift-sim` |
 | Load, capture and unload | passes | pass, 33,160 captures in the partition and 147,264 at the top, no mismatch | t25f on r23, `make scan-capture-sim` |
 | BIST on all 80 memories, final netlists | passes | pass, all 80 | t25f on r23, `make bist-gate-sim` |
@@ -109,7 +106,7 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make port-place`, `port-cts`, `port-route`, `port-final` | `ohp_port` stage by stage; a stage is redone only when the content of its inputs changes |
 | `make top-synth`, `top-floorplan`, ... `top-final` | `ohp_top` over the partition's views |
 | `make check-floorplan` | the placed partition against its floorplan and scan targets |
-| `make top-eco TOP_VARIANT=NEW TOP_ECO_FROM=ROUTED` | the top's timing ECO on a routed variant, written as a variant of its own: spare hold cells out, slew, setup and hold repair, the C2 trunk's guides, every net routed again; `make signoff` runs it twice after `top-final` (runs/25) |
+| `make top-eco TOP_VARIANT=NEW TOP_ECO_FROM=ROUTED` | the top's timing ECO on a routed variant, written as a variant of its own: spare hold cells and buffers that drive nothing out, the segments' partition clock pins raised for the fec inputs, later clock leaves for `host_out_ready`'s registers, far clock leaves copied, slew, setup and hold repair, the C2 trunk's guides, every net routed again; `make signoff` runs it twice after `top-final` (runs/25, runs/26) |
 | `make port-eco PORT_VARIANT=NEW PORT_ECO_FROM=ROUTED` | a timing ECO on a routed partition variant, written as a variant of its own; its round r17k passed sign-off's routing and LVS (runs/20, ECO routing); r23 passes without it, and `make signoff` does not use it |
 | `signoff run signoff/ohp_port.toml -D variant=V`, `signoff run signoff/ohp_top.toml -D variant=T -D port_variant=V -D port_views=DIR -D port_signoff=NAME` | sign-off of a flow variant; the defaults name `base`, `build/port/views` and the partition's run in `build/signoff/ohp_port-func` and `-shift` |
 | `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation at the typical delay select and both extremes, load, capture and unload simulation, flat timing, flat clock skew in its parts, the partition's own skew, the shift phase spacing, cell mix, BIST on all memories in a gate-level run, and the top's timing audit (`make timing-audit`), which stands in for sign-off's `clocks`, `sdc`, `constrained` and `exceptions` at the top where their audit does not end |
