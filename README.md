@@ -62,7 +62,10 @@ On the sign-off netlists and parasitics of t25h and r23 (build/checks_t25h, the 
 * Flat clock skew: `clk_sys` 156.8 ps at SS (104.6 inside a partition, 10.2 between the partitions' `clk` pins, 105.8 for the top's leaves against the partitions' mean, the later host leaves the farthest) and 99.6 ps at FF. The shift phases read 171.7, 173.5, 112.6 and 116.1 ps at SS (phases 0 to 3). t25f read 129.0 ps for `clk_sys` at SS. The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60).
 * The top's timing audit (`make timing-audit`) finds no unconstrained endpoint, since the partition's views now give its tie-driven tag bits their constant, and the clock slew at TT is 49.4 ps at most (t25f 110.0 ps at 25 pins). It fails on port registers: `u_host_tx/host_out_data[18]` stands 81.4 ps after `clk_sys`'s mean at SS against 48.4 ps.
 * Hold buffers are 7.24% of the partition's cell area and 5.02% of the top's (5,606 cells). SLVT cells are 5.34% and 12.72%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
-* Shift phase spacing, scan shift, load, capture and unload, and BIST on t25h: see the targets table below for the runs that ended before landing; where t25h's run is not named, the figure is t25f's (build/checks_t25f): phase steps 1.181 to 1.303 ns, phase 3 at 3.657 to 3.792 ns; scan shift at the selects 10, 0 and 31; 33,160 captures in the partition and 147,264 at the top with no mismatch; BIST on all 80 memories.
+* Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.131 to 1.237 ns at SS, 1.199 to 1.298 ns at TT and 1.187 to 1.271 ns at FF, phase 3 at 3.537, 3.725 and 3.670 ns after phase 0.
+* Scan shift simulation on the final netlists passes: every partition chain alone, and every chain from the top's pins at the delay selects 10, 0 and 31.
+* Load, capture in `func` and unload (`make scan-capture-sim`) passes on the final netlists: the partition alone, 4 patterns (33,160 flop captures), and the top from its pins through all eight partitions, 2 patterns (147,264), with no mismatch.
+* BIST on all 80 memories passes on the final netlists of t25h and r23.
 * The four-state reset check passes (RTL unchanged since build/checks_t25).
 
 ### Targets
@@ -87,11 +90,11 @@ A row that names t25h measures the layout of the ECO of commit 48f9cf4 on t25f, 
 | `ohp_top` detailed routing | no violation | none; none at sign-off | t25h (make top-eco), t25h-layout |
 | Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 156.8 ps at SS, 99.6 ps at FF; phases 112.6 to 173.5 ps at SS | t25h on r23, `make clock-skew` |
 | Skew inside the partition, alone | 60 ps at SS | 103.8 ps | r23, `make partition-skew` |
-| Shift phase steps | 1.10 to 1.40 ns, phase 3 within 3.90 ns of phase 0 | 1.181 to 1.303 ns, 3.657 to 3.792 ns | t25f on r23, `make phase-spacing` |
+| Shift phase steps | 1.10 to 1.40 ns, phase 3 within 3.90 ns of phase 0 | 1.131 to 1.298 ns, 3.537 to 3.725 ns | t25h on r23, `make phase-spacing` |
 | Flat timing, both modes at SS and FF | met | setup met in both modes (func +4.5 ps at SS); hold at the host output stage: func -15.8 ps at SS, -6.6 ps at FF; shift -21.5 ps at SS, -6.6 ps at FF | t25h on r23, `make flat-timing` |
-| Scan shift, every chain, four phases | passes | pass at selects 10, 0 and 31 | t25f on r23, `make scan-shift-sim` |
-| Load, capture and unload | passes | pass, 33,160 captures in the partition and 147,264 at the top, no mismatch | t25f on r23, `make scan-capture-sim` |
-| BIST on all 80 memories, final netlists | passes | pass, all 80 | t25f on r23, `make bist-gate-sim` |
+| Scan shift, every chain, four phases | passes | pass at selects 10, 0 and 31 | t25h on r23, `make scan-shift-sim` |
+| Load, capture and unload | passes | pass, 33,160 captures in the partition and 147,264 at the top, no mismatch | t25h on r23, `make scan-capture-sim` |
+| BIST on all 80 memories, final netlists | passes | pass, all 80 | t25h on r23, `make bist-gate-sim` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown | `make xprop-check` (build/checks_t25, RTL unchanged since) |
 
 The figures of `runs/signoff.csv` were written by `signoff run --record` on r23; the top has none there yet, since it was signed off in groups. The run records are in `runs/`.
