@@ -126,6 +126,9 @@ What the two rounds show, for the next one:
   sign-off then read +6.5 ps, and t25i's repair saw -14.8 ps where sign-off read -11.8 ps.
 * Each ``at_mean_arrival`` in the ECO's session updates all timing: the five that t25i reads
   took its first report from about 15 to 42 minutes after the start.
+  A later commit reads the four phase references before any delay is set, and the
+  scan inputs' reference from them, and moves loads between nets through one procedure;
+  no ECO round has run on it yet.
 
 Own checks on t25h (build/checks_t25h, scripts of commit 42399a0)
 ------------------------------------------------------------------

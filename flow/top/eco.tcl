@@ -42,15 +42,17 @@ eco_read_spef
 # SDC takes: in t25f flat timing missed hold at SS by 11.7 ps from scan_in[119] where the
 # top's own timing left 0.6 ps. The repair reads the scan inputs' hold with ECO_SCAN_HOLD_EXTRA
 # ps less input delay than the SDC's 20 ps; their setup keeps its 3 ns budget.
-set_input_delay {*}[at_mean_arrival scan_ph0] -min [expr {20 - $::env(ECO_SCAN_HOLD_EXTRA)}] \
-  [get_ports {scan_in[*]}]
 # The shift mode times every input against the phase of its registers (sdc/ohp_top_shift.sdc),
 # which this SDC, written for func's budgets, leaves out: in t25h hold from host_out_ready
 # missed by 8.6 ps at SS in shift once its registers were clocked later, unseen by the
-# repair. The repair reads the shift mode's minimum input delays beside func's.
+# repair. The repair reads the shift mode's minimum input delays beside func's. Each
+# at_mean_arrival updates all timing once a delay has changed, so the four references are
+# read before any delay is set (t25i read five, one after another, in about 25 minutes).
 for {set phase 0} {$phase < 4} {incr phase} {
   set phase_clock($phase) [at_mean_arrival scan_ph$phase]
 }
+set_input_delay {*}$phase_clock(0) -min [expr {20 - $::env(ECO_SCAN_HOLD_EXTRA)}] \
+  [get_ports {scan_in[*]}]
 for {set port 0} {$port < 8} {incr port} {
   set_input_delay -add_delay {*}$phase_clock([expr {$port / 2}]) -min 20 \
     [get_ports "fec_p${port}_data[*] fec_p${port}_valid[*]"]
@@ -175,15 +177,7 @@ foreach chain $chains {
   incr kept $cut
   if {$cut == [llength $cells]} continue
   # the loads move to the net ahead of the first removed cell
-  set source [[[lindex $cells $cut] findITerm A] getNet]
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $source
-    $inst setDoNotTouch $held
-  }
+  eco_move_loads $loads [[[lindex $cells $cut] findITerm A] getNet]
   foreach inst [lrange $cells $cut end] {
     set output [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst

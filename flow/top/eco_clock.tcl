@@ -35,6 +35,18 @@ proc eco_iterm_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# moves the input pins to the net, past any cell's do-not-touch mark
+proc eco_move_loads {iterms net} {
+  foreach iterm $iterms {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $load setDoNotTouch $held
+  }
+}
+
 # A new cell driven from the net feeding the given input pins, which move to its output.
 proc eco_buffer_ahead {block iterms master_name name} {
   set master [[ord::get_db] findMaster $master_name]
@@ -45,14 +57,7 @@ proc eco_buffer_ahead {block iterms master_name name} {
   $net setSigType [$source getSigType]
   [$inst findITerm A] connect $source
   [$inst findITerm Y] connect $net
-  foreach iterm $iterms {
-    set load [$iterm getInst]
-    set held [$load isDoNotTouch]
-    $load setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $load setDoNotTouch $held
-  }
+  eco_move_loads $iterms $net
   eco_place_at $inst [eco_centre $iterms]
   return $inst
 }
@@ -251,15 +256,11 @@ proc eco_collapse_late_clocks {block} {
 proc eco_unbuffer {inst} {
   set source [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
+  set loads {}
   foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    set held [$load isDoNotTouch]
-    $load setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $source
-    $load setDoNotTouch $held
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
+  eco_move_loads $loads $source
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
