@@ -10,7 +10,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25h, three rounds of the top's timing ECO on t25, signed off over r23's views) does not: it misses setup at SS by 4.6 ps at 11 `fec_p*_valid` pins and hold by up to 8.6 ps at the host output stage, and sign-off's audit of its clocks and constraints does not end within a session. Its slew, routing, LVS, DRC, IR drop, cell mix and function group pass. The project's partition skew, flat clock skew, flat hold and the top's timing audit (port registers after the clock's mean) miss too. Every miss stands in `signoff/pending`, and each names its run.
 
-This pass took the top's ECO further (runs/26). It removes the buffers that drive nothing (the delay steps' alias buffers, whose wire made the 0.347 ns slew), raises each segment's partition clock pins with slower delay cells until their fec inputs meet setup, gives `host_out_ready`'s registers a later clock leaf, copies clock leaves that stand far from their pins, and reads `scan_in`'s hold with more margin for flat timing's reference. The partition's views give its tie-driven outputs their constant, so the top has no unconstrained endpoint. The round t25h of commit 48f9cf4 met slew, cleared the 24 unconstrained endpoints and the clock slew at TT, and took setup from -19.1 to -4.6 ps, but its later host leaves (two levels for 21 registers) broke hold there and the port-register window of the timing audit. The round t25i of commit e16aa36, which bounds those leaves to one level inside 35 ps of the mean and takes the earlier rounds' leaves out first, came out worse in setup (-11.8 ps at 19 endpoints, build/signoff/t25i-timing) and was not taken further; the figures below are t25h's. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function.
+This pass took the top's ECO further (runs/26). It removes the buffers that drive nothing (the delay steps' alias buffers, whose wire made the 0.347 ns slew), raises each segment's partition clock pins with slower delay cells until their fec inputs meet setup, gives `host_out_ready`'s registers a later clock leaf, copies clock leaves that stand far from their pins, and reads `scan_in`'s hold with more margin for flat timing's reference. The partition's views give its tie-driven outputs their constant, so the top has no unconstrained endpoint. The round t25h of commit 48f9cf4 met slew, cleared the 24 unconstrained endpoints and the clock slew at TT, and took setup from -19.1 to -4.6 ps, but its later host leaves (two levels for 21 registers) broke hold there and the port-register window of the timing audit. The round t25i of commit e16aa36, which bounds those leaves to one level inside 35 ps of the mean and takes the earlier rounds' leaves out first, came out worse in setup (-11.8 ps at 19 endpoints, build/signoff/t25i-timing) and was not taken further; the figures below are t25h's. Commit 7bb4172 then reads the ECO's four phase references once and moves loads between nets through one procedure; no ECO round has run on it. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function.
 
 ### `ohp_port`
 
