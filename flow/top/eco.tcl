@@ -79,11 +79,15 @@ if {[eco_collapse_late_clocks $block]} {
 # Each chain of hold cells ahead of one load pin loses cells from its load end for as long
 # as the pin keeps ECO_RECOVER_MARGIN ps of hold at both corners of this session, counting
 # each cell at the delay given below, which lies above the delays read on t25 (HB1 11.9 to
-# 13.2 ps at FF). Repair then restores any pin that the estimate left short.
-set recover_delay [dict create \
-  HB1xp67_ASAP7_75t_R {fast 14.0 slow 32.0} \
-  HB4xp67_ASAP7_75t_R {fast 50.0 slow 115.0} \
-  BUFx2_ASAP7_75t_R {fast 14.0 slow 32.0}]
+# 13.2 ps at FF). Repair then restores any pin that the estimate left short. Repairs resize
+# hold buffers too, and a chain stopped at the first master that had no figure: t25i kept
+# the 109 ps HB4 ahead of host_out_data[18] behind a BUFx4. The slower HB cells count at
+# HB4's delay, and every buffer at BUFx2's.
+set recover_delay {
+  HB1xp67_* {fast 14.0 slow 32.0}
+  HB?xp67_* {fast 50.0 slow 115.0}
+  BUFx* {fast 14.0 slow 32.0}
+}
 set chains {}
 foreach inst [$block getInsts] {
   if {![eco_hold_cell $inst]} continue
@@ -163,14 +167,21 @@ foreach chain $chains {
   set cut [llength $cells]
   for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
     set master [[[lindex $cells $index] getMaster] getName]
-    if {![dict exists $recover_delay $master]} break
+    set delay {}
+    foreach {pattern figures} $recover_delay {
+      if {[string match $pattern $master]} {
+        set delay $figures
+        break
+      }
+    }
+    if {![llength $delay]} break
     set fits 1
     foreach corner {fast slow} {
-      if {[dict get $recover_delay $master $corner] > [dict get $budget $corner]} { set fits 0 }
+      if {[dict get $delay $corner] > [dict get $budget $corner]} { set fits 0 }
     }
     if {!$fits} break
     foreach corner {fast slow} {
-      dict set budget $corner [expr {[dict get $budget $corner] - [dict get $recover_delay $master $corner]}]
+      dict set budget $corner [expr {[dict get $budget $corner] - [dict get $delay $corner]}]
     }
     set cut $index
   }
@@ -201,8 +212,8 @@ eco_report recovered
 eco_remove_dead_buffers $block
 estimate_parasitics -placement
 eco_read_spef
-eco_balance_segments $block $::env(ECO_SEGMENT_MARGIN) $::env(ECO_SEGMENT_TOLERANCE) $::env(ECO_SEGMENT_MASTERS)
-eco_late_clock $block host_out_ready $::env(ECO_LATE_CLOCK_MARGIN) BUFx4_ASAP7_75t_R $::env(ECO_LATE_CLOCK_WINDOW)
+eco_raise_partition_clocks $block $::env(ECO_SEGMENT_MARGIN) $::env(ECO_SEGMENT_TOLERANCE) \
+  $::env(ECO_SEGMENT_MASTERS)
 eco_split_clock_leaves $block $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_RADIUS)
 eco_report clocks
 

@@ -111,16 +111,13 @@ proc eco_remove_dead_buffers {block} {
   return [llength $removed]
 }
 
-# clk_sys reaches each segment's two partitions through the segment's delay cells
-# (func_S<k>_delay*), its clock multiplexer and one buffer (clock_ports_S<k>). The fec
-# inputs' budget counts from the top's mean arrival, and the partitions' view asks for the
-# data ahead of its clock pin, so their setup follows the pin's arrival: in t25f the pins
-# arrived at 538.0 to 558.6 ps at SS and the two earliest segments missed setup at
-# fec_p*_valid by up to 8.0 ps, while the partitions' outputs kept 157 ps and their fec
-# inputs 37 ps of hold at FF. A segment whose fec inputs have less than the margin of
-# setup gets slower cells in place of some of its delay cells: each candidate master's step
-# is read on one cell, and the mix of at most two masters that comes closest to the
-# shortfall without falling short of it by more than the tolerance is applied.
+# Each segment's mux output (clk_seg[k]) feeds its top registers through regs_S<k>_delay* and
+# its two partitions through clock_ports_S<k>. The fec inputs' budget counts from the
+# register nearest clk_sys's mean, which in t25h was a counter flop of S0 (u_cnt0), so a
+# slower func_S<k>_delay* cell moved that budget along with S0's partitions: t25h raised S0's
+# pins by 11.8 ps and its fec setup by 3.9 ps, and the host inputs lost what S0 gained. The
+# delay cells go back to the trunk's master, and buffers ahead of clock_ports_S<k> raise the
+# partitions' pins alone. The partitions' outputs kept 157 ps of setup in t25f.
 proc eco_segment_arrival {segment} {
   # brings the arrivals up to date, which reading a vertex's paths does not
   sta::worst_slack_cmd max
@@ -147,89 +144,90 @@ proc eco_segment_fec_slack {segment} {
   return $worst
 }
 
-proc eco_balance_segments {block margin tolerance masters} {
-  set swapped 0
+proc eco_raise_partition_clocks {block margin tolerance masters} {
+  set trunk_master [[[$block findInst func_C2_delay0] getMaster] getName]
+  set restored 0
+  foreach inst [$block getInsts] {
+    if {[string match func_S?_delay* [$inst getName]] && [[$inst getMaster] getName] ne $trunk_master} {
+      replace_cell [$inst getName] $trunk_master
+      incr restored
+    }
+  }
+  utl::info FLW 1213 "$restored segment delay cells back to $trunk_master"
+
+  # every segment's step for one buffer of each master, read at once on estimated wires
+  set need {}
   foreach segment {0 1 2 3} {
-    set start [eco_segment_arrival $segment]
     set slack [eco_segment_fec_slack $segment]
-    set need [expr {$margin - $slack}]
+    dict set need $segment [expr {$margin - $slack}]
     utl::info FLW 1212 [format "segment S%d: partition clock pins at %.1f ps at SS, fec setup %.1f ps" \
-      $segment $start $slack]
-    if {$need <= $tolerance} continue
-    # the delay cells that keep the trunk's own master
-    set count [dict create]
-    set cells {}
-    foreach inst [$block getInsts] {
-      if {[string match func_S${segment}_delay* [$inst getName]]} {
-        lappend cells $inst
-        dict incr count [[$inst getMaster] getName]
-      }
+      $segment [eco_segment_arrival $segment] $slack]
+  }
+  set short [dict filter $need script {segment value} { expr {$value > $tolerance} }]
+  if {![dict size $short]} { return 0 }
+  set steps {}
+  foreach master_name $masters {
+    set trial {}
+    dict for {segment value} $short {
+      set driver [$block findInst clock_ports_S$segment]
+      lappend trial [eco_buffer_ahead $block [list [$driver findITerm A]] $master_name eco_trial_S$segment]
     }
-    if {![llength $cells]} { utl::error FLW 1213 "segment S$segment has no delay cells" }
-    set original [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
-    set kept {}
-    foreach inst $cells {
-      if {[[$inst getMaster] getName] eq $original} { lappend kept $inst }
+    estimate_parasitics -placement
+    eco_read_spef
+    dict for {segment value} $short {
+      dict set steps $segment $master_name [expr {[eco_segment_fec_slack $segment] - ($margin - $value)}]
     }
-    set cells [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $kept]
-    set first [lindex $cells 0]
-    set steps {}
-    foreach master_name $masters {
-      if {$master_name eq $original} continue
-      replace_cell [$first getName] $master_name
-      dict set steps $master_name [expr {[eco_segment_arrival $segment] - $start}]
-      replace_cell [$first getName] $original
-    }
-    set names [dict keys $steps]
+    foreach inst $trial { eco_unbuffer $inst }
+  }
+
+  # one or two buffers of the master that comes closest to the shortfall without falling short
+  # of it by more than the tolerance
+  set added 0
+  dict for {segment value} $short {
     set best {}
     set best_error 1e9
-    foreach first_name $names {
-      foreach second_name $names {
-        if {[string compare $second_name $first_name] < 0} continue
-        for {set one 0} {$one <= [llength $cells]} {incr one} {
-          for {set two 0} {$one + $two <= [llength $cells]} {incr two} {
-            if {$second_name eq $first_name && $two} break
-            set gain [expr {$one * [dict get $steps $first_name] + $two * [dict get $steps $second_name]}]
-            if {$gain < $need - $tolerance} continue
-            if {abs($gain - $need) < $best_error} {
-              set best_error [expr {abs($gain - $need)}]
-              set best [list $first_name $one $second_name $two]
-            }
-          }
+    dict for {master_name step} [dict get $steps $segment] {
+      foreach count {1 2} {
+        set gain [expr {$count * $step}]
+        if {$gain < $value - $tolerance} continue
+        if {abs($gain - $value) < $best_error} {
+          set best_error [expr {abs($gain - $value)}]
+          set best [list $master_name $count]
         }
       }
     }
+    set text [join [lmap {name step} [dict get $steps $segment] {format "%s %+.1f" $name $step}] {, }]
     if {![llength $best]} {
-      utl::warn FLW 1214 [format "segment S%d: no mix of {%s} gives %.1f ps" $segment $masters $need]
+      utl::warn FLW 1214 [format "segment S%d: no buffer gives %.1f ps (steps: %s)" $segment $value $text]
       continue
     }
-    lassign $best first_name one second_name two
-    set index 0
-    foreach {master_name number} [list $first_name $one $second_name $two] {
-      for {set n 0} {$n < $number} {incr n} {
-        replace_cell [[lindex $cells $index] getName] $master_name
-        incr index
-        incr swapped
+    lassign $best master_name count
+    set driver [$block findInst clock_ports_S$segment]
+    for {set index 0} {$index < $count} {incr index} {
+      set name eco_port_clock_S${segment}_[incr ::eco_port_clock_serial]
+      while {[$block findInst $name] ne "NULL"} {
+        set name eco_port_clock_S${segment}_[incr ::eco_port_clock_serial]
       }
+      eco_buffer_ahead $block [list [$driver findITerm A]] $master_name $name
+      incr added
     }
-    utl::info FLW 1215 [format "segment S%d: %d cells to %s and %d to %s for %.1f ps: %.1f to %.1f ps, fec setup %.1f ps (steps: %s)" \
-      $segment $one $first_name $two $second_name $need $start [eco_segment_arrival $segment] \
-      [eco_segment_fec_slack $segment] [join [lmap {name step} $steps {format "%s %+.1f" $name $step}] {, }]]
+    utl::info FLW 1215 [format "segment S%d: %d x %s ahead of clock_ports_S%d for %.1f ps (steps: %s)" \
+      $segment $count $master_name $segment $value $text]
   }
-  return $swapped
+  estimate_parasitics -placement
+  eco_read_spef
+  foreach segment [dict keys $short] {
+    utl::info FLW 1216 [format "segment S%d: partition clock pins at %.1f ps at SS, fec setup %.1f ps" \
+      $segment [eco_segment_arrival $segment] [eco_segment_fec_slack $segment]]
+  }
+  return [expr {$restored + $added}]
 }
 
-# Useful skew for registers captured from an input whose budget counts from clk_sys's mean
-# arrival. In t25f host_out_ready reached the output stage of u_host_tx through the long
-# enable and missed setup by 19.1 ps. Registers of such paths short of the margin have
-# their clock pins moved behind a buffer on their clock net, placed at their centre. The
-# project's timing audit holds every port register within 48.4 ps of its clock's mean
-# (5% of the period): in t25h, which allowed two levels, the second put 21 of them 60 to
-# 81 ps after it, and the hold repair that followed put a 161 ps delay cell on the
-# enable's branch. So one level is taken, and a buffer whose registers pass the window
-# (ECO_LATE_CLOCK_WINDOW, ps, at the slow corner) is taken out again. Each round first takes
-# out the buffers of earlier rounds, so that hold recovery frees the delay cells that
-# their hold needed, and then puts back what its own timing asks for.
+# Earlier rounds moved host_out_ready's output registers behind later clock leaves
+# (eco_late_clock_*), and their hold repair put delay cells on the enable branch that the
+# setup path shares: in t25h a 109 ps HB4 and a buffer stood ahead of host_out_data[18]. The
+# leaves are taken out ahead of hold recovery, which then frees those cells, and setup from
+# the port is left to the sizing repair.
 proc eco_collapse_late_clocks {block} {
   set removed 0
   while 1 {
@@ -263,76 +261,6 @@ proc eco_unbuffer {inst} {
   eco_move_loads $loads $source
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
-}
-
-# each clk_sys register clock pin's offset from the mean at the slow corner, in ps, as the
-# timing audit reads it
-proc eco_clock_offsets {} {
-  lassign [::clock_arrival::measure clk_sys] name pins means
-  set mean [dict get $means slow]
-  set offsets [dict create]
-  dict for {pin corners} $pins {
-    if {[dict exists $corners slow]} {
-      dict set offsets [get_full_name $pin] [expr {([dict get $corners slow] - $mean) * 1e12}]
-    }
-  }
-  return $offsets
-}
-
-proc eco_late_clock {block port margin master_name window} {
-  set pins {}
-  foreach end [find_timing_paths -from [get_ports $port] -path_delay max -corner slow \
-                 -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [$end pin]
-    if {[$pin is_top_level_port]} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    dict lappend pins [[$clock_pin getNet] getName] $clock_pin
-  }
-  set added {}
-  dict for {net_name iterms} $pins {
-    set name eco_late_clock_[incr ::eco_late_serial]
-    lappend added [eco_buffer_ahead $block [lsort -unique $iterms] $master_name $name]
-    utl::info FLW 1216 "$name: [llength [lsort -unique $iterms]] clock pins of $port's registers moved off $net_name"
-  }
-  if {[llength $added]} {
-    estimate_parasitics -placement
-    eco_read_spef
-    set offsets [eco_clock_offsets]
-    set kept 0
-    foreach inst $added {
-      set worst -1e9
-      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set name [get_full_name [eco_iterm_pin $iterm]]
-        if {[dict exists $offsets $name]} { set worst [expr {max($worst, [dict get $offsets $name])}] }
-      }
-      if {$worst > $window} {
-        utl::info FLW 1224 [format "%s taken out: its registers would stand %.1f ps after clk_sys's mean" [$inst getName] $worst]
-        eco_unbuffer $inst
-      } else {
-        incr kept
-      }
-    }
-    estimate_parasitics -placement
-    eco_read_spef
-  } else {
-    set kept 0
-  }
-  utl::info FLW 1217 [format "%s: %d late clock buffers kept of %d, worst setup from the port %.1f ps" \
-    $port $kept [llength $added] [eco_worst_from $port]]
-  return $kept
-}
-
-proc eco_worst_from {port} {
-  set worst 1e9
-  foreach end [find_timing_paths -from [get_ports $port] -path_delay max -corner slow \
-                 -group_path_count 1 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [$end slack] * 1e12)}]
-  }
-  return $worst
 }
 
 # Clock pins over the slew bound at SS whose leaf buffer stands far from them. The tree

@@ -124,13 +124,14 @@ early-top: top-synth
 	signoff run signoff/ohp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # Timing ECO on a routed variant: flow/top/eco.tcl removes the hold cells that extracted
-# parasitics show to be spare and the buffers that drive nothing, evens the partitions'
-# clock pins, clocks host_out_ready's registers later and copies clock leaves that stand
-# far from their pins (flow/top/eco_clock.tcl), repairs slew, setup and hold, routes the
-# changed nets globally and every net again in detail; the flow's finishing stages then
-# write the ECO variant's final database and GDS. The ECO variant keeps the source's
-# synthesis netlist, SDC and chain order, which it does not change (it removes, adds and
-# resizes buffers and delay cells, and moves no flop in a chain).
+# parasitics show to be spare and the buffers that drive nothing, takes out the later host
+# output clock leaves of earlier rounds, raises the partitions' clock pins where their fec
+# inputs are short of setup and copies clock leaves that stand far from their pins
+# (flow/top/eco_clock.tcl), repairs slew, setup and hold, routes the changed nets globally and
+# every net again in detail; the flow's finishing stages then write the ECO variant's final
+# database and GDS. The ECO variant keeps the source's synthesis netlist, SDC and chain order,
+# which it does not change (it removes, adds and resizes buffers and delay cells, and moves no
+# flop in a chain).
 TOP_ECO_FROM ?= base
 TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/ohp_top/$(TOP_ECO_FROM)
 TOP_ECO_INPUTS = $(TOP_CONFIG) $(CURDIR)/sdc/ohp_top_flow.sdc $(CURDIR)/flow/common/eco.tcl \
@@ -148,14 +149,10 @@ TOP_ECO_TRUNK_GUIDES = clock_trunk_sys_C2_out 94.62 411.54 516.42
 # hold read from scan_in with this much less input delay (ps), for flat timing's reference
 TOP_ECO_SCAN_HOLD_EXTRA = 25
 # partition clock pins: the setup that each segment's fec inputs keep, the shortfall left
-# (ps) and the masters that may take the place of a segment's delay cells
-TOP_ECO_SEGMENT_MARGIN = 10
+# (ps) and the masters of the buffers ahead of clock_ports_S<k>
+TOP_ECO_SEGMENT_MARGIN = 12
 TOP_ECO_SEGMENT_TOLERANCE = 4
-TOP_ECO_SEGMENT_MASTERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
-# setup from host_out_ready below which its registers' clocks get a later leaf, and how far
-# after clk_sys's mean the leaf may put them (ps, under the timing audit's 48.4)
-TOP_ECO_LATE_CLOCK_MARGIN = 5
-TOP_ECO_LATE_CLOCK_WINDOW = 35
+TOP_ECO_SEGMENT_MASTERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
 # register clock pins over this slew at SS (ps) and farther than the radius (um) from their
 # leaf buffer get a copy of it
 TOP_ECO_CLOCK_SLEW = 55
@@ -163,7 +160,7 @@ TOP_ECO_CLOCK_RADIUS = 25
 TOP_ECO_SETTINGS = $(TOP_ECO_ITERATIONS) $(TOP_ECO_RECOVER_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
   $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_TRUNK_GUIDES) $(TOP_ECO_SCAN_HOLD_EXTRA) \
   $(TOP_ECO_SEGMENT_MARGIN) $(TOP_ECO_SEGMENT_TOLERANCE) $(TOP_ECO_SEGMENT_MASTERS) $(TOP_ECO_CLOCK_SLEW) \
-  $(TOP_ECO_CLOCK_RADIUS) $(TOP_ECO_LATE_CLOCK_MARGIN) $(TOP_ECO_LATE_CLOCK_WINDOW)
+  $(TOP_ECO_CLOCK_RADIUS)
 
 top-eco:
 	@test -f $(TOP_ECO_SOURCE)/6_final.odb || { echo "top-eco: $(TOP_ECO_SOURCE)/6_final.odb is missing"; exit 1; }
@@ -184,8 +181,7 @@ top-eco:
 	    ECO_SCAN_HOLD_EXTRA=$(TOP_ECO_SCAN_HOLD_EXTRA) ECO_SEGMENT_MARGIN=$(TOP_ECO_SEGMENT_MARGIN) \
 	    ECO_SEGMENT_TOLERANCE=$(TOP_ECO_SEGMENT_TOLERANCE) \
 	    ECO_SEGMENT_MASTERS='$(TOP_ECO_SEGMENT_MASTERS)' ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
-	    ECO_CLOCK_RADIUS=$(TOP_ECO_CLOCK_RADIUS) ECO_LATE_CLOCK_MARGIN=$(TOP_ECO_LATE_CLOCK_MARGIN) \
-	    ECO_LATE_CLOCK_WINDOW=$(TOP_ECO_LATE_CLOCK_WINDOW) > /dev/null && \
+	    ECO_CLOCK_RADIUS=$(TOP_ECO_CLOCK_RADIUS) > /dev/null && \
 	  grep -q "FLW-1201\] after" $(TOP_WORK)/logs/asap7/ohp_top/$(TOP_VARIANT)/5_5_eco.log && \
 	  $(TOP_ORFS) do-finish do-gds && \
 	  echo "$$hash" > $(TOP_STAMPS)/eco; \
