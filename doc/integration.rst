@@ -3,14 +3,16 @@ Bronzite-OHP integration notes
 
 ``ohp_top`` is the receive overhead processor for the eight OTUC4 line ports of the switch. It is placed on the chip as one hard block of 195.696 x 822.69 um. Inside it the eight ``ohp_port`` partitions stand in a single column, ``u_port0`` at the south, with the top's logic in the spine segments and the central channel between them. Each port takes four OTUC slices from the FEC block on the west edge and gives slot-tagged payload to the ODU demapper on the east edge. Function, ports and registers are given in the Bronzite-OHP specification and the Bronzite-OHP interface specification.
 
-Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25f. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25f is t25 after two rounds of the top's timing ECO (``make top-eco``), t25e from t25 and t25f from t25e, both over r23's views. The ECO removed spare hold cells, repaired slew, setup and hold, and routed every net again, but it did not move the floorplan, pins, bumps or power grid, nor change the buffers of the clock tree. Figures of these are given from t25 where no run of t25f measured them again, and a figure that has no counterpart in r23, t25 or t25f is kept from r21 or t24. Each such case is said where it is given. The partition r23 passes the sign-off command in both modes but misses the project's own partition skew budget. The top t25f was signed off over r23's views in groups and does not pass. It misses setup at SS by 19.1 ps and slew at five pins. Of the project's own checks it misses flat clock skew, flat hold in ``shift`` at SS and the timing audit, which finds 24 unconstrained endpoints at the partitions' constant tag bits and 25 clock pins over 60 ps of slew at TT. Its routing and LVS are clean, and its DRC found no marker in a judged rule on the 332 of the die's 1,660 windows that it ran on (build/signoff/t25f-layout and t25f-decks). The open items stand in the sign-off pending list.
+Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25j. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25j is t25 after four rounds of the top's timing ECO (``make top-eco``), t25e, t25f, t25h and t25j, each from the one before and all over r23's views. The ECO removed spare hold cells and buffers that drive nothing, repaired slew, setup and hold, and routed every net again. It did not move the floorplan, pins, bumps or power grid, and figures of these are given from t25 where no run of t25j measured them again. Figures of earlier runs are given only for comparison, and each names its run.
 
-A later round of the top's ECO, t25h (runs/26 and the README), changed three things that these notes give from t25f, and its figures were not carried into every section below. Each segment's ``clk_sys`` delay cells were made slower, so the partitions' ``clk`` pins arrive 10 to 20 ps later at SS than the t25f figures below (midway between early and late: S0 510.5 to 522.3 ps, S1 517.8 to 529.9 ps, S2 508.7 to 523.1 ps, S3 unchanged at 526.6 ps, as the ECO's own timing read them). Forty-three registers of ``u_host_tx``'s output stage are clocked through one or two added buffers, up to 81.4 ps after ``clk_sys``'s mean at SS. The partition's timing views give the tie-driven outputs ``dmp_tag[5]``, ``[6]`` and ``[20]`` their constant as the pin's function. The hand-off views were last built on t25f.
+The ECO also changed the clock tree of the top. In t25j each of the segments S0, S1 and S2 has one ``BUFx2_ASAP7_75t_R`` ahead of its ``clock_ports_S<k>`` buffer, which drives only the ``clk`` pins of that segment's two partitions. Those pins therefore arrive later than in t25f, and by the ECO's own timing at SS, midway between early and late, they moved from 511.3 to 536.3 ps in S0, from 519.1 to 543.9 ps in S1 and from 511.4 to 536.5 ps in S2, with S3 left at 528.0 ps. The segments' ``clk_sys`` delay cells (``func_S<k>_delay*``) are ``BUFx4_ASAP7_75t_R``, as in t25f, and the later clock leaves that t25h gave the host output stage have been taken out. The copies of clock leaf buffers that t25h placed beside registers far from their leaf stay in t25j. The partition's timing views give the tie-driven outputs ``dmp_tag[5]``, ``[6]`` and ``[20]`` their constant as the pin's function, so the top's timing has no unconstrained endpoint at them.
+
+The partition r23 passes the sign-off command in both modes but misses the project's own partition skew budget. The top t25j was signed off over r23's views in groups and does not pass. It misses setup at SS by 2.0 ps at four registers of ``u_host_tx/host_out_data``, all from ``host_out_ready``. Every ``fec_`` input meets its budget, hold is met in both modes at SS, TT and FF, and slew is met. Of the project's own checks it misses flat clock skew and, at the same host registers, flat setup in ``func`` at SS by 0.9 ps. The timing audit finds no unconstrained endpoint and passes in every mode and corner. Its routing and LVS are clean, and its DRC found no marker in a judged rule on the 332 of the die's 1,660 windows that it ran on (build/signoff/t25j-layout and t25j-decks). The open items stand in the sign-off pending list.
 
 Floorplan
 ---------
 
-The partition is 183.60 x 92.34 um, with its core 0.54 um in from the die on every side. In the top the partitions stand 6.048 um in from the west and east edges, and the rows are, from the south (t25 as placed, which the ECO rounds to t25f did not move):
+The partition is 183.60 x 92.34 um, with its core 0.54 um in from the die on every side. In the top the partitions stand 6.048 um in from the west and east edges, and the rows are, from the south (t25 as placed, which the ECO rounds to t25j did not move):
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,7 @@ Because the keep-outs stand in one column, the top also blocks M7 for the die's 
 Pins
 ----
 
-The top's pins were placed in t25, and the ECO rounds to t25f did not move them.
+The top's pins were placed in t25, and the ECO rounds to t25j did not move them.
 
 .. list-table::
    :header-rows: 1
@@ -157,13 +159,13 @@ Clocks
      - 100 ps / 10 ps
      - a test pin, asynchronous to ``clk_sys``
 
-``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low. In ``shift`` the test controller passes ``scan_clk`` through a cascade of three delay steps and takes the four phases from it, each one step after the one before. The step is selected by the static pin ``scan_dly_sel``, which the tester sets to the value of the corner at which the part is tested: SS 0, TT 10, FF 20. The timing of every mode holds it at the value of the corner being timed (``sdc/delay_select.tcl``). Where the part's speed is not known, the SS value is used. It shifts correctly on every part, with steps of about 0.5 ns at FF. With its corner's select each step of t25f over r23 lies between 1.181 and 1.303 ns, and phase 3 arrives 3.657 to 3.792 ns after phase 0, clear of the next phase 0 edge (``make phase-spacing``).
+``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low. In ``shift`` the test controller passes ``scan_clk`` through a cascade of three delay steps and takes the four phases from it, each one step after the one before. The step is selected by the static pin ``scan_dly_sel``, which the tester sets to the value of the corner at which the part is tested: SS 0, TT 10, FF 20. The timing of every mode holds it at the value of the corner being timed (``sdc/delay_select.tcl``). Where the part's speed is not known, the SS value is used. It shifts correctly on every part, with steps of about 0.5 ns at FF. With its corner's select each step of t25j over r23 lies between 1.132 and 1.283 ns, and phase 3 arrives 3.518 to 3.712 ns after phase 0, clear of the next phase 0 edge (``make phase-spacing``).
 
-The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. The longest step at its corner's select, 1.303 ns at TT in t25f, is 1.368 ns with the 5% late derate, which leaves 0.88 ns at the shortest high time.
+The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. The longest step at its corner's select, 1.283 ns at TT in t25j, is 1.347 ns with the 5% late derate, which leaves 0.90 ns at the shortest high time.
 
 The clock multiplexers that switch each partition and spine segment between ``clk_sys`` and its shift phase have no glitch protection. ``test_mode`` must therefore change only while both clocks are stopped low, as the scan procedures below do.
 
-The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t25f over r23 (build/checks_t25f). The partition's figures from its own pin are all of r23. Its late arrivals come from ``make partition-skew``, which runs at SS only, its mean arrival from its sign-off (build/signoff/port_r23-func2), and its earliest and latest clock pin on a rising ``clk`` from its Liberty views (build/port/views_r23). The earliest clock pin in the Liberty views is that of the PSI SRAM (``u_oh_check.u_psi_ram``), not a register. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's SDC, the segment's clock multiplexer in the top, and an ideal edge in the Liberty view.
+The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t25j over r23 (build/checks_t25j). The partition's figures from its own pin are all of r23. Its late arrivals come from ``make partition-skew``, which runs at SS only, its mean arrival from its sign-off (build/signoff/port_r23-func2), and its earliest and latest clock pin on a rising ``clk`` from its Liberty views (build/port/views_r23). The earliest clock pin in the Liberty views is that of the PSI SRAM (``u_oh_check.u_psi_ram``), not a register. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's SDC, the segment's ``clock_ports_S<k>`` buffer in the top, and an ideal edge in the Liberty view.
 
 .. list-table::
    :header-rows: 1
@@ -173,17 +175,17 @@ The insertion delay of ``clk_sys`` is given below. The arrivals in the top are l
      - TT
      - FF
    * - top pin ``clk_sys``, partitions' ``clk`` pins
-     - 541.3 to 561.6 ps
+     - 565.1 to 582.3 ps
      - not measured in this pass
-     - 274.8 to 306.9 ps
+     - 291.8 to 309.6 ps
    * - top pin ``clk_sys``, every register of both levels
-     - 845.3 to 974.3 ps
+     - 869.1 to 991.3 ps
      - not measured in this pass
-     - 437.0 to 544.2 ps
+     - 454.0 to 547.0 ps
    * - partition pin ``clk``, its registers, in the top
-     - 304.0 to 410.1 ps
+     - 304.0 to 409.3 ps
      - not measured in this pass
-     - 162.2 to 238.1 ps
+     - 162.1 to 237.4 ps
    * - partition pin ``clk``, its registers, late (``make partition-skew``)
      - 396.1 to 499.9 ps, mean 442.4 ps
      - not measured in this pass
@@ -197,9 +199,9 @@ The insertion delay of ``clk_sys`` is given below. The arrivals in the top are l
      - 151.2 to 284.6 ps
      - 119.0 to 227.6 ps
 
-In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 855.4 to 960.0 ps at SS and of phase 3 at 4,695.2 to 4,805.3 ps, in the same run.
+At SS the latest partition pins are those of S1 (``u_port2``, 582.3 ps) and the earliest those of S3 (``u_port7``, 565.1 ps). In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 872.1 to 977.4 ps at SS and of phase 3 at 4,561.3 to 4,678.1 ps, in the same run.
 
-The spread of the arrivals at every register of one clock is the flat skew, and it misses the specification's 100 ps. In t25f it is 129.0 ps at SS and 107.2 ps at FF for ``clk_sys``, against 126.1 and 106.6 ps in t25. In ``shift`` the phases spread by 104.6 to 149.3 ps at SS, the most at phase 1, and by 76.6 to 105.2 ps at FF, where only phase 1 is over.
+The spread of the arrivals at every register of one clock is the flat skew, which the specification limits to 100 ps. In t25j it is 122.2 ps at SS and 93.0 ps at FF for ``clk_sys``, against 129.0 and 107.2 ps in t25f, so only the SS figure misses. Of the 122.2 ps a single partition spreads by 104.6 ps from its own pin, the partitions' pins lie 17.3 ps apart, and the top's own clock pins lie from 36.2 ps before to 55.1 ps after the partitions' mean arrival. In ``shift`` the phases spread by 105.3 to 150.3 ps at SS, the most at phase 1, and by 76.6 to 121.3 ps at FF, where only phase 1 is over.
 
 Slice inputs and payload outputs
 --------------------------------
@@ -270,7 +272,7 @@ The FEC and demapper budgets are split between the levels. The top keeps its por
      - 274 ps
      - 340 ps
 
-The partition's layouts of this pass were built to the 400 and 340 ps of the split before the revision, so the top's sign-off carries any miss at its own pins. On t25f over r23's views the outputs meet their budget with 138.8 ps to spare at SS, but 13 ``fec_`` inputs of ``u_port0``, ``u_port1``, ``u_port4`` and ``u_port5`` miss theirs by up to 8.0 ps (``fec_p5_valid[1]``). Twelve of them are valid bits and one is ``fec_p5_data[485]`` (sign-off timing, build/signoff/t25f-timing). In t25 the miss was 21 inputs and up to 11.8 ps. t25 over r21's views met every ``fec_`` input with 17.7 ps to spare (build/signoff/t25r21-timing), so the miss comes from r23's model, whose setup time at these pins is about 35 ps longer at SS than r21's (``fec_valid[1]``, -76.5 against -111.4 ps rising). t25f was not timed over r21's views. The north ports face registers of the spine segment. Their inputs keep 250 ps for the top and 718 ps for the partition, and their outputs 480 ps inside the partition and 488 ps outside. The host stream is the top's alone, and the scan ports keep 2.0 ns at both levels because the top retimes every chain in its segment.
+The partition's layouts of this pass were built to the 400 and 340 ps of the split before the revision, so the top's sign-off carries any miss at its own pins. On t25j over r23's views every ``fec_`` input meets its budget at SS, with 13.5 ps to spare at the worst (``fec_p7_valid[0]``) and 16.7 to 28.1 ps at the worst input of each other port. The outputs meet theirs with 121.4 ps to spare (``dmp_p2_tag[16]``). Both figures are from sign-off timing (build/signoff/t25j-timing). The inputs gained their margin from the later partition clock pins of S0 to S2, and the outputs lost some of theirs to it (138.8 ps in t25f). Earlier runs missed some inputs. t25 missed 21 by up to 11.8 ps, t25f 13 by up to 8.0 ps (``fec_p5_valid[1]``) and t25h 11 valid bits by up to 4.6 ps. t25 over r21's views met every ``fec_`` input with 17.7 ps to spare (build/signoff/t25r21-timing). The margin is narrower over r23's views because r23's model has a setup time at these pins about 35 ps longer at SS than r21's (``fec_valid[1]``, -76.5 against -111.4 ps rising). t25j was not timed over r21's views. The north ports face registers of the spine segment. Their inputs keep 250 ps for the top and 718 ps for the partition, and their outputs 480 ps inside the partition and 488 ps outside. The host stream is the top's alone, and the scan ports keep 2.0 ns at both levels because the top retimes every chain in its segment.
 
 Power
 -----
@@ -313,13 +315,13 @@ The 80 SRAMs of the block draw 105.6 mW. The ``func`` power is taken with all po
 
    * - Mode
      - ``ohp_port``, r23
-     - ``ohp_top`` with its eight partitions, t25f over r23
+     - ``ohp_top`` with its eight partitions, t25j over r23
    * - ``func``
      - 36.3 mW
      - 306.3 mW
    * - ``shift``
      - 23.4 mW
-     - 198.2 mW
+     - 198.3 mW
 
 The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is linear in current, so at the measured power the limit is 2.4%. Because the drops of the two levels add, the top keeps 2.0% and each partition 0.4%.
 
@@ -330,7 +332,7 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
      - Share
      - ``func``, VDD / VSS
      - ``shift``, VDD / VSS
-   * - ``ohp_top`` (t25f over r23)
+   * - ``ohp_top`` (t25j over r23)
      - 2.0%
      - 1.946% / 1.632%
      - 1.256% / 1.054%
@@ -339,7 +341,7 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
      - 0.367% / 0.273%
      - 0.116% / 0.115%
 
-Both levels meet their shares in both modes. The worst drops of the two levels add up to 2.31% of VDD and 1.91% of VSS in ``func``, against 2.4%. The partition's figures come from its sign-off (build/signoff/port_r23-func2 and port_r23-shift) and the top's from its sign-off in groups (build/signoff/t25f-layout and t25f-shiftpower), in which each partition draws the power of its own run.
+Both levels meet their shares in both modes. The worst drops of the two levels add up to 2.31% of VDD and 1.91% of VSS in ``func``, against 2.4%. The partition's figures come from its sign-off (build/signoff/port_r23-func2 and port_r23-shift) and the top's from its sign-off in groups (build/signoff/t25j-layout and t25j-shiftpower), in which each partition draws the power of its own run.
 
 The block's IR results hold for this bump plan only (``signoff/ohp_top.bumps.toml``, written by ``make top-bumps``). The bumps are 16 um pads on a 50 um pitch for each rail, landing on the top's M9 mesh, with VDD and VSS rows alternating 25 um apart and centred on the die's height:
 
@@ -427,7 +429,7 @@ Capture
 Capture must be done in ``func``:
 
 #. Stop ``scan_clk`` low after the last shift edge. ``clk_sys`` is already low.
-#. Wait until phase 3 is low, at least one ``scan_clk`` period after ``scan_clk`` falls. Phase 3 lags ``scan_clk`` by up to 4.81 ns at SS (the latest phase 3 register, Clocks).
+#. Wait until phase 3 is low, at least one ``scan_clk`` period after ``scan_clk`` falls. Phase 3 lags ``scan_clk`` by up to 4.68 ns at SS (the latest phase 3 register, Clocks).
 #. Lower ``test_mode`` and ``scan_en``.
 #. Pulse ``clk_sys`` once.
 #. Return to shift by the steps above.
@@ -437,7 +439,7 @@ A capture in ``shift`` would fail because the functional paths from phase 0 regi
 Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff``, with a manifest of every file, its SHA-256 and its source. The views, their sources and what they rest on are described in the Bronzite-OHP hand-off views.
+``make handoff`` writes the views of both levels into ``build/handoff``, with a manifest of every file, its SHA-256 and its source. The views, their sources and what they rest on are described in the Bronzite-OHP hand-off views. The hand-off of this pass was built on r23 and t25j.
 
 .. list-table::
    :header-rows: 1
@@ -461,12 +463,14 @@ Hand-off files
    * - the shift phase plan (``doc/handoff/shift_phase_plan.rst``)
      - the phase of each partition and spine segment, each chain's phase, its retiming flops and lockup latches, and its length from pin to pin
 
+The chain order files and the shift phase plan were written by ``make scan-handoff`` from the chain files of r23 and t25f. It was not run again for t25j, because the ECO rounds since t25f move no flop in a chain, and ``make handoff`` found the committed chain order to be t25j's own.
+
 The kit gives typical timing only for the SRAMs, so timing figures that rest on an SRAM path are estimates.
 
 Measured figures
 ----------------
 
-The figures below come from r23 and t25f, the final runs of this pass. Runs are named by their folder in build/signoff or by the target that made them.
+The figures below come from r23 and t25j, the final runs of this pass. Runs are named by their folder in build/signoff or by the target that made them.
 
 .. list-table::
    :header-rows: 1
@@ -484,20 +488,20 @@ The figures below come from r23 and t25f, the final runs of this pass. Runs are 
      - +1.9 ps
      - same
    * - worst setup slack of ``ohp_top``, SS
-     - -19.1 ps, 29 endpoints
-     - +1,443.2 ps
-     - t25f over r23, sign-off timing (t25f-timing)
+     - -2.0 ps, 4 endpoints, from ``host_out_ready``
+     - +1,327.1 ps
+     - t25j over r23, sign-off timing (t25j-timing)
    * - worst hold slack of ``ohp_top``
-     - +8.3 ps at FF
-     - +0.6 ps at SS
+     - +2.0 ps at FF
+     - +2.0 ps at FF
      - same
    * - flat setup slack of both levels, SS
-     - +1.2 ps
+     - -0.9 ps, from ``host_out_ready``
      - +950.4 ps, recovery from ``rst_n`` at the reset synchronizer
-     - t25f over r23, ``make flat-timing``
+     - t25j over r23, ``make flat-timing``
    * - flat hold slack of both levels, SS / FF
-     - +0.2 ps / +1.9 ps
-     - -11.7 ps / +1.9 ps, from ``scan_in[119]`` to its first retiming flop
+     - +10.3 ps / +1.9 ps
+     - +10.5 ps / +1.9 ps
      - same
    * - clock skew inside a partition, from its ``clk`` pin, SS
      - 103.8 ps (budget 60 ps)
@@ -505,8 +509,8 @@ The figures below come from r23 and t25f, the final runs of this pass. Runs are 
      - r23, ``make partition-skew``
    * - power of ``ohp_top``, all levels, TT
      - 306.3 mW
-     - 198.2 mW
-     - t25f over r23, sign-off power (t25f-layout, t25f-shiftpower)
+     - 198.3 mW
+     - t25j over r23, sign-off power (t25j-layout, t25j-shiftpower)
    * - worst static IR drop in the top, VDD / VSS
      - 1.946% / 1.632%
      - 1.256% / 1.054%
@@ -516,18 +520,18 @@ The figures below come from r23 and t25f, the final runs of this pass. Runs are 
      - 0.116% / 0.115%
      - r23, sign-off (port_r23-func2, port_r23-shift)
    * - clock insertion from the top's pin to the registers, SS and FF
-     - 845.3 to 974.3 ps, 437.0 to 544.2 ps
-     - phase 0: 855.4 to 960.0 ps, 466.9 to 545.1 ps
-     - t25f over r23, ``make clock-skew``
+     - 869.1 to 991.3 ps, 454.0 to 547.0 ps
+     - phase 0: 872.1 to 977.4 ps, 461.2 to 550.6 ps
+     - t25j over r23, ``make clock-skew``
    * - flat clock skew, SS / FF, against the specification's 100 ps
-     - 129.0 / 107.2 ps
-     - worst phase 149.3 / 105.2 ps (phase 1)
+     - 122.2 / 93.0 ps
+     - worst phase 150.3 / 121.3 ps (phase 1)
      - same
    * - mean arrival of each shift phase after ``scan_clk``, without derate, SS and FF
      -
-     - SS: 861.7, 2,086.4, 3,267.8, 4,519.1 ps; FF: 474.0, 1,698.6, 2,911.4, 4,185.4 ps
-     - t25f over r23, ``make phase-spacing``
+     - SS: 873.8, 2,005.9, 3,177.0, 4,391.6 ps; FF: 477.3, 1,665.0, 2,877.9, 4,138.2 ps
+     - t25j over r23, ``make phase-spacing``
 
-Flat timing meets setup in ``func`` where sign-off misses it. For ``host_out_ready`` the flat run counts the port delay from a mean ``clk_sys`` arrival of 903.9 ps at SS and sign-off from 925.3 ps, and its worst path (into ``u_host_tx/host_out_data[35]``) reads +2.2 ps flat against -19.1 ps. The worst ``fec_`` input, timed through the partition's netlist rather than its model, reads +1.2 ps flat against -8.0 ps.
+Flat timing and sign-off both miss setup in ``func`` at the host output stage, flat at two registers and sign-off at four. Both count the host stream's port delay from nearly the same ``clk_sys`` arrival, 925.0 ps at SS flat and 926.1 ps in sign-off. The worst path runs from ``host_out_ready`` through the ``BUFx24_ASAP7_75t_R`` that drives its enable to 40 loads (``u_host_tx/wire15945``) into ``u_host_tx/host_out_data[34]``, and reads -0.9 ps flat against -2.0 ps. The worst ``fec_`` input, timed through the partition's netlist rather than its model, reads +2.3 ps flat (``fec_p7_valid[0]``) against +13.5 ps.
 
-Against t25, t25f is worse in flat hold in ``func`` at SS (+0.2 against +25.1 ps, still met), in flat clock skew (129.0 and 107.2 against 126.1 and 106.6 ps at SS and FF) and in the margin of the ``dmp_`` outputs (138.8 against 141.1 ps, Port timing).
+Against t25f, t25j is better in flat hold (``shift`` at SS +10.5 against -11.7 ps, ``func`` at SS +10.3 against +0.2 ps) and in flat clock skew (122.2 and 93.0 against 129.0 and 107.2 ps at SS and FF). It is worse in flat setup in ``func`` at SS (-0.9 against +1.2 ps) and in the margin of the ``dmp_`` outputs (121.4 against 138.8 ps, Port timing).

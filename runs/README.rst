@@ -637,3 +637,13 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 6,939.1 um2 of cells
      - 26
+   * - ``ohp_top`` t25j, ECO round on t25h: segment delay cells back, buffers ahead of the partitions' clock drivers, earlier host leaves out, hold recovery past resized hold buffers
+     - 788e793
+     - GDS; sign-off in groups over r23's views
+     - -2.0 ps
+     - -0.004 ns
+     - met
+     - 
+     - 0
+     - 6,935.1 um2 of cells
+     - 27

@@ -3,17 +3,17 @@ Bronzite-OHP hand-off views
 
 The hand-off gives chip integration the layout, abstract, timing models, netlist, parasitics and constraints of both levels, ``ohp_port`` and ``ohp_top``, with the chain order and the shift phase plan. ``make handoff`` writes them into ``build/handoff/ohp_port`` and ``build/handoff/ohp_top`` and lists every file in ``build/handoff/manifest.txt`` with its SHA-256 and the file or command that it came from. The views are generated and are not committed.
 
-The final runs of this pass are the partition r23 (flow of commit 16e067c) and the top t25f. The top t25 (flow of commit 11c754e) was built over r21's views, whose abstract is the same as r23's, and its GDS was merged again with r23's partition. t25f is t25 after two rounds of the top's timing ECO (``make top-eco``, ``flow/top/eco.tcl``), t25e from t25 and t25f from t25e, both over r23's views. Its final stage merged r23's partition GDS itself. Their hand-off was written by:
+The final runs of this pass are the partition r23 (flow of commit 16e067c) and the top t25j. The top t25 (flow of commit 11c754e) was built over r21's views, whose abstract is the same as r23's, and its GDS was merged again with r23's partition. t25j is t25 after four rounds of the top's timing ECO (``make top-eco``, ``flow/top/eco.tcl`` and ``flow/top/eco_clock.tcl``), all over r23's views: t25e from t25 and t25f from t25e by the ECO of commit 92b7fd1, t25h from t25f by that of commit 48f9cf4, and t25j from t25h by that of commit 788e793. Its final stage merged r23's partition GDS itself. Their hand-off was written by:
 
 .. code-block:: text
 
-   make handoff PORT_VARIANT=r23 TOP_VARIANT=t25f PORT_VIEWS=$PWD/build/port/views_r23 \
-     TOP_PORT_VIEWS=$PWD/build/port/views_r23 HANDOFF_TOP_SIGNOFF=$PWD/build/signoff/t25f-timing \
+   make handoff PORT_VARIANT=r23 TOP_VARIANT=t25j PORT_VIEWS=$PWD/build/port/views_r23 \
+     TOP_PORT_VIEWS=$PWD/build/port/views_r23 HANDOFF_TOP_SIGNOFF=$PWD/build/signoff/t25j-timing \
      HANDOFF_CORES=2
 
-It passed and wrote 27 files into build/handoff (log build/handoff_r23_t25f.log). The partition r23 passes the sign-off command in both modes (build/signoff/port_r23-func2 and port_r23-shift). The top t25f does not, and its open items stand in the sign-off pending list and in the README.
+It passed and wrote 27 files into build/handoff (log build/handoff_r23_t25j.log). The partition r23 passes the sign-off command in both modes (build/signoff/port_r23-func2 and port_r23-shift). The top t25j does not, and its open items stand in the sign-off pending list and in the README.
 
-The top's abstract and models took 6 minutes 38 seconds on 2 threads (``HANDOFF_CORES``) for t25f, by the times of the files in build/handoff/top_views/t25f and its logs. The abstract took 5 seconds and each corner's model between 2 minutes 5 seconds and 2 minutes 14 seconds, and the whole target ended 6 minutes 43 seconds after it started. For t24 they took about 7 minutes. They are kept in ``build/handoff/top_views/<variant>`` and written again only when the content of a database, a SPEF, a partition model or the script differs from their stamp. Every other file is copied again on each run.
+The top's abstract and models took 8 minutes 22 seconds on 2 threads (``HANDOFF_CORES``) for t25j, by the times of the files in build/handoff/top_views/t25j and its logs. The abstract took 6 seconds and each corner's model between 2 minutes 40 seconds and 2 minutes 48 seconds, and the whole target ended 8 minutes 27 seconds after it started. The project's own checks on t25j ran on the same machine meanwhile. For t25f the abstract and models took 6 minutes 38 seconds and for t24 about 7 minutes. They are kept in ``build/handoff/top_views/<variant>`` and written again only when the content of a database, a SPEF, a partition model or the script differs from their stamp. Every other file is copied again on each run.
 
 Sources
 -------
@@ -25,13 +25,13 @@ Every view comes from the databases that ``make signoff`` signs off, chosen by t
 
    * - Variable
      - Default
-     - r23 / t25f
+     - r23 / t25j
    * - ``PORT_VARIANT``
      - ``base``
      - ``r23``
    * - ``TOP_VARIANT``
      - ``base``
-     - ``t25f``
+     - ``t25j``
    * - ``PORT_VIEWS``, the partition's views that the top is timed with
      - ``build/port/views``
      - ``build/port/views_r23``
@@ -40,7 +40,7 @@ Every view comes from the databases that ``make signoff`` signs off, chosen by t
      - ``build/port/views_r23``
    * - ``HANDOFF_TOP_SIGNOFF``, the top's sign-off run in ``func``
      - ``build/signoff/ohp_top-func``
-     - ``build/signoff/t25f-timing``
+     - ``build/signoff/t25j-timing``
 
 The target checks its inputs before it writes anything. It stops with the missing file's name when a result, a view, a sign-off layout or one corner's parasitics is absent. It also stops when the partition's views were made from another database than the variant's, when the sign-off run read another layout than the top's final one, when a netlist holds no scan flop, when the committed chain order is not the variant's own, and when an SDC sources a file in a form that it cannot follow. ``make handoff-bad`` shows two of these stops, a missing FF SPEF of the top and a views folder of another variant. Each must fail without a manifest.
 
@@ -77,21 +77,21 @@ Each level's folder holds the files below, named after the level (``ohp_port.gds
      - ``make scan-handoff``
      - ``make scan-handoff``, with the shift phase plan
 
-The netlists leave out taps, fill and decap cells. ``make handoff`` counted 8,290 scan flops in the r23 netlist and 7,312 in the t25f netlist (cell pattern ``SDF*``), the same count as in t25's netlist. It counted 8,290 in r21 and 7,272 in t24.
+The netlists leave out taps, fill and decap cells. ``make handoff`` counted 8,290 scan flops in the r23 netlist and 7,312 in the t25j netlist (cell pattern ``SDF*``), the same count as in the netlists of t25f and t25. It counted 8,290 in r21 and 7,272 in t24.
 
 Timing models
 -------------
 
 Both levels' models are written by OpenSTA's ``write_timing_model`` on the routed database with extracted parasitics, one corner per session, so that the fast model keeps its own clock-to-output. No driving cell, derate or source latency is set, since the reader applies its own to the model's arcs as to any cell's. The test controls are left free, so the models hold the arcs of both modes.
 
-Outputs of the partition that a tie cell drives (``dmp_tag[5]``, ``[6]`` and ``[20]``) carry their constant as the pin's ``function`` in each model, written by ``flow/port/views.tcl`` since commit 48f9cf4, so that the reader takes them as constant rather than as unconstrained endpoints. The hand-off below was built before that change, on t25f, and its partition models lack the attribute. The partition's model has one clock, ``clk``, at 968 ps. The top's model has ``clk_sys`` at 968 ps and ``scan_clk`` at 5.0 ns, each on its own pin. Each clock multiplexer passes both, so every port has arcs to both clocks, and chip timing must treat them as asynchronous, as the block's SDCs do. ``scan_dly_sel`` is held at the value of the model's corner (SS 0, TT 10, FF 20), which the tester must also use.
+Outputs of the partition that a tie cell drives (``dmp_tag[5]``, ``[6]`` and ``[20]``) carry their constant as the pin's ``function`` in each model, written by ``flow/port/views.tcl`` since commit 48f9cf4, so that the reader takes them as constant rather than as unconstrained endpoints. The partition's views of r23 were written again with that change, and the partition's models in the hand-off of t25j carry the attribute. The partition's model has one clock, ``clk``, at 968 ps. The top's model has ``clk_sys`` at 968 ps and ``scan_clk`` at 5.0 ns, each on its own pin. Each clock multiplexer passes both, so every port has arcs to both clocks, and chip timing must treat them as asynchronous, as the block's SDCs do. ``scan_dly_sel`` is held at the value of the model's corner (SS 0, TT 10, FF 20), which the tester must also use.
 
-The top's models give ``min_clock_tree_path`` and ``max_clock_tree_path`` as OpenSTA writes them for a design that contains models. It picks the earliest and latest sink with the partitions' internal insertion counted and then writes only the top's own part of the delay to that sink. The two figures therefore need not be ordered or track across corners. On a rising ``clk_sys`` the models of t25f give SS 412.2 and 837.2 ps, TT 292.5 and 327.3 ps and FF 223.8 and 259.6 ps, and those of t24 had the minimum above the maximum at TT (525.6 and 348.9 ps) and FF (399.8 and 278.5 ps). These two figures must not be used for clock balancing. The insertion of each level is given in the Bronzite-OHP integration notes (Clocks).
+The top's models give ``min_clock_tree_path`` and ``max_clock_tree_path`` as OpenSTA writes them for a design that contains models. It picks the earliest and latest sink with the partitions' internal insertion counted and then writes only the top's own part of the delay to that sink. The two figures therefore need not be ordered or track across corners. On a rising ``clk_sys`` the models of t25j give SS 433.3 and 839.4 ps, TT 313.5 and 330.7 ps and FF 239.6 and 261.6 ps, and those of t24 had the minimum above the maximum at TT (525.6 and 348.9 ps) and FF (399.8 and 278.5 ps). These two figures must not be used for clock balancing. The insertion of each level is given in the Bronzite-OHP integration notes (Clocks).
 
 What the views rest on
 ----------------------
 
-In this hand-off every view of ``ohp_port`` rests on r23. Its GDS and netlist are r23's own, and its abstract, models and SPEF come from ``make port-views`` on r23 (build/port/views_r23). Every view of ``ohp_top`` rests on t25f. Its GDS is t25f's own, with r23's partition merged, and its abstract is written from t25f's ``6_final.odb``. Its models and SPEF come from the layout and extraction of t25f's sign-off run in ``func`` (build/signoff/t25f-timing), with r23's partition model of the same corner. That run misses setup at SS by 19.1 ps at 29 endpoints and slew at five pins. The LVS and DRC of t25f (build/signoff/t25f-decks) found no short, no open and no marker in a judged rule. The LVS traced the metal and vias to the cells' pins, since the kit has no LVS deck, and the DRC ran on 332 of the die's 1,660 windows. The chain order files and the shift phase plan were written again by ``make scan-handoff`` from r23's and t25f's chain files, and the chains are the same as t25's.
+In this hand-off every view of ``ohp_port`` rests on r23. Its GDS and netlist are r23's own, and its abstract, models and SPEF come from ``make port-views`` on r23 (build/port/views_r23). Every view of ``ohp_top`` rests on t25j. Its GDS is t25j's own, with r23's partition merged, and its abstract is written from t25j's ``6_final.odb``. Its models and SPEF come from the layout and extraction of t25j's sign-off run in ``func`` (build/signoff/t25j-timing), with r23's partition model of the same corner. That run misses setup at SS by 2.0 ps at four registers of the host output stage and meets hold and slew at every corner. The LVS and DRC of t25j (build/signoff/t25j-decks) found no short, no open and no marker in a judged rule. The LVS traced the metal and vias to the cells' pins, since the kit has no LVS deck, and the DRC ran on 332 of the die's 1,660 windows. The chain order files and the shift phase plan were written by ``make scan-handoff`` from r23's and t25f's chain files and were not written again for t25j, because its ECO rounds move no flop in a chain. The chains are the same as t25's, and ``make handoff`` found the committed chain order to be t25j's own.
 
 The SRAM macros have a typical timing view only. Every figure that rests on an SRAM path, in the partition's sign-off and in any model arc that passes an SRAM, is therefore an estimate at SS and FF. The partition's SDCs derate the macros by 10% rather than 5% for this reason.
 

@@ -8,9 +8,9 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25h, three rounds of the top's timing ECO on t25, signed off over r23's views) does not: it misses setup at SS by 4.6 ps at 11 `fec_p*_valid` pins and hold by up to 8.6 ps at the host output stage, and sign-off's audit of its clocks and constraints does not end within a session. Its slew, routing, LVS, DRC, IR drop, cell mix and function group pass. The project's partition skew, flat clock skew, flat hold and the top's timing audit (port registers after the clock's mean) miss too. Every miss stands in `signoff/pending`, and each names its run.
+The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25j, four rounds of the top's timing ECO on t25, signed off over r23's views in groups) does not: it misses setup at SS by 2.0 ps at four registers of the host output stage, and sign-off's audit of its clocks and constraints does not end within a session. Hold in both modes at every corner, every fec input, slew, routing, LVS, DRC, IR drop, power, cell mix and the function group pass. Of the project's own checks the partition skew and the flat clock skew miss, and flat timing misses setup by 0.9 ps at the same host registers; the top's timing audit, phase spacing and the test deliverables pass. Every miss stands in `signoff/pending`, and each names its run.
 
-This pass took the top's ECO further (runs/26). It removes the buffers that drive nothing (the delay steps' alias buffers, whose wire made the 0.347 ns slew), raises each segment's partition clock pins with slower delay cells until their fec inputs meet setup, gives `host_out_ready`'s registers a later clock leaf, copies clock leaves that stand far from their pins, and reads `scan_in`'s hold with more margin for flat timing's reference. The partition's views give its tie-driven outputs their constant, so the top has no unconstrained endpoint. The round t25h of commit 48f9cf4 met slew, cleared the 24 unconstrained endpoints and the clock slew at TT, and took setup from -19.1 to -4.6 ps, but its later host leaves (two levels for 21 registers) broke hold there and the port-register window of the timing audit. The round t25i of commit e16aa36, which bounds those leaves to one level inside 35 ps of the mean and takes the earlier rounds' leaves out first, came out worse in setup (-11.8 ps at 19 endpoints, build/signoff/t25i-timing) and was not taken further; the figures below are t25h's. Commit 7bb4172 then reads the ECO's four phase references once and moves loads between nets through one procedure; no ECO round has run on it. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function.
+This pass found the cause of the last rounds' fec misses (runs/27). Every port budget counts from the register nearest `clk_sys`'s mean, which was a counter flop of segment S0 clocked through the same delay cell that the ECO had made slower to raise S0's partition clock pins, so the budget moved with them and the host inputs lost the same time. The ECO of commit 788e793 puts those delay cells back and raises the partitions' pins with buffers ahead of each segment's partition clock driver, which reaches nothing else. It also takes out the later host output clock leaves of earlier rounds and adds none, and its hold recovery frees the delay cells that those leaves had needed on the enable branch. The round t25j met every fec input (+13.5 ps at the worst) and hold everywhere; the four setup misses lie behind the enable net that its repair rebuilt as one BUFx24 with 40 loads. A further round from t25j (t25k, same commit) was started; its figures are not in this README. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function.
 
 ### `ohp_port`
 
@@ -33,44 +33,42 @@ r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at 
 
 ![ohp_top as routed: partitions as their M6 supply pins in grey, spine fences in blue, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
 
-`ohp_top` as routed (run t25h: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f by `make top-eco` of commit 92b7fd1 and t25h by that of commit 48f9cf4, over r23's views, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25h TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
+`ohp_top` as routed (run t25j: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f by `make top-eco` of commit 92b7fd1, t25h by that of commit 48f9cf4 and t25j by that of commit 788e793, over r23's views, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25j TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
 
-`signoff run` on t25h in groups (`--only`; `-D variant=t25h -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 50db3c4): build/signoff/t25h-timing, t25h-function, t25h-layout and t25h-decks. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed; the shift mode's power and IR were last run on t25f.
+`signoff run` on t25j in groups (`--only`; `-D variant=t25j -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 50db3c4): build/signoff/t25j-timing, t25j-function, t25j-layout, t25j-decks and, in `shift`, t25j-shiftpower. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed.
 
-| Checks | t25h | t25f (last pass) |
+| Checks | t25j | t25h (last pass) |
 |---|---|---|
 | size, design, structure, equiv, crossings, rtl, gatesim, placement, grid, macros, power | pass | pass |
 | bench, coverage, mutants | pass on t25's RTL (mutants 28 of 30, 19 of 20 in control) | same |
-| power, func / shift | 306.3 mW / not run on t25h (t25f 198.2 mW) | 306.3 mW / 198.2 mW |
-| ir, func | VDD 1.946%, VSS 1.632%, pass | 1.946% |
+| power, func / shift | 306.3 mW / 198.3 mW | 306.3 mW / not run |
+| ir, func / shift | VDD 1.946%, VSS 1.632% / VDD 1.256%, VSS 1.054%, pass | 1.946% / not run |
 | routing | pass, no violation | pass |
 | lvs | pass | pass |
 | drc | pass, no marker in 332 windows | pass |
-| setup at SS | -4.6 ps at 11 of 20,321 endpoints, 0.032 ns, all `fec_p*_valid` of partitions 0, 1, 4, 5 and 7 | -19.1 ps at 29 endpoints, 0.155 ns |
-| hold | func: -2.6 ps at SS (1 endpoint), -6.6 ps at FF (6); shift: -8.6 ps at SS (10), -6.6 ps at FF (6); all into `u_host_tx/host_out_data`; met at TT | met everywhere |
-| electrical | pass: slew, capacitance and fanout met at SS, TT and FF | slew over 0.32 ns at 5 pins at SS |
-| clocks, sdc, constrained, exceptions | not ended: the audit behind them runs on t25f in the background (build/signoff/t25f-audit, runs/26) | not ended |
+| setup at SS | -2.0 ps at 4 of 20,321 endpoints, 0.004 ns, all `u_host_tx/host_out_data` from `host_out_ready`; fec inputs +13.5 ps at the worst | -4.6 ps at 11 endpoints, all `fec_p*_valid` |
+| hold | met in `func` and `shift` at SS, TT and FF (+2.0 ps at FF in both modes) | -2.6 to -8.6 ps at the host output stage |
+| electrical | pass: slew, capacitance and fanout met at SS, TT and FF | pass |
+| clocks, sdc, constrained, exceptions | not ended: the audit behind them runs on t25h in the background (build/signoff/t25h-audit, runs/27) | not ended |
 | goals, record | not judged: a run in groups measures only its groups' figures | same |
-
-The round's steps and what each did are in runs/26. The remaining setup misses lie at the fec inputs of the segments whose clock pins the round raised by 12 to 14 ps, a few ps short; the hold misses are those of the host output registers that it clocked later.
 
 ### The project's own checks
 
-On the sign-off netlists and parasitics of t25h and r23 (build/checks_t25h, the project's scripts as of commit 42399a0, with the views of commit 48f9cf4):
+On the sign-off netlists and parasitics of t25j and r23 (build/checks_t25j, the project's scripts as of commit 42399a0, with the views of commit 48f9cf4):
 
-* Flat timing reads every loaded driver with parasitics. It meets setup in both modes (func +4.5 ps at SS) and misses hold at the host output stage: func -15.8 ps at SS and -6.6 ps at FF, shift -21.5 ps at SS and -6.6 ps at FF. `scan_in`'s hold (-11.7 ps in t25f) is no longer among the misses.
-* Flat clock skew: `clk_sys` 156.8 ps at SS (104.6 inside a partition, 10.2 between the partitions' `clk` pins, 105.8 for the top's leaves against the partitions' mean, the later host leaves the farthest) and 99.6 ps at FF. The shift phases read 171.7, 173.5, 112.6 and 116.1 ps at SS (phases 0 to 3). t25f read 129.0 ps for `clk_sys` at SS. The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60).
-* The top's timing audit (`make timing-audit`) finds no unconstrained endpoint, since the partition's views now give its tie-driven tag bits their constant, and the clock slew at TT is 49.4 ps at most (t25f 110.0 ps at 25 pins). It fails on port registers: `u_host_tx/host_out_data[18]` stands 81.4 ps after `clk_sys`'s mean at SS against 48.4 ps.
-* Hold buffers are 7.24% of the partition's cell area and 5.02% of the top's (5,606 cells). SLVT cells are 5.34% and 12.72%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
-* Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.131 to 1.237 ns at SS, 1.199 to 1.298 ns at TT and 1.187 to 1.271 ns at FF, phase 3 at 3.537, 3.725 and 3.670 ns after phase 0.
-* Scan shift simulation on the final netlists passes: every partition chain alone, and every chain from the top's pins at the delay selects 10, 0 and 31.
+* Flat timing reads every loaded driver with parasitics. It meets hold in both modes at SS and FF (func +10.3 and +1.9 ps, shift +10.5 and +1.9 ps) and setup in `shift`, and misses setup in `func` at SS by 0.9 ps at the host output registers that sign-off finds short.
+* Flat clock skew: `clk_sys` 122.2 ps at SS (104.6 inside a partition, 17.3 between the partitions' `clk` pins, 55.1 for the top's leaves against the partitions' mean) and 93.0 ps at FF. The shift phases read 105.3, 150.3, 105.3 and 116.8 ps at SS (phases 0 to 3), and phase 1 reads 121.3 ps at FF. The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60), so no top can meet the 100 ps until the partition does.
+* The top's timing audit (`make timing-audit`) passes in both modes at SS, TT and FF: no unconstrained endpoint, the clock slew at TT 49.5 ps at most, every port register within its window of the clock's mean, and every exception commented.
+* Hold buffers are 7.24% of the partition's cell area and 4.88% of the top's (5,426 cells). SLVT cells are 5.34% and 12.79%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
+* Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.132 to 1.215 ns at SS, 1.199 to 1.283 ns at TT and 1.188 to 1.260 ns at FF, phase 3 at 3.518, 3.712 and 3.661 ns after phase 0.
+* Scan shift simulation on the final netlists passes: every partition chain alone, and every chain from the top's pins at the delay selects 10, 0 and 31 (160 partition chains and 19 of the top's, 422 flops on the longest path).
 * Load, capture in `func` and unload (`make scan-capture-sim`) passes on the final netlists: the partition alone, 4 patterns (33,160 flop captures), and the top from its pins through all eight partitions, 2 patterns (147,264), with no mismatch.
-* BIST on all 80 memories passes on the final netlists of t25h and r23.
+* BIST on all 80 memories passes on the final netlists of t25j and r23.
 * The four-state reset check passes (RTL unchanged since build/checks_t25).
 
 ### Targets
 
-A row that names t25h measures the layout of the ECO of commit 48f9cf4 on t25f, and one that names t25f the ECO of commit 92b7fd1; the project's scripts are as of commit 42399a0; r23 is the partition's flow of commit 16e067c.
+A row that names t25j measures the layout of the ECO of commit 788e793 on t25h; the project's scripts are as of commit 42399a0; r23 is the partition's flow of commit 16e067c.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -80,21 +78,21 @@ A row that names t25h measures the layout of the ECO of commit 48f9cf4 on t25f, 
 | Line and branch coverage | 90% each | partition: lines 99.8%, branches 99.7%; top: lines 99.6%, branches 99.4% | same runs |
 | Mutants caught, top | 85%, 70% in control logic | 28 of 30, 19 of 20 in control | t25-function |
 | Mutants caught, partition | 85%, 70% in control logic | 29 of 30, 20 of 20 in control | port_r23-func |
-| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition r23 0.367% (func), 0.116% (shift); top t25h 1.946% of VDD, 1.632% of VSS (func); t25f 1.256% (shift) | port_r23-func and -shift; t25h-layout, t25f-shiftpower |
+| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition r23 0.367% (func), 0.116% (shift); top t25j 1.946% of VDD, 1.632% of VSS (func), 1.256% of VDD, 1.054% of VSS (shift) | port_r23-func and -shift; t25j-layout, t25j-shiftpower |
 | `ohp_port` utilization (floorplan's figure) | 53% | 53.5% after global placement; 57.8% routed (sign-off's figure), reported | r23 sign-off (`utilisation_pct`), floorplan as r21 (`make check-floorplan`) |
 | Scan chains | at most 443 in a partition, 450 pin to pin | 414 to 415 in a partition, 380 to 422 pin to pin (`doc/handoff/shift_phase_plan.rst`) | r23 and t25f, `make scan-handoff` |
-| Hold buffers | under 8% of cell area | 7.24% in the partition (r23); 5.02% at the top (t25h) | `scripts/cell_mix.tcl` (build/checks_t25h) |
-| SLVT cells | at most 25% | 5.34% (r23); 12.72% (t25h) | same |
+| Hold buffers | under 8% of cell area | 7.24% in the partition (r23); 4.88% at the top (t25j) | `scripts/cell_mix.tcl` (build/checks_t25j) |
+| SLVT cells | at most 25% | 5.34% (r23); 12.79% (t25j) | same |
 | `ohp_port` global and detailed routing | no overflow, no violation | none, none | r23 |
 | `ohp_top` global routing | no overflow | 162 in t25's flow, all on the C2 trunk's north branch, whose guides the ECO draws again on M7 | t25, t25f |
-| `ohp_top` detailed routing | no violation | none; none at sign-off | t25h (make top-eco), t25h-layout |
-| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 156.8 ps at SS, 99.6 ps at FF; phases 112.6 to 173.5 ps at SS | t25h on r23, `make clock-skew` |
+| `ohp_top` detailed routing | no violation | none; none at sign-off | t25j (make top-eco), t25j-layout |
+| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 122.2 ps at SS, 93.0 ps at FF; phases 105.3 to 150.3 ps at SS | t25j on r23, `make clock-skew` |
 | Skew inside the partition, alone | 60 ps at SS | 103.8 ps | r23, `make partition-skew` |
-| Shift phase steps | 1.10 to 1.40 ns, phase 3 within 3.90 ns of phase 0 | 1.131 to 1.298 ns, 3.537 to 3.725 ns | t25h on r23, `make phase-spacing` |
-| Flat timing, both modes at SS and FF | met | setup met in both modes (func +4.5 ps at SS); hold at the host output stage: func -15.8 ps at SS, -6.6 ps at FF; shift -21.5 ps at SS, -6.6 ps at FF | t25h on r23, `make flat-timing` |
-| Scan shift, every chain, four phases | passes | pass at selects 10, 0 and 31 | t25h on r23, `make scan-shift-sim` |
-| Load, capture and unload | passes | pass, 33,160 captures in the partition and 147,264 at the top, no mismatch | t25h on r23, `make scan-capture-sim` |
-| BIST on all 80 memories, final netlists | passes | pass, all 80 | t25h on r23, `make bist-gate-sim` |
+| Shift phase steps | 1.10 to 1.40 ns, phase 3 within 3.90 ns of phase 0 | 1.132 to 1.283 ns, 3.518 to 3.712 ns | t25j on r23, `make phase-spacing` |
+| Flat timing, both modes at SS and FF | met | hold met in both modes; setup met in `shift`, missed in `func` at SS by 0.9 ps at the host output stage | t25j on r23, `make flat-timing` |
+| Scan shift, every chain, four phases | passes | pass at selects 10, 0 and 31 | t25j on r23, `make scan-shift-sim` |
+| Load, capture and unload | passes | pass, 33,160 captures in the partition and 147,264 at the top, no mismatch | t25j on r23, `make scan-capture-sim` |
+| BIST on all 80 memories, final netlists | passes | pass, all 80 | t25j on r23, `make bist-gate-sim` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown | `make xprop-check` (build/checks_t25, RTL unchanged since) |
 
 The figures of `runs/signoff.csv` were written by `signoff run --record` on r23; the top has none there yet, since it was signed off in groups. The run records are in `runs/`.
@@ -109,7 +107,7 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make port-place`, `port-cts`, `port-route`, `port-final` | `ohp_port` stage by stage; a stage is redone only when the content of its inputs changes |
 | `make top-synth`, `top-floorplan`, ... `top-final` | `ohp_top` over the partition's views |
 | `make check-floorplan` | the placed partition against its floorplan and scan targets |
-| `make top-eco TOP_VARIANT=NEW TOP_ECO_FROM=ROUTED` | the top's timing ECO on a routed variant, written as a variant of its own: spare hold cells and buffers that drive nothing out, the segments' partition clock pins raised for the fec inputs, later clock leaves for `host_out_ready`'s registers, far clock leaves copied, slew, setup and hold repair, the C2 trunk's guides, every net routed again; `make signoff` runs it twice after `top-final` (runs/25, runs/26) |
+| `make top-eco TOP_VARIANT=NEW TOP_ECO_FROM=ROUTED` | the top's timing ECO on a routed variant, written as a variant of its own: spare hold cells and buffers that drive nothing out, earlier rounds' later host output leaves out, buffers ahead of each segment's partition clock driver for the fec inputs, far clock leaves copied, slew, setup and hold repair, the C2 trunk's guides, every net routed again; `make signoff` runs it twice after `top-final` (runs/25 to runs/27) |
 | `make port-eco PORT_VARIANT=NEW PORT_ECO_FROM=ROUTED` | a timing ECO on a routed partition variant, written as a variant of its own; its round r17k passed sign-off's routing and LVS (runs/20, ECO routing); r23 passes without it, and `make signoff` does not use it |
 | `signoff run signoff/ohp_port.toml -D variant=V`, `signoff run signoff/ohp_top.toml -D variant=T -D port_variant=V -D port_views=DIR -D port_signoff=NAME` | sign-off of a flow variant; the defaults name `base`, `build/port/views` and the partition's run in `build/signoff/ohp_port-func` and `-shift` |
 | `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation at the typical delay select and both extremes, load, capture and unload simulation, flat timing, flat clock skew in its parts, the partition's own skew, the shift phase spacing, cell mix, BIST on all memories in a gate-level run, and the top's timing audit (`make timing-audit`), which stands in for sign-off's `clocks`, `sdc`, `constrained` and `exceptions` at the top where their audit does not end |
