@@ -214,6 +214,7 @@ estimate_parasitics -placement
 eco_read_spef
 eco_raise_partition_clocks $block $::env(ECO_SEGMENT_MARGIN) $::env(ECO_SEGMENT_TOLERANCE) \
   $::env(ECO_SEGMENT_MASTERS)
+eco_split_fanout $block host_out_ready $::env(ECO_SETUP_MARGIN) $::env(ECO_SPLIT_FANOUT) BUFx4_ASAP7_75t_R
 eco_split_clock_leaves $block $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_RADIUS)
 eco_report clocks
 

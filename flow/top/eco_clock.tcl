@@ -263,6 +263,45 @@ proc eco_unbuffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# High-fanout nets on the setup paths from an input port, split by position. In t25j the
+# host output stage's enable reached its 40 registers through one BUFx24 spread over 40 um
+# (86.9 ps of wire ahead of the farthest AOI21), and four of them missed setup by up to
+# 2.0 ps. The repair could not buffer that net (RSZ-0075 on its drivers in t25k). Each net
+# with more loads than the limit gets one buffer for each run of loads in x, placed at the
+# run's centre.
+proc eco_split_fanout {block port margin limit master_name} {
+  set nets [dict create]
+  foreach end [find_timing_paths -from [get_ports $port] -path_delay max -corner slow \
+                 -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set added 0
+  foreach net_name [dict keys $nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { utl::error FLW 1226 "no net $net_name in the database" }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list [lindex [eco_centre [list $iterm]] 0] $iterm] }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lmap entry [lsort -integer -index 0 $loads] { lindex $entry 1 }]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set name eco_split_[incr ::eco_split_serial]
+      while {[$block findInst $name] ne "NULL"} { set name eco_split_[incr ::eco_split_serial] }
+      eco_buffer_ahead $block [lrange $loads $first [expr {$first + $size - 1}]] $master_name $name
+      incr added
+    }
+    utl::info FLW 1227 "$net_name: $count loads split over $groups buffers of $master_name"
+  }
+  return $added
+}
+
 # Clock pins over the slew bound at SS whose leaf buffer stands far from them. The tree
 # builder clusters on placement, and some retiming flops' leaves of t25f drove their pins
 # 80 um away (110 ps at TT against 60 ps). The pins farther than the radius from their

@@ -153,6 +153,8 @@ TOP_ECO_SCAN_HOLD_EXTRA = 25
 TOP_ECO_SEGMENT_MARGIN = 12
 TOP_ECO_SEGMENT_TOLERANCE = 4
 TOP_ECO_SEGMENT_MASTERS = BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+# loads above which a net on the setup paths from host_out_ready is split by position
+TOP_ECO_SPLIT_FANOUT = 12
 # register clock pins over this slew at SS (ps) and farther than the radius (um) from their
 # leaf buffer get a copy of it
 TOP_ECO_CLOCK_SLEW = 55
@@ -160,7 +162,7 @@ TOP_ECO_CLOCK_RADIUS = 25
 TOP_ECO_SETTINGS = $(TOP_ECO_ITERATIONS) $(TOP_ECO_RECOVER_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
   $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_TRUNK_GUIDES) $(TOP_ECO_SCAN_HOLD_EXTRA) \
   $(TOP_ECO_SEGMENT_MARGIN) $(TOP_ECO_SEGMENT_TOLERANCE) $(TOP_ECO_SEGMENT_MASTERS) $(TOP_ECO_CLOCK_SLEW) \
-  $(TOP_ECO_CLOCK_RADIUS)
+  $(TOP_ECO_CLOCK_RADIUS) $(TOP_ECO_SPLIT_FANOUT)
 
 top-eco:
 	@test -f $(TOP_ECO_SOURCE)/6_final.odb || { echo "top-eco: $(TOP_ECO_SOURCE)/6_final.odb is missing"; exit 1; }
@@ -181,7 +183,7 @@ top-eco:
 	    ECO_SCAN_HOLD_EXTRA=$(TOP_ECO_SCAN_HOLD_EXTRA) ECO_SEGMENT_MARGIN=$(TOP_ECO_SEGMENT_MARGIN) \
 	    ECO_SEGMENT_TOLERANCE=$(TOP_ECO_SEGMENT_TOLERANCE) \
 	    ECO_SEGMENT_MASTERS='$(TOP_ECO_SEGMENT_MASTERS)' ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
-	    ECO_CLOCK_RADIUS=$(TOP_ECO_CLOCK_RADIUS) > /dev/null && \
+	    ECO_CLOCK_RADIUS=$(TOP_ECO_CLOCK_RADIUS) ECO_SPLIT_FANOUT=$(TOP_ECO_SPLIT_FANOUT) > /dev/null && \
 	  grep -q "FLW-1201\] after" $(TOP_WORK)/logs/asap7/ohp_top/$(TOP_VARIANT)/5_5_eco.log && \
 	  $(TOP_ORFS) do-finish do-gds && \
 	  echo "$$hash" > $(TOP_STAMPS)/eco; \
