@@ -117,6 +117,29 @@ Own checks on t25j (build/checks_t25j)
 * ``make scan-capture-sim``: the partition alone (4 patterns, 33,160 captures) and the
   top from its pins (2 patterns, 147,264 captures) with no mismatch.
 
+Round t25k (from t25j, same commit)
+-----------------------------------
+
+A second round on t25j read the host output stage short by 6.7 ps on its own extraction.
+The sizing repair could not buffer the enable net at all and stopped at +1.0 ps, and the
+routed round came out worse than t25j:
+
+.. code-block:: text
+
+   FLW-1201 before: setup at slow -6.7 ps, hold at fast 2.0 ps
+   FLW-1203 hold-cell recovery: 104 cells removed, 5322 kept in 4576 chains
+   RSZ-0075 makeBufferedNet failed for driver u_host_tx/_0805_/Y     (15 times, and place14933)
+   RSZ-0062 Unable to repair all setup violations.
+   FLW-1201 repaired: setup at slow 1.0 ps, hold at fast 8.1 ps
+   FLW-1201 after: setup at slow -9.3 ps, hold at fast 7.6 ps
+
+t25k was not signed off. The next round splits the enable net by position instead
+(commit aaa6c21, ``eco_split_fanout``): one BUFx4 for each run of at most 12 loads in x.
+Tried in an analysis session on t25j with its sign-off parasitics and the flow SDC, the
+worst path from ``host_out_ready`` went from +7.5 to +20.7 ps, with the BUFx24's own net
+still read on its old wire. That round, t25l from t25j, was started at the end of this pass
+and has no result here.
+
 Sign-off's audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) was started again,
 on t25h, at the start of the session (build/signoff/t25h-audit, -j 2). Its timing sessions
 ended by 03:28, when the port audit in func at SS began. It had passed 6,890 of the first
@@ -126,6 +149,5 @@ an input delay, which the SDC bounds by ``set_max_delay -ignore_clock_latency`` 
 ``set_false_path -hold`` as an asynchronous input. How the check judges that row was not
 seen, since the audit did not end.
 
-What stays open: setup at the host output stage, whose enable net wants splitting by
-position; the flat skew, where a partition alone spreads by 104.6 ps (the partition skew
+What stays open: setup at the host output stage, which t25l is to show; the flat skew, where a partition alone spreads by 104.6 ps (the partition skew
 row); the sign-off audit rows, whose port audit still runs for hours.

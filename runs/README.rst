@@ -647,3 +647,13 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 6,935.1 um2 of cells
      - 27
+   * - ``ohp_top`` t25k, ECO round on t25j with the same commit
+     - 788e793
+     - GDS; not signed off (the round's own timing after routing)
+     - -9.3 ps
+     - -0.010 ns
+     - met
+     - 
+     - 0
+     - 
+     - 27

@@ -126,12 +126,12 @@ early-top: top-synth
 # Timing ECO on a routed variant: flow/top/eco.tcl removes the hold cells that extracted
 # parasitics show to be spare and the buffers that drive nothing, takes out the later host
 # output clock leaves of earlier rounds, raises the partitions' clock pins where their fec
-# inputs are short of setup and copies clock leaves that stand far from their pins
-# (flow/top/eco_clock.tcl), repairs slew, setup and hold, routes the changed nets globally and
-# every net again in detail; the flow's finishing stages then write the ECO variant's final
-# database and GDS. The ECO variant keeps the source's synthesis netlist, SDC and chain order,
-# which it does not change (it removes, adds and resizes buffers and delay cells, and moves no
-# flop in a chain).
+# inputs are short of setup, splits high-fanout nets on the setup paths from host_out_ready by
+# position and copies clock leaves that stand far from their pins (flow/top/eco_clock.tcl),
+# repairs slew, setup and hold, routes the changed nets globally and every net again in
+# detail; the flow's finishing stages then write the ECO variant's final database and GDS. The
+# ECO variant keeps the source's synthesis netlist, SDC and chain order, which it does not
+# change (it removes, adds and resizes buffers and delay cells, and moves no flop in a chain).
 TOP_ECO_FROM ?= base
 TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/ohp_top/$(TOP_ECO_FROM)
 TOP_ECO_INPUTS = $(TOP_CONFIG) $(CURDIR)/sdc/ohp_top_flow.sdc $(CURDIR)/flow/common/eco.tcl \
