@@ -16,9 +16,9 @@ sessions on build/signoff/t25h-timing and t25i-timing (not committed).
   partition clock widens.
 * The host output stage. The later leaves of t25h clocked 43 output registers up to 81.4 ps
   after the mean, and the hold repair that followed put delay on the enable branch that
-  their setup path shares (``hold16338``, a 109 ps HB4, behind ``hold16309``, a BUFx4 that a
-  repair had resized). Hold recovery in t25i stopped at the BUFx4, whose master had no
-  figure, so the HB4 stayed and the round put late leaves back.
+  their setup path shares. t25i took those leaves out, but then put nine back, and its own
+  hold repair added a 109 ps HB4 (``hold16338``) and a buffer ahead of
+  ``host_out_data[18]``.
 
 .. code-block:: text
 
@@ -38,7 +38,10 @@ Changes (commit 788e793):
 * Host output leaves of earlier rounds are taken out, and none are added. Setup from
   ``host_out_ready`` is left to the sizing repair.
 * Hold recovery counts every buffer at ``BUFx2``'s delay and the slower HB cells at HB4's,
-  so a chain no longer stops at a resized hold buffer.
+  so a chain no longer stops at a resized hold buffer. The commit's message gives t25i's
+  HB4 as a case of such a chain, which is wrong: that cell was new in t25i, and hold16338
+  of t25j is another cell of the same name. In t25j the recovery removed 218 cells, the
+  same count as t25i's, so the new figures changed nothing in this round.
 
 Round t25j (from t25h)
 ----------------------
@@ -138,7 +141,7 @@ t25k was not signed off. The next round splits the enable net by position instea
 Tried in an analysis session on t25j with its sign-off parasitics and the flow SDC, the
 worst path from ``host_out_ready`` went from +7.5 to +20.7 ps, with the BUFx24's own net
 still read on its old wire. That round, t25l from t25j, was started at the end of this pass
-and has no result here.
+and has no result here. It runs the scripts of aaa6c21; the commit after it changes a comment of ``flow/top/eco.tcl`` only, which makes ``make top-eco`` run t25l again if asked.
 
 Sign-off's audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) was started again,
 on t25h, at the start of the session (build/signoff/t25h-audit, -j 2). Its timing sessions

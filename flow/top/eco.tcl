@@ -80,9 +80,8 @@ if {[eco_collapse_late_clocks $block]} {
 # as the pin keeps ECO_RECOVER_MARGIN ps of hold at both corners of this session, counting
 # each cell at the delay given below, which lies above the delays read on t25 (HB1 11.9 to
 # 13.2 ps at FF). Repair then restores any pin that the estimate left short. Repairs resize
-# hold buffers too, and a chain stopped at the first master that had no figure: t25i kept
-# the 109 ps HB4 ahead of host_out_data[18] behind a BUFx4. The slower HB cells count at
-# HB4's delay, and every buffer at BUFx2's.
+# hold buffers to other masters, and a chain stops at the first master that has no figure,
+# so the slower HB cells count at HB4's delay and every buffer at BUFx2's.
 set recover_delay {
   HB1xp67_* {fast 14.0 slow 32.0}
   HB?xp67_* {fast 50.0 slow 115.0}
