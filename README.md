@@ -10,7 +10,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25j, four rounds of the top's timing ECO on t25, signed off over r23's views in groups) does not: it misses setup at SS by 2.0 ps at four registers of the host output stage, and sign-off's audit of its clocks and constraints does not end within a session. Hold in both modes at every corner, every fec input, slew, routing, LVS, DRC, IR drop, power, cell mix and the function group pass. Of the project's own checks the partition skew and the flat clock skew miss, and flat timing misses setup by 0.9 ps at the same host registers; the top's timing audit, phase spacing and the test deliverables pass. Every miss stands in `signoff/pending`, and each names its run.
 
-This pass found the cause of the last rounds' fec misses (runs/27). Every port budget counts from the register nearest `clk_sys`'s mean, which was a counter flop of segment S0 clocked through the same delay cell that the ECO had made slower to raise S0's partition clock pins, so the budget moved with them and the host inputs lost the same time. The ECO of commit 788e793 puts those delay cells back and raises the partitions' pins with buffers ahead of each segment's partition clock driver, which reaches nothing else. It also takes out the later host output clock leaves of earlier rounds and adds none, so that hold recovery frees the delay cells that those leaves had needed on the enable branch. The round t25j met every fec input (+13.5 ps at the worst) and hold everywhere; the four setup misses lie behind the enable net that its repair rebuilt as one BUFx24 with 40 loads. A second round with the same commit (t25k) could not buffer that net and came out worse (-9.3 ps in the round's own timing, not signed off). Commit aaa6c21 splits such nets by position, and its round from t25j (t25l) was started at the end of this pass; it has no result here. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function.
+This pass found the cause of the last rounds' fec misses (runs/27). Every port budget counts from the register nearest `clk_sys`'s mean, which was a counter flop of segment S0 clocked through the same delay cell that the ECO had made slower to raise S0's partition clock pins, so the budget moved with them and the host inputs lost the same time. The ECO of commit 788e793 puts those delay cells back and raises the partitions' pins with buffers ahead of each segment's partition clock driver, which reaches nothing else. It also takes out the later host output clock leaves of earlier rounds and adds none, so that hold recovery frees the delay cells that those leaves had needed on the enable branch. The round t25j met every fec input (+13.5 ps at the worst) and hold everywhere; the four setup misses lie behind the enable net that its repair rebuilt as one BUFx24 with 40 loads. A second round with the same commit (t25k) could not buffer that net and came out worse (-9.3 ps in the round's own timing, not signed off). Commit aaa6c21 splits such nets by position, and its round from t25j (t25l) was started at the end of this pass; it has no result here. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function. `make signoff` as a whole, whose top is two rounds of the current ECO on `base` (`base-eco2`), has not been run: t25j is t25 after rounds of four ECO commits, and a whole run of the top would not end before sign-off's audit does.
 
 ### `ohp_port`
 
