@@ -141,7 +141,7 @@ t25k was not signed off. The next round splits the enable net by position instea
 Tried in an analysis session on t25j with its sign-off parasitics and the flow SDC, the
 worst path from ``host_out_ready`` went from +7.5 to +20.7 ps, with the BUFx24's own net
 still read on its old wire. That round, t25l from t25j, was started at the end of this pass
-and has no result here. It runs the scripts of aaa6c21; the commit after it changes a comment of ``flow/top/eco.tcl`` only, which makes ``make top-eco`` run t25l again if asked.
+and has no result here. It runs the scripts of aaa6c21. Later commits change a comment of ``flow/top/eco.tcl`` and give the ECO's new instance names one procedure (``eco_free_name``), which also keeps a later round's leaf copies off the names of an earlier round's. Neither changes what t25l does, but ``make top-eco`` would run t25l again if asked.
 
 Sign-off's audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``) was started again,
 on t25h, at the start of the session (build/signoff/t25h-audit, -j 2). Its timing sessions

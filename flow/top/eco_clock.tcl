@@ -47,6 +47,13 @@ proc eco_move_loads {iterms net} {
   }
 }
 
+# The prefix with the next number that no instance has, earlier rounds' included.
+proc eco_free_name {block prefix} {
+  set name $prefix[incr ::eco_serial($prefix)]
+  while {[$block findInst $name] ne "NULL"} { set name $prefix[incr ::eco_serial($prefix)] }
+  return $name
+}
+
 # A new cell driven from the net feeding the given input pins, which move to its output.
 proc eco_buffer_ahead {block iterms master_name name} {
   set master [[ord::get_db] findMaster $master_name]
@@ -204,10 +211,7 @@ proc eco_raise_partition_clocks {block margin tolerance masters} {
     lassign $best master_name count
     set driver [$block findInst clock_ports_S$segment]
     for {set index 0} {$index < $count} {incr index} {
-      set name eco_port_clock_S${segment}_[incr ::eco_port_clock_serial]
-      while {[$block findInst $name] ne "NULL"} {
-        set name eco_port_clock_S${segment}_[incr ::eco_port_clock_serial]
-      }
+      set name [eco_free_name $block eco_port_clock_S${segment}_]
       eco_buffer_ahead $block [list [$driver findITerm A]] $master_name $name
       incr added
     }
@@ -292,8 +296,7 @@ proc eco_split_fanout {block port margin limit master_name} {
     set size [expr {($count + $groups - 1) / $groups}]
     set loads [lmap entry [lsort -integer -index 0 $loads] { lindex $entry 1 }]
     for {set first 0} {$first < $count} {incr first $size} {
-      set name eco_split_[incr ::eco_split_serial]
-      while {[$block findInst $name] ne "NULL"} { set name eco_split_[incr ::eco_split_serial] }
+      set name [eco_free_name $block eco_split_]
       eco_buffer_ahead $block [lrange $loads $first [expr {$first + $size - 1}]] $master_name $name
       incr added
     }
@@ -352,7 +355,7 @@ proc eco_split_clock_leaves {block slew_limit radius} {
     set source [[$driver_inst findITerm A] getNet]
     foreach side [list $west $east] {
       if {![llength $side]} continue
-      set name eco_clock_copy_[incr ::eco_copy_serial]
+      set name [eco_free_name $block eco_clock_copy_]
       set copy [eco_buffer_ahead $block $side [[$driver_inst getMaster] getName] $name]
       [$copy findITerm A] disconnect
       [$copy findITerm A] connect $source
