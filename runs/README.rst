@@ -657,3 +657,13 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 
      - 27
+   * - ``ohp_top`` t25l, ECO round on t25j: host output enable split by position
+     - aaa6c21 (run at 21e637f)
+     - GDS; sign-off timing over r23's views
+     - -4.8 ps
+     - -0.005 ns
+     - met
+     - 
+     - 0
+     - 
+     - 28

@@ -82,120 +82,129 @@ if {[eco_collapse_late_clocks $block]} {
 # 13.2 ps at FF). Repair then restores any pin that the estimate left short. Repairs resize
 # hold buffers to other masters, and a chain stops at the first master that has no figure,
 # so the slower HB cells count at HB4's delay and every buffer at BUFx2's.
-set recover_delay {
-  HB1xp67_* {fast 14.0 slow 32.0}
-  HB?xp67_* {fast 50.0 slow 115.0}
-  BUFx* {fast 14.0 slow 32.0}
-}
-set chains {}
-foreach inst [$block getInsts] {
-  if {![eco_hold_cell $inst]} continue
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [eco_hold_cell [$driver getInst]]} continue
-  set cells [list $inst]
-  set current $inst
-  while 1 {
-    set loads {}
-    foreach iterm [[[$current findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] == 1 && [eco_hold_cell [[lindex $loads 0] getInst]]} {
-      set current [[lindex $loads 0] getInst]
-      lappend cells $current
-    } else {
-      break
-    }
+# ECO_RECOVER_MARGIN = off keeps every hold cell, for a round on a top whose hold cells are
+# already under the limit: in t25i to t25l the recovery left hold short at 11 to 13
+# endpoints (t25l: by 31.6 ps at fast and 66.1 ps at slow), and in t25l the repair restored
+# host_in_data[62] with an HB4xp67 (129 ps at slow) that took its setup from +11.5 ps in
+# t25j's sign-off to -8.6 ps in the routed round's own timing.
+if {$::env(ECO_RECOVER_MARGIN) eq "off"} {
+  utl::info FLW 1203 "hold-cell recovery: off, every hold cell kept"
+} else {
+  set recover_delay {
+    HB1xp67_* {fast 14.0 slow 32.0}
+    HB?xp67_* {fast 50.0 slow 115.0}
+    BUFx* {fast 14.0 slow 32.0}
   }
-  lappend chains [list $cells $loads]
-}
-# the timer's names, which differ from the database's in their escapes
-proc eco_pin_name {iterm} {
-  return [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-}
-set load_pins {}
-foreach chain $chains {
-  foreach iterm [lindex $chain 1] {
-    lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![eco_hold_cell $inst]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [eco_hold_cell [$driver getInst]]} continue
+    set cells [list $inst]
+    set current $inst
+    while 1 {
+      set loads {}
+      foreach iterm [[[$current findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] == 1 && [eco_hold_cell [[lindex $loads 0] getInst]]} {
+        set current [[lindex $loads 0] getInst]
+        lappend cells $current
+      } else {
+        break
+      }
+    }
+    lappend chains [list $cells $loads]
   }
-}
-set hold_at [dict create]
-foreach corner {fast slow} {
-  foreach end [find_timing_paths -path_delay min -corner $corner -to $load_pins \
-                 -group_path_count [expr {4 * [llength $load_pins]}] -endpoint_path_count 1 -slack_max 1e6] {
-    set name [get_full_name [$end pin]]
-    # a path end's slack is in seconds
-    set slack [expr {[$end slack] * 1e12}]
-    if {![dict exists $hold_at $name $corner] || $slack < [dict get $hold_at $name $corner]} {
-      dict set hold_at $name $corner $slack
+  # the timer's names, which differ from the database's in their escapes
+  proc eco_pin_name {iterm} {
+    return [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  }
+  set load_pins {}
+  foreach chain $chains {
+    foreach iterm [lindex $chain 1] {
+      lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-}
-# A chain that ends at a gate's input, not at a register, is judged by the hold of the
-# paths through that pin: t25h's hold repair put a 161 ps cell on the enable branch of
-# host_out_ready's registers while they were clocked late, and that cell held their setup.
-set through 0
-foreach pin $load_pins {
-  set name [get_full_name $pin]
-  if {[dict exists $hold_at $name]} continue
+  set hold_at [dict create]
   foreach corner {fast slow} {
-    foreach end [find_timing_paths -path_delay min -corner $corner -through $pin \
-                   -group_path_count 1 -endpoint_path_count 1 -slack_max 1e6] {
+    foreach end [find_timing_paths -path_delay min -corner $corner -to $load_pins \
+                   -group_path_count [expr {4 * [llength $load_pins]}] -endpoint_path_count 1 -slack_max 1e6] {
+      set name [get_full_name [$end pin]]
+      # a path end's slack is in seconds
       set slack [expr {[$end slack] * 1e12}]
       if {![dict exists $hold_at $name $corner] || $slack < [dict get $hold_at $name $corner]} {
         dict set hold_at $name $corner $slack
       }
     }
   }
-  incr through
-}
-utl::info FLW 1225 "$through load pins inside logic timed through"
-set removed 0
-set kept 0
-set serial 0
-foreach chain $chains {
-  lassign $chain cells loads
-  # the budget of a chain that fans out is that of its tightest load
-  set budget [dict create fast 1e9 slow 1e9]
-  foreach iterm $loads {
-    set name [eco_pin_name $iterm]
+  # A chain that ends at a gate's input, not at a register, is judged by the hold of the
+  # paths through that pin: t25h's hold repair put a 161 ps cell on the enable branch of
+  # host_out_ready's registers while they were clocked late, and that cell held their setup.
+  set through 0
+  foreach pin $load_pins {
+    set name [get_full_name $pin]
+    if {[dict exists $hold_at $name]} continue
     foreach corner {fast slow} {
-      set slack [expr {[dict exists $hold_at $name $corner] ? [dict get $hold_at $name $corner] : -1e9}]
-      dict set budget $corner [expr {min([dict get $budget $corner], $slack - $::env(ECO_RECOVER_MARGIN))}]
-    }
-  }
-  set cut [llength $cells]
-  for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
-    set master [[[lindex $cells $index] getMaster] getName]
-    set delay {}
-    foreach {pattern figures} $recover_delay {
-      if {[string match $pattern $master]} {
-        set delay $figures
-        break
+      foreach end [find_timing_paths -path_delay min -corner $corner -through $pin \
+                     -group_path_count 1 -endpoint_path_count 1 -slack_max 1e6] {
+        set slack [expr {[$end slack] * 1e12}]
+        if {![dict exists $hold_at $name $corner] || $slack < [dict get $hold_at $name $corner]} {
+          dict set hold_at $name $corner $slack
+        }
       }
     }
-    if {![llength $delay]} break
-    set fits 1
-    foreach corner {fast slow} {
-      if {[dict get $delay $corner] > [dict get $budget $corner]} { set fits 0 }
-    }
-    if {!$fits} break
-    foreach corner {fast slow} {
-      dict set budget $corner [expr {[dict get $budget $corner] - [dict get $delay $corner]}]
-    }
-    set cut $index
+    incr through
   }
-  incr kept $cut
-  if {$cut == [llength $cells]} continue
-  # the loads move to the net ahead of the first removed cell
-  eco_move_loads $loads [[[lindex $cells $cut] findITerm A] getNet]
-  foreach inst [lrange $cells $cut end] {
-    set output [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} { odb::dbNet_destroy $output }
-    incr removed
+  utl::info FLW 1225 "$through load pins inside logic timed through"
+  set removed 0
+  set kept 0
+  set serial 0
+  foreach chain $chains {
+    lassign $chain cells loads
+    # the budget of a chain that fans out is that of its tightest load
+    set budget [dict create fast 1e9 slow 1e9]
+    foreach iterm $loads {
+      set name [eco_pin_name $iterm]
+      foreach corner {fast slow} {
+        set slack [expr {[dict exists $hold_at $name $corner] ? [dict get $hold_at $name $corner] : -1e9}]
+        dict set budget $corner [expr {min([dict get $budget $corner], $slack - $::env(ECO_RECOVER_MARGIN))}]
+      }
+    }
+    set cut [llength $cells]
+    for {set index [expr {[llength $cells] - 1}]} {$index >= 0} {incr index -1} {
+      set master [[[lindex $cells $index] getMaster] getName]
+      set delay {}
+      foreach {pattern figures} $recover_delay {
+        if {[string match $pattern $master]} {
+          set delay $figures
+          break
+        }
+      }
+      if {![llength $delay]} break
+      set fits 1
+      foreach corner {fast slow} {
+        if {[dict get $delay $corner] > [dict get $budget $corner]} { set fits 0 }
+      }
+      if {!$fits} break
+      foreach corner {fast slow} {
+        dict set budget $corner [expr {[dict get $budget $corner] - [dict get $delay $corner]}]
+      }
+      set cut $index
+    }
+    incr kept $cut
+    if {$cut == [llength $cells]} continue
+    # the loads move to the net ahead of the first removed cell
+    eco_move_loads $loads [[[lindex $cells $cut] findITerm A] getNet]
+    foreach inst [lrange $cells $cut end] {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} { odb::dbNet_destroy $output }
+      incr removed
+    }
   }
+  utl::info FLW 1203 "hold-cell recovery: $removed cells removed, $kept kept in [llength $chains] chains, margin $::env(ECO_RECOVER_MARGIN) ps, [dict size $hold_at] load pins timed"
 }
-utl::info FLW 1203 "hold-cell recovery: $removed cells removed, $kept kept in [llength $chains] chains, margin $::env(ECO_RECOVER_MARGIN) ps, [dict size $hold_at] load pins timed"
 
 # routing layers and adjustments as the flow sets them (global_route.tcl frees M7 over the
 # partitions for global routing)

@@ -138,8 +138,8 @@ TOP_ECO_INPUTS = $(TOP_CONFIG) $(CURDIR)/sdc/ohp_top_flow.sdc $(CURDIR)/flow/com
   $(addprefix $(CURDIR)/flow/top/,eco.tcl eco_clock.tcl off_partitions.tcl global_route.tcl post_global_route.tcl) \
   $(wildcard $(TOP_PORT_VIEWS)/ohp_port.lef $(TOP_PORT_VIEWS)/ohp_port_slow.lib $(TOP_PORT_VIEWS)/ohp_port_fast.lib)
 TOP_ECO_ITERATIONS = 20
-# hold kept at the pins whose hold cells are removed, hold margin of the repair after it,
-# setup margin of the sizing, slew margin, in ps and percent
+# hold kept at the pins whose hold cells are removed (off keeps every hold cell), hold margin
+# of the repair after it, setup margin of the sizing, slew margin, in ps and percent
 TOP_ECO_RECOVER_MARGIN = 12
 TOP_ECO_HOLD_MARGIN = 8
 TOP_ECO_SETUP_MARGIN = 30

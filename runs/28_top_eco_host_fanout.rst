@@ -1,0 +1,76 @@
+Top ECO rounds t25l and t25m: the host output enable split by position, hold recovery off
+==========================================================================================
+
+t25j (runs/27) missed setup at SS by 2.0 ps at four ``u_host_tx/host_out_data`` registers,
+behind the enable net ``wire15945`` (a BUFx24 with 40 loads over 40 um). In t25k the
+sizing repair could not buffer that net (RSZ-0075).
+
+Round t25l (from t25j, commit aaa6c21)
+--------------------------------------
+
+``eco_split_fanout`` splits each net on the setup paths from ``host_out_ready`` that has
+more than 12 loads into runs of loads in x, one BUFx4 for each run. The round was started
+in one session and stopped by the session's end in detailed routing; it was run again from
+the start (``make top-eco TOP_VARIANT=t25l TOP_ECO_FROM=t25j``, 8 threads, commit 21e637f,
+whose changes since aaa6c21 leave the round's steps as they were), about 2 h 20 min beside
+other runs.
+
+.. code-block:: text
+
+   FLW-1201 before: setup at slow -6.7 ps (total -32.1 ps), hold at fast 2.0 ps
+   FLW-1203 hold-cell recovery: 104 cells removed, 5322 kept in 4576 chains, margin 12 ps
+   FLW-1201 recovered: setup at slow -6.7 ps, hold at fast -31.6 ps, at slow -66.1 ps (11 endpoints)
+   FLW-1227 u_host_tx/net15944: 40 loads split over 4 buffers of BUFx4_ASAP7_75t_R
+   FLW-1201 clocks: setup at slow 6.4 ps, hold at fast -31.6 ps (11 endpoints)
+   RSZ-0032 Inserted 19 hold buffers.
+   FLW-1201 repaired: setup at slow 5.4 ps, hold at fast 8.1 ps
+   DRT-0199 Number of violations = 0.
+   FLW-1201 after: setup at slow -9.6 ps (total -11.7 ps), hold at fast 6.8 ps
+
+Sign-off timing over r23's views (build/signoff/t25l-timing, ``--only
+corners,parasitics,slack,electrical``): setup at SS in func -4.8 ps at one endpoint, hold
+met (+6.8 ps at FF, +11.5 ps at SS), slew, capacitance and parasitics pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, func at SS
+     - t25j
+     - t25l
+   * - worst ``host_out_ready`` to ``host_out_data``
+     - -2.0 ps (4 endpoints)
+     - +29.5 ps
+   * - ``host_in_data[62]`` to ``u_host_rx/head_data[62]``
+     - +11.5 ps
+     - -4.8 ps
+   * - worst fec input
+     - +13.5 ps
+     - +11.1 ps (``u_port7/fec_valid[0]``)
+
+The split cured the host output stage. The new miss comes from the hold-cell recovery: it
+removed 104 cells and left hold short at 11 endpoints (31.6 ps at fast, 66.1 ps at slow,
+the same kind of shortfall as in t25i to t25k), and the hold repair restored
+``host_in_data[62]`` with an ``HB4xp67_ASAP7_75t_R`` (``hold16371``, 129 ps at slow),
+whose path kept +11.5 ps of setup in t25j. Read in an analysis session on t25l's database
+with the round's own parasitics (``eco_after.spef``) and the flow SDC (not committed):
+
+.. code-block:: text
+
+   host_in_data[62] (in)          input external delay 488.0, arrival 1427.2
+   hold16371 HB4xp67_ASAP7_75t_R  129.0
+   hold16349 BUFx4_ASAP7_75t_SL    41.2
+   input4426 BUFx2_ASAP7_75t_L     32.5
+   u_host_rx/_0661_ AO21x1, _0662_ AND3x1, _0663_ AO22x2   88.7
+   head_data[62] D  arrival 1722.0, required 1713.4, slack -8.6
+
+Why the recovery's estimate misses at those endpoints was not read. The top's hold cells
+are 4.88% of its cell area in t25j, under the 8% limit, so the next round keeps them all.
+
+Round t25m (from t25j, recovery off)
+------------------------------------
+
+``ECO_RECOVER_MARGIN = off`` skips the recovery and keeps every hold cell
+(``flow/top/eco.tcl``); the other steps are t25l's. Run as ``make top-eco
+TOP_VARIANT=t25m TOP_ECO_FROM=t25j TOP_ECO_RECOVER_MARGIN=off``, 8 threads. The default
+stays at 12 ps, since the rounds of ``make signoff`` start from a tree stage whose hold
+cells are over the limit (t25: 11.92%).
