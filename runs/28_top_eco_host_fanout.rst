@@ -70,7 +70,58 @@ Round t25m (from t25j, recovery off)
 ------------------------------------
 
 ``ECO_RECOVER_MARGIN = off`` skips the recovery and keeps every hold cell
-(``flow/top/eco.tcl``); the other steps are t25l's. Run as ``make top-eco
-TOP_VARIANT=t25m TOP_ECO_FROM=t25j TOP_ECO_RECOVER_MARGIN=off``, 8 threads. The default
-stays at 12 ps, since the rounds of ``make signoff`` start from a tree stage whose hold
-cells are over the limit (t25: 11.92%).
+(``flow/top/eco.tcl``, commit f73fbd3); the other steps are t25l's. Run as ``make top-eco
+TOP_VARIANT=t25m TOP_ECO_FROM=t25j TOP_PORT_VIEWS=$PWD/build/port/views_r23 TOP_CORES=8
+TOP_ECO_RECOVER_MARGIN=off`` from 11:20 to 13:13 beside other runs. The default stays at
+12 ps, since the rounds of ``make signoff`` start from a tree stage whose hold cells are
+over the limit (t25: 11.92%).
+
+.. code-block:: text
+
+   FLW-1201 before: setup at slow -6.7 ps (total -32.1 ps), hold at fast 2.0 ps
+   FLW-1203 hold-cell recovery: off, every hold cell kept
+   FLW-1212 segment S0..S3: fec setup 12.0, 22.0, 17.6 and 8.8 ps (S3 within the 4 ps tolerance)
+   FLW-1227 u_host_tx/net15944: 40 loads split over 4 buffers of BUFx4_ASAP7_75t_R
+   FLW-1201 clocks: setup at slow 0.6 ps, hold at fast 2.0 ps (0 endpoints)
+   RSZ-0051 Resized 35 instances (VT); RSZ-0032 Inserted 7 hold buffers.
+   FLW-1201 repaired: setup at slow 6.6 ps, hold at fast 8.2 ps
+   FLW-1205 42 cells new, resized or moved, 0 removed
+   DRT-0199 Number of violations = 0.
+   FLW-1201 after: setup at slow 6.9 ps (total 0.0 ps), hold at fast 6.7 ps, at slow 12.0 ps
+
+Sign-off over r23's views in groups (``-D variant=t25m -D port_variant=r23 -D
+port_views=build/port/views_r23 -D port_signoff=port_r23``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - t25j
+     - t25m
+   * - setup at SS, func (t25m-timing)
+     - -2.0 ps at 4 ``host_out_data`` registers
+     - +12.2 ps (``fec_p7_valid[0]``); ``host_in_data[62]`` and the host output stage met
+   * - setup at SS, shift
+     - met
+     - +950.6 ps
+   * - hold, func and shift at SS, TT and FF
+     - met, +2.0 ps at FF
+     - met, +6.8 ps at FF in both modes, +8.9 ps at SS in shift, +10.1 ps at SS in func
+   * - slew, capacitance, fanout; parasitics; corners
+     - pass
+     - pass
+   * - power and IR, func (t25m-layout) and shift (t25m-shiftpower)
+     - 306.3 / 198.3 mW; 1.946% / 1.632%, shift 1.256% / 1.054%
+     - 306.3 / 198.3 mW; 1.946% / 1.632%, shift 1.256% / 1.054%
+   * - placement, macros, grid (t25m-layout)
+     - pass
+     - pass
+   * - design, size, structure, equiv, crossings, rtl, gatesim (t25m-function)
+     - pass
+     - pass
+   * - cell area (sign-off)
+     - 6,935.1 um2
+     - 6,936.2 um2
+
+The timing group's only failure was the pending row for the setup miss, which sign-off
+asked to remove.

@@ -667,3 +667,13 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 
      - 28
+   * - ``ohp_top`` t25m, ECO round on t25j: host output enable split by position, hold recovery off
+     - f73fbd3
+     - GDS; sign-off in groups over r23's views
+     - +12.2 ps
+     - 0
+     - met, +6.8 ps at FF
+     - 
+     - 0
+     - 6,936.2 um2 of cells
+     - 28
