@@ -3,7 +3,7 @@ Bronzite-OHP integration notes
 
 ``ohp_top`` is the receive overhead processor for the eight OTUC4 line ports of the switch. It is placed on the chip as one hard block of 195.696 x 822.69 um. Inside it the eight ``ohp_port`` partitions stand in a single column, ``u_port0`` at the south, with the top's logic in the spine segments and the central channel between them. Each port takes four OTUC slices from the FEC block on the west edge and gives slot-tagged payload to the ODU demapper on the east edge. Function, ports and registers are given in the Bronzite-OHP specification and the Bronzite-OHP interface specification.
 
-Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25j. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25j is t25 after four rounds of the top's timing ECO (``make top-eco``), t25e, t25f, t25h and t25j, each from the one before and all over r23's views. The ECO removed spare hold cells and buffers that drive nothing, repaired slew, setup and hold, and routed every net again. It did not move the floorplan, pins, bumps or power grid, and figures of these are given from t25 where no run of t25j measured them again. Figures of earlier runs are given only for comparison, and each names its run.
+Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25j. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25j is t25 after four rounds of the top's timing ECO (``make top-eco``), t25e, t25f, t25h and t25j, each from the one before and all over r23's views. The ECO removed spare hold cells and buffers that drive nothing, repaired slew, setup and hold, and routed every net again. It did not move the floorplan, pins, bumps or power grid, and figures of these are given from t25 where no run of t25j measured them again. Figures of earlier runs are given only for comparison, and each names its run. A fifth round, t25m, was made from t25j after these notes were written: it splits the host output stage's enable net by position and keeps every hold cell, changing 42 cells and the routes of 84 nets. It meets setup at SS by 12.2 ps and hold at FF by 6.8 ps in both modes in its sign-off timing group (build/signoff/t25m-timing), its flat clock skew reads within 2 ps and its phase spacing within 4 ps of t25j's (build/checks_t25m), and its power and IR drop equal t25j's to the figures given (build/signoff/t25m-layout and t25m-shiftpower). The figures below have not been measured again on t25m, and the hand-off views of this pass rest on t25j.
 
 The ECO also changed the clock tree of the top. In t25j each of the segments S0, S1 and S2 has one ``BUFx2_ASAP7_75t_R`` ahead of its ``clock_ports_S<k>`` buffer, which drives only the ``clk`` pins of that segment's two partitions. Those pins therefore arrive later than in t25f, and by the ECO's own timing at SS, midway between early and late, they moved from 511.3 to 536.3 ps in S0, from 519.1 to 543.9 ps in S1 and from 511.4 to 536.5 ps in S2, with S3 left at 528.0 ps. The segments' ``clk_sys`` delay cells (``func_S<k>_delay*``) are ``BUFx4_ASAP7_75t_R``, as in t25f, and the later clock leaves that t25h gave the host output stage have been taken out. The copies of clock leaf buffers that t25h placed beside registers far from their leaf stay in t25j. The partition's timing views give the tie-driven outputs ``dmp_tag[5]``, ``[6]`` and ``[20]`` their constant as the pin's function, so the top's timing has no unconstrained endpoint at them.
 
@@ -463,7 +463,7 @@ Hand-off files
    * - the shift phase plan (``doc/handoff/shift_phase_plan.rst``)
      - the phase of each partition and spine segment, each chain's phase, its retiming flops and lockup latches, and its length from pin to pin
 
-The chain order files and the shift phase plan were written by ``make scan-handoff`` from the chain files of r23 and t25f. It was not run again for t25j, because the ECO rounds since t25f move no flop in a chain, and ``make handoff`` found the committed chain order to be t25j's own.
+The chain order files and the shift phase plan were written by ``make scan-handoff`` from the chain files of r23 and t25m. The ECO rounds since t25 move no flop in a chain, so the order is t25's as stitched, and ``make handoff`` found the committed chain order to be t25j's own.
 
 The kit gives typical timing only for the SRAMs, so timing figures that rest on an SRAM path are estimates.
 

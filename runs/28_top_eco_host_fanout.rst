@@ -125,3 +125,54 @@ port_views=build/port/views_r23 -D port_signoff=port_r23``):
 
 The timing group's only failure was the pending row for the setup miss, which sign-off
 asked to remove.
+
+Own checks on t25m (build/checks_t25m)
+---------------------------------------
+
+* ``make flat-timing``: every loaded driver read with parasitics; ``func`` setup +2.3 ps
+  and hold +10.7 ps at SS, hold +1.9 ps at FF; ``shift`` hold +13.7 ps at SS (t25j: setup
+  -0.9 ps in ``func`` at SS); ``shift`` hold +1.9 ps at FF. Its pending row is removed.
+* ``make clock-skew``: ``clk_sys`` 121.7 ps at SS (inside a partition 104.6, partitions'
+  pins 16.8, top leaves 54.8) and 93.8 ps at FF; phases 104.6, 152.1, 105.3 and 116.7 ps
+  at SS, phase 1 123.0 ps at FF. The row stays open, limited by the partition's own spread (``partition_skew``).
+* ``make timing-audit``, ``make phase-spacing`` (steps 1.131 to 1.285 ns, phase 3 at 3.522
+  to 3.715 ns), ``make cell-mix`` (hold cells 4.89%, SLVT 12.86%), ``make scan-shift-sim``
+  (selects 10, 0 and 31), ``make scan-capture-sim`` (33,160 and 147,264 captures, no
+  mismatch) and ``make bist-gate-sim`` (80 memories) pass. The first BIST run was started
+  before the timing group had written its netlist and failed on the missing file; it passed
+  when run again.
+
+Sign-off's audit, run whole on t25j
+-----------------------------------
+
+A whole run (``signoff run signoff/ohp_top.toml -D variant=t25j ... -j 4 --record --out
+build/signoff/t25j-whole``, patience 12, started 08:57) passed every check but ``slack``
+(t25j's -2.0 ps, then a pending row) and the four audit checks by 12:12, DRC last. The
+audit sessions began at 09:33 in both modes, one thread each.
+
+.. code-block:: text
+
+   ports passed (from audit.tsv, which the session writes in 1 MB blocks)
+                 func at SS                    shift at SS
+   11:21         6,995 of 9,171 (first pass)   5,594 of 9,171 (first pass)
+   12:37         8,738                         6,402
+   13:44         9,171, second pass 5,547      7,076
+   14:00         second pass 5,830             7,245
+
+The func audit passed about 47 ports a minute to 12:37 and ended its first pass between
+12:37 and 13:44; its second pass went faster (5,547 ports by 13:44). The shift audit
+slowed to about 11 a minute after 11:21. Five hours after the start neither had ended, so the four rows stay ``tool:`` with
+these rates. Both list ``rst_n`` as an input without an input delay; the SDC bounds it by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and the check's
+verdict on it is not known until the run ends.
+
+Release run of ``make signoff``
+-------------------------------
+
+``make signoff`` was started at 08:59 from a clean clone of commit 21e637f (build/ linked to
+a folder of its own, ``nice -n 10``, default thread counts). Its partition, ``base``,
+reached SIGNOFF PASS in ``func`` and ``shift`` by 11:21 with the same netlist as r23 (equal
+SHA-256 of ``6_final.v``) and the same sign-off figures (setup +20.9 ps, hold +1.9 ps, IR
+0.367%). Its top ``base`` went to GDS over those views by 13:00; its first ECO round
+``base-eco`` was held (SIGSTOP) from 13:22 while t25m was signed off, and the rounds and the
+top's sign-off had not ended at this landing.

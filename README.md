@@ -8,9 +8,9 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25j, four rounds of the top's timing ECO on t25, signed off over r23's views in groups) does not: it misses setup at SS by 2.0 ps at four registers of the host output stage, and sign-off's audit of its clocks and constraints does not end within a session. Hold in both modes at every corner, every fec input, slew, routing, LVS, DRC, IR drop, power, cell mix and the function group pass. Of the project's own checks the partition skew and the flat clock skew miss, and flat timing misses setup by 0.9 ps at the same host registers; the top's timing audit, phase spacing and the test deliverables pass. Every miss stands in `signoff/pending`, and each names its run.
+The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25m, five rounds of the top's timing ECO on t25, signed off over r23's views in groups) meets setup and hold in both modes at SS, TT and FF (setup +12.2 ps at SS, hold +6.8 ps at FF), and every group run on it passes: timing, slew, routing, IR drop and power in both modes, placement, grid, macros and the function group. It is not signed off because sign-off's audit of its clocks and constraints (`clocks`, `sdc`, `constrained`, `exceptions`) was still running five hours into a whole run on t25j, so no whole run of the top has ended, and DRC and LVS on t25m were still running at this landing (t25j passed both). Of the project's own checks the partition skew and the flat clock skew miss; flat timing, the timing audit, phase spacing and the test deliverables pass on t25m. Every miss stands in `signoff/pending`, and each names its run. The integration notes and the hand-off views (`doc/integration.rst`, `doc/handoff/views.rst`, `make handoff`) were written on t25j and have not been brought to t25m; the chain order and phase plan were written again from t25m.
 
-This pass found the cause of the last rounds' fec misses (runs/27). Every port budget counts from the register nearest `clk_sys`'s mean, which was a counter flop of segment S0 clocked through the same delay cell that the ECO had made slower to raise S0's partition clock pins, so the budget moved with them and the host inputs lost the same time. The ECO of commit 788e793 puts those delay cells back and raises the partitions' pins with buffers ahead of each segment's partition clock driver, which reaches nothing else. It also takes out the later host output clock leaves of earlier rounds and adds none, so that hold recovery frees the delay cells that those leaves had needed on the enable branch. The round t25j met every fec input (+13.5 ps at the worst) and hold everywhere; the four setup misses lie behind the enable net that its repair rebuilt as one BUFx24 with 40 loads. A second round with the same commit (t25k) could not buffer that net and came out worse (-9.3 ps in the round's own timing, not signed off). Commit aaa6c21 splits such nets by position, and its round from t25j (t25l) was started at the end of this pass; it has no result here. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function. `make signoff` as a whole, whose top is two rounds of the current ECO on `base` (`base-eco2`), has not been run: t25j is t25 after rounds of four ECO commits, and a whole run of the top would not end before sign-off's audit does.
+This pass closed the top's timing (runs/28). The round t25l (commit aaa6c21 on t25j) split the host output stage's enable net by position, which took that stage from -2.0 to +29.5 ps, but its hold-cell recovery left hold short at 11 endpoints and the repair restored `host_in_data[62]` with a 129 ps delay cell, setup -4.8 ps there. Since the top's hold cells are already 4.9% of its cell area against the 8% limit, the round t25m (commit f73fbd3, `TOP_ECO_RECOVER_MARGIN=off`) ran t25l's steps on t25j with every hold cell kept. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function; the whole run on t25j passed them again. A release run of `make signoff` was started from a clean checkout of commit 21e637f (runs/28, release run): its `ohp_port` (`base`) reached SIGNOFF PASS in both modes with the same netlist as r23, its top went to GDS over those views, and its ECO rounds (`base-eco`, `base-eco2`) had not ended at this landing. t25m is t25 after rounds of five ECO commits, and `make signoff` would build its own top, `base-eco2`, instead.
 
 ### `ohp_port`
 
@@ -33,42 +33,41 @@ r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at 
 
 ![ohp_top as routed: partitions as their M6 supply pins in grey, spine fences in blue, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
 
-`ohp_top` as routed (run t25j: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f by `make top-eco` of commit 92b7fd1, t25h by that of commit 48f9cf4 and t25j by that of commit 788e793, over r23's views, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25j TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
+`ohp_top` as routed (run t25m: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f by `make top-eco` of commit 92b7fd1, t25h by that of commit 48f9cf4, t25j by that of commit 788e793 and t25m by that of commit f73fbd3 with `TOP_ECO_RECOVER_MARGIN=off`, over r23's views, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25m TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
 
-`signoff run` on t25j in groups (`--only`; `-D variant=t25j -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 50db3c4): build/signoff/t25j-timing, t25j-function, t25j-layout, t25j-decks and, in `shift`, t25j-shiftpower. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed.
+`signoff run` on t25m in groups (`--only`; `-D variant=t25m -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 249fe47, pending rows of f73fbd3): build/signoff/t25m-timing, t25m-function, t25m-layout (its routing check was killed for memory and run again as t25m-routing), t25m-decks and, in `shift`, t25m-shiftpower. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed. A whole run on t25j with `--record` (build/signoff/t25j-whole, started 08:57, `-j 4`) passed every check but the four of the audit and `slack` (t25j's -2.0 ps) by 12:12, and its audit was still running at this landing.
 
-| Checks | t25j | t25h (last pass) |
+| Checks | t25m | t25j (last pass) |
 |---|---|---|
 | size, design, structure, equiv, crossings, rtl, gatesim, placement, grid, macros, power | pass | pass |
-| bench, coverage, mutants | pass on t25's RTL (mutants 28 of 30, 19 of 20 in control) | same |
-| power, func / shift | 306.3 mW / 198.3 mW | 306.3 mW / not run |
-| ir, func / shift | VDD 1.946%, VSS 1.632% / VDD 1.256%, VSS 1.054%, pass | 1.946% / not run |
-| routing | pass, no violation | pass |
-| lvs | pass | pass |
-| drc | pass, no marker in 332 windows | pass |
-| setup at SS | -2.0 ps at 4 of 20,321 endpoints, 0.004 ns, all `u_host_tx/host_out_data` from `host_out_ready`; fec inputs +13.5 ps at the worst | -4.6 ps at 11 endpoints, all `fec_p*_valid` |
-| hold | met in `func` and `shift` at SS, TT and FF (+2.0 ps at FF in both modes) | -2.6 to -8.6 ps at the host output stage |
+| bench, coverage, mutants | pass on t25's RTL (mutants 28 of 30, 19 of 20 in control); passed again in the whole run on t25j | same |
+| power, func / shift | 306.3 mW / 198.3 mW | 306.3 mW / 198.3 mW |
+| ir, func / shift | VDD 1.946%, VSS 1.632% / VDD 1.256%, VSS 1.054%, pass | same |
+| routing | pass, no violation (t25m-routing) | pass |
+| lvs, drc | running at this landing (t25m-decks) | pass; drc no marker in 332 windows (t25j-decks, and again in t25j-whole) |
+| setup at SS | met, +12.2 ps (`fec_p7_valid[0]`); the host output stage and `host_in_data` met | -2.0 ps at 4 `u_host_tx/host_out_data` registers |
+| hold | met in `func` and `shift` at SS, TT and FF (+6.8 ps at FF in both modes) | met, +2.0 ps at FF |
 | electrical | pass: slew, capacitance and fanout met at SS, TT and FF | pass |
-| clocks, sdc, constrained, exceptions | not ended: the audit behind them runs on t25h in the background (build/signoff/t25h-audit, runs/27) | not ended |
+| clocks, sdc, constrained, exceptions | not ended: the audit behind them was still running after five hours in the whole run on t25j (`signoff/pending`, runs/28) | not ended |
 | goals, record | not judged: a run in groups measures only its groups' figures | same |
 
 ### The project's own checks
 
-On the sign-off netlists and parasitics of t25j and r23 (build/checks_t25j, the project's scripts as of commit 42399a0, with the views of commit 48f9cf4):
+On the sign-off netlists and parasitics of t25m and r23 (build/checks_t25m, the project's scripts as of commit 42399a0, with the views of commit 48f9cf4):
 
-* Flat timing reads every loaded driver with parasitics. It meets hold in both modes at SS and FF (func +10.3 and +1.9 ps, shift +10.5 and +1.9 ps) and setup in `shift`, and misses setup in `func` at SS by 0.9 ps at the host output registers that sign-off finds short.
-* Flat clock skew: `clk_sys` 122.2 ps at SS (104.6 inside a partition, 17.3 between the partitions' `clk` pins, 55.1 for the top's leaves against the partitions' mean) and 93.0 ps at FF. The shift phases read 105.3, 150.3, 105.3 and 116.8 ps at SS (phases 0 to 3), and phase 1 reads 121.3 ps at FF. The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60), so no top can meet the 100 ps until the partition does.
-* The top's timing audit (`make timing-audit`) passes in both modes at SS, TT and FF: no unconstrained endpoint, the clock slew at TT 49.5 ps at most, every port register within its window of the clock's mean, and every exception commented.
-* Hold buffers are 7.24% of the partition's cell area and 4.88% of the top's (5,426 cells). SLVT cells are 5.34% and 12.79%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
-* Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.132 to 1.215 ns at SS, 1.199 to 1.283 ns at TT and 1.188 to 1.260 ns at FF, phase 3 at 3.518, 3.712 and 3.661 ns after phase 0.
+* Flat timing reads every loaded driver with parasitics. It meets setup and hold in both modes at SS and FF: `func` setup +2.3 ps and hold +10.7 ps at SS, hold +1.9 ps at FF; `shift` hold +13.7 ps at SS and +1.9 ps at FF. Its pending row is removed.
+* Flat clock skew: `clk_sys` 121.7 ps at SS (104.6 inside a partition, 16.8 between the partitions' `clk` pins, 54.8 for the top's leaves against the partitions' mean) and 93.8 ps at FF. The shift phases read 104.6, 152.1, 105.3 and 116.7 ps at SS (phases 0 to 3). Phase 1 reads 123.0 ps at FF. The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60), so no top can meet the 100 ps until the partition does.
+* The top's timing audit (`make timing-audit`) passes in both modes at SS and TT: no unconstrained endpoint, the clock slew at TT 49.4 ps at most, every port register within its window of the clock's mean, and every exception commented.
+* Hold buffers are 7.24% of the partition's cell area and 4.89% of the top's. SLVT cells are 5.34% and 12.86%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
+* Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.131 to 1.218 ns at SS, 1.199 to 1.285 ns at TT and 1.187 to 1.262 ns at FF, phase 3 at 3.522, 3.715 and 3.663 ns after phase 0.
 * Scan shift simulation on the final netlists passes: every partition chain alone, and every chain from the top's pins at the delay selects 10, 0 and 31 (160 partition chains and 19 of the top's, 422 flops on the longest path).
 * Load, capture in `func` and unload (`make scan-capture-sim`) passes on the final netlists: the partition alone, 4 patterns (33,160 flop captures), and the top from its pins through all eight partitions, 2 patterns (147,264), with no mismatch.
-* BIST on all 80 memories passes on the final netlists of t25j and r23.
+* BIST on all 80 memories passes on the final netlists of t25m and r23.
 * The four-state reset check passes (RTL unchanged since build/checks_t25).
 
 ### Targets
 
-A row that names t25j measures the layout of the ECO of commit 788e793 on t25h; the project's scripts are as of commit 42399a0; r23 is the partition's flow of commit 16e067c.
+A row that names t25m measures the layout of the ECO of commit f73fbd3 on t25j (hold recovery off); the project's scripts are as of commit 42399a0; r23 is the partition's flow of commit 16e067c.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -78,24 +77,25 @@ A row that names t25j measures the layout of the ECO of commit 788e793 on t25h; 
 | Line and branch coverage | 90% each | partition: lines 99.8%, branches 99.7%; top: lines 99.6%, branches 99.4% | same runs |
 | Mutants caught, top | 85%, 70% in control logic | 28 of 30, 19 of 20 in control | t25-function |
 | Mutants caught, partition | 85%, 70% in control logic | 29 of 30, 20 of 20 in control | port_r23-func |
-| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition r23 0.367% (func), 0.116% (shift); top t25j 1.946% of VDD, 1.632% of VSS (func), 1.256% of VDD, 1.054% of VSS (shift) | port_r23-func and -shift; t25j-layout, t25j-shiftpower |
+| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition r23 0.367% (func), 0.116% (shift); top t25m 1.946% of VDD, 1.632% of VSS (func), 1.256% of VDD, 1.054% of VSS (shift) | port_r23-func and -shift; t25m-layout, t25m-shiftpower |
 | `ohp_port` utilization (floorplan's figure) | 53% | 53.5% after global placement; 57.8% routed (sign-off's figure), reported | r23 sign-off (`utilisation_pct`), floorplan as r21 (`make check-floorplan`) |
-| Scan chains | at most 443 in a partition, 450 pin to pin | 414 to 415 in a partition, 380 to 422 pin to pin (`doc/handoff/shift_phase_plan.rst`) | r23 and t25f, `make scan-handoff` |
-| Hold buffers | under 8% of cell area | 7.24% in the partition (r23); 4.88% at the top (t25j) | `scripts/cell_mix.tcl` (build/checks_t25j) |
-| SLVT cells | at most 25% | 5.34% (r23); 12.79% (t25j) | same |
+| Scan chains | at most 443 in a partition, 450 pin to pin | 414 to 415 in a partition, 380 to 422 pin to pin (`doc/handoff/shift_phase_plan.rst`) | r23 and t25m, `make scan-handoff` (chains as stitched in t25) |
+| Hold buffers | under 8% of cell area | 7.24% in the partition (r23); 4.89% at the top (t25m) | `scripts/cell_mix.tcl` (build/checks_t25m) |
+| SLVT cells | at most 25% | 5.34% (r23); 12.86% (t25m) | same |
 | `ohp_port` global and detailed routing | no overflow, no violation | none, none | r23 |
 | `ohp_top` global routing | no overflow | 162 in t25's flow, all on the C2 trunk's north branch, whose guides the ECO draws again on M7 | t25, t25f |
-| `ohp_top` detailed routing | no violation | none; none at sign-off | t25j (make top-eco), t25j-layout |
-| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 122.2 ps at SS, 93.0 ps at FF; phases 105.3 to 150.3 ps at SS | t25j on r23, `make clock-skew` |
+| `ohp_top` detailed routing | no violation | none; none at sign-off | t25m (make top-eco), t25m-routing |
+| `ohp_top` setup and hold, `func` and `shift`, SS, TT and FF | met | setup +12.2 ps at SS (`func`), hold +6.8 ps at FF | t25m, sign-off timing group (t25m-timing) |
+| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 121.7 ps at SS, 93.8 ps at FF; phases 104.6 to 152.1 ps at SS | t25m on r23, `make clock-skew` |
 | Skew inside the partition, alone | 60 ps at SS | 103.8 ps | r23, `make partition-skew` |
-| Shift phase steps | 1.10 to 1.40 ns, phase 3 within 3.90 ns of phase 0 | 1.132 to 1.283 ns, 3.518 to 3.712 ns | t25j on r23, `make phase-spacing` |
-| Flat timing, both modes at SS and FF | met | hold met in both modes; setup met in `shift`, missed in `func` at SS by 0.9 ps at the host output stage | t25j on r23, `make flat-timing` |
-| Scan shift, every chain, four phases | passes | pass at selects 10, 0 and 31 | t25j on r23, `make scan-shift-sim` |
-| Load, capture and unload | passes | pass, 33,160 captures in the partition and 147,264 at the top, no mismatch | t25j on r23, `make scan-capture-sim` |
-| BIST on all 80 memories, final netlists | passes | pass, all 80 | t25j on r23, `make bist-gate-sim` |
+| Shift phase steps | 1.10 to 1.40 ns, phase 3 within 3.90 ns of phase 0 | 1.131 to 1.285 ns, 3.522 to 3.715 ns | t25m on r23, `make phase-spacing` |
+| Flat timing, both modes at SS and FF | met | met in both modes (`func` setup +2.3 ps at SS, hold +1.9 ps at FF) | t25m on r23, `make flat-timing` |
+| Scan shift, every chain, four phases | passes | pass at selects 10, 0 and 31 | t25m on r23, `make scan-shift-sim` |
+| Load, capture and unload | passes | pass, 33,160 captures in the partition and 147,264 at the top, no mismatch | t25m on r23, `make scan-capture-sim` |
+| BIST on all 80 memories, final netlists | passes | pass, all 80 | t25m on r23, `make bist-gate-sim` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown | `make xprop-check` (build/checks_t25, RTL unchanged since) |
 
-The figures of `runs/signoff.csv` were written by `signoff run --record` on r23; the top has none there yet, since it was signed off in groups. The run records are in `runs/`.
+The figures of `runs/signoff.csv` were written by `signoff run --record` on r23; the top has none there yet, since it was signed off in groups and the whole run with `--record` on t25j had not ended. The run records are in `runs/`.
 
 ## Building
 
