@@ -119,6 +119,9 @@ port_views=build/port/views_r23 -D port_signoff=port_r23``):
    * - design, size, structure, equiv, crossings, rtl, gatesim (t25m-function)
      - pass
      - pass
+   * - routing (t25m-routing), LVS and DRC (t25m-decks)
+     - pass; DRC no marker in 332 windows
+     - pass; DRC no marker in 332 windows
    * - cell area (sign-off)
      - 6,935.1 um2
      - 6,936.2 um2
@@ -135,7 +138,9 @@ Own checks on t25m (build/checks_t25m)
 * ``make clock-skew``: ``clk_sys`` 121.7 ps at SS (inside a partition 104.6, partitions'
   pins 16.8, top leaves 54.8) and 93.8 ps at FF; phases 104.6, 152.1, 105.3 and 116.7 ps
   at SS, phase 1 123.0 ps at FF. The row stays open, limited by the partition's own spread (``partition_skew``).
-* ``make timing-audit``, ``make phase-spacing`` (steps 1.131 to 1.285 ns, phase 3 at 3.522
+* ``make timing-audit`` passes in both modes at SS and TT; its FF sessions were still
+  running at this landing.
+* ``make phase-spacing`` (steps 1.131 to 1.285 ns, phase 3 at 3.522
   to 3.715 ns), ``make cell-mix`` (hold cells 4.89%, SLVT 12.86%), ``make scan-shift-sim``
   (selects 10, 0 and 31), ``make scan-capture-sim`` (33,160 and 147,264 captures, no
   mismatch) and ``make bist-gate-sim`` (80 memories) pass. The first BIST run was started

@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25m, five rounds of the top's timing ECO on t25, signed off over r23's views in groups) meets setup and hold in both modes at SS, TT and FF (setup +12.2 ps at SS, hold +6.8 ps at FF), and every group run on it passes: timing, slew, routing, IR drop and power in both modes, placement, grid, macros and the function group. It is not signed off because sign-off's audit of its clocks and constraints (`clocks`, `sdc`, `constrained`, `exceptions`) was still running five hours into a whole run on t25j, so no whole run of the top has ended, and DRC and LVS on t25m were still running at this landing (t25j passed both). Of the project's own checks the partition skew and the flat clock skew miss; flat timing, the timing audit, phase spacing and the test deliverables pass on t25m. Every miss stands in `signoff/pending`, and each names its run. The integration notes and the hand-off views (`doc/integration.rst`, `doc/handoff/views.rst`, `make handoff`) were written on t25j and have not been brought to t25m; the chain order and phase plan were written again from t25m.
+The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25m, five rounds of the top's timing ECO on t25, signed off over r23's views in groups) meets setup and hold in both modes at SS, TT and FF (setup +12.2 ps at SS, hold +6.8 ps at FF), and every group run on it passes: timing, slew, routing, DRC (no marker in 332 windows), LVS, IR drop and power in both modes, placement, grid, macros and the function group. It is not signed off because sign-off's audit of its clocks and constraints (`clocks`, `sdc`, `constrained`, `exceptions`) was still running five hours into a whole run on t25j, so no whole run of the top has ended. Of the project's own checks the partition skew and the flat clock skew miss; flat timing, the timing audit, phase spacing and the test deliverables pass on t25m. Every miss stands in `signoff/pending`, and each names its run. The integration notes and the hand-off views (`doc/integration.rst`, `doc/handoff/views.rst`, `make handoff`) were written on t25j and have not been brought to t25m; the chain order and phase plan were written again from t25m.
 
 This pass closed the top's timing (runs/28). The round t25l (commit aaa6c21 on t25j) split the host output stage's enable net by position, which took that stage from -2.0 to +29.5 ps, but its hold-cell recovery left hold short at 11 endpoints and the repair restored `host_in_data[62]` with a 129 ps delay cell, setup -4.8 ps there. Since the top's hold cells are already 4.9% of its cell area against the 8% limit, the round t25m (commit f73fbd3, `TOP_ECO_RECOVER_MARGIN=off`) ran t25l's steps on t25j with every hold cell kept. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function; the whole run on t25j passed them again. A release run of `make signoff` was started from a clean checkout of commit 21e637f (runs/28, release run): its `ohp_port` (`base`) reached SIGNOFF PASS in both modes with the same netlist as r23, its top went to GDS over those views, and its ECO rounds (`base-eco`, `base-eco2`) had not ended at this landing. t25m is t25 after rounds of five ECO commits, and `make signoff` would build its own top, `base-eco2`, instead.
 
@@ -44,7 +44,7 @@ r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at 
 | power, func / shift | 306.3 mW / 198.3 mW | 306.3 mW / 198.3 mW |
 | ir, func / shift | VDD 1.946%, VSS 1.632% / VDD 1.256%, VSS 1.054%, pass | same |
 | routing | pass, no violation (t25m-routing) | pass |
-| lvs, drc | running at this landing (t25m-decks) | pass; drc no marker in 332 windows (t25j-decks, and again in t25j-whole) |
+| lvs, drc | pass; drc no marker in 332 windows (t25m-decks) | pass; drc no marker in 332 windows (t25j-decks, and again in t25j-whole) |
 | setup at SS | met, +12.2 ps (`fec_p7_valid[0]`); the host output stage and `host_in_data` met | -2.0 ps at 4 `u_host_tx/host_out_data` registers |
 | hold | met in `func` and `shift` at SS, TT and FF (+6.8 ps at FF in both modes) | met, +2.0 ps at FF |
 | electrical | pass: slew, capacitance and fanout met at SS, TT and FF | pass |
@@ -57,7 +57,7 @@ On the sign-off netlists and parasitics of t25m and r23 (build/checks_t25m, the 
 
 * Flat timing reads every loaded driver with parasitics. It meets setup and hold in both modes at SS and FF: `func` setup +2.3 ps and hold +10.7 ps at SS, hold +1.9 ps at FF; `shift` hold +13.7 ps at SS and +1.9 ps at FF. Its pending row is removed.
 * Flat clock skew: `clk_sys` 121.7 ps at SS (104.6 inside a partition, 16.8 between the partitions' `clk` pins, 54.8 for the top's leaves against the partitions' mean) and 93.8 ps at FF. The shift phases read 104.6, 152.1, 105.3 and 116.7 ps at SS (phases 0 to 3). Phase 1 reads 123.0 ps at FF. The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60), so no top can meet the 100 ps until the partition does.
-* The top's timing audit (`make timing-audit`) passes in both modes at SS and TT: no unconstrained endpoint, the clock slew at TT 49.4 ps at most, every port register within its window of the clock's mean, and every exception commented.
+* The top's timing audit (`make timing-audit`) passes in both modes at SS and TT (its FF sessions were still running at this landing; t25j passed at FF): no unconstrained endpoint, the clock slew at TT 49.4 ps at most, every port register within its window of the clock's mean, and every exception commented.
 * Hold buffers are 7.24% of the partition's cell area and 4.89% of the top's. SLVT cells are 5.34% and 12.86%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
 * Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.131 to 1.218 ns at SS, 1.199 to 1.285 ns at TT and 1.187 to 1.262 ns at FF, phase 3 at 3.522, 3.715 and 3.663 ns after phase 0.
 * Scan shift simulation on the final netlists passes: every partition chain alone, and every chain from the top's pins at the delay selects 10, 0 and 31 (160 partition chains and 19 of the top's, 422 flops on the longest path).
