@@ -84,7 +84,8 @@ phase-spacing:
 # The top's clocks, constraints and exceptions where sign-off's own audit of them cannot end
 # in a session: six sessions side by side, one for each mode and corner, on sign-off's
 # layout and parasitics and the partition's timing views. A shift session takes about
-# half an hour.
+# half an hour. Every session's status counts: the summary's file pattern once missed the FF
+# sessions, so an FF failure would have passed unseen.
 CHECKS_PORT_VIEWS ?= $(CURDIR)/build/port/views
 AUDIT_TOP = FLOW_HOME=$(FLOW_HOME) AUDIT_DESIGN=ohp_top AUDIT_ODB=$(CHECKS_TOP_SIGNOFF)/layout/final.odb
 
@@ -102,9 +103,12 @@ timing-audit:
 	done; \
 	wait; \
 	status=0; \
-	for session in $(CHECKS_WORK)/$@/*_[STF][ST].log; do \
-	  grep -E '^(FIGURE|FAIL|PASS)' $$session || tail -n 5 $$session; \
-	  [ "$$(cat $${session%.log}.status)" = 0 ] || status=1; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    session=$(CHECKS_WORK)/$@/$${mode}_$$corner; \
+	    grep -E '^(FIGURE|FAIL|PASS)' $$session.log || tail -n 5 $$session.log; \
+	    [ "$$(cat $$session.status 2>/dev/null)" = 0 ] || { echo "FAIL timing audit session $${mode} $$corner"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
