@@ -129,6 +129,12 @@ port_views=build/port/views_r23 -D port_signoff=port_r23``):
 The timing group's only failure was the pending row for the setup miss, which sign-off
 asked to remove.
 
+With the recovery off, the round still estimates the wires and reads its SPEF again before
+its ``recovered`` report, which then equals ``before``. That is a few minutes of a round of
+about two hours; it was left, since any change to ``flow/top/eco.tcl`` also makes the ECO's
+stamp differ from t25m's. Keeping every hold cell works round the recovery's estimate; it
+does not mend it.
+
 Own checks on t25m (build/checks_t25m)
 ---------------------------------------
 
@@ -137,9 +143,15 @@ Own checks on t25m (build/checks_t25m)
   -0.9 ps in ``func`` at SS); ``shift`` hold +1.9 ps at FF. Its pending row is removed.
 * ``make clock-skew``: ``clk_sys`` 121.7 ps at SS (inside a partition 104.6, partitions'
   pins 16.8, top leaves 54.8) and 93.8 ps at FF; phases 104.6, 152.1, 105.3 and 116.7 ps
-  at SS, phase 1 123.0 ps at FF. The row stays open, limited by the partition's own spread (``partition_skew``).
-* ``make timing-audit`` passes in both modes at SS and TT; its FF sessions were still
-  running at this landing.
+  at SS, phase 1 123.0 ps at FF. The row stays open, limited by the partition's own
+  spread (``partition_skew``).
+* ``make timing-audit`` passes in both modes at SS, TT and FF, read from each session's
+  log and status file. The target's summary had read its sessions by the pattern
+  ``*_[STF][ST].log``, which leaves out FF, so a failing FF session would have passed
+  unseen (t25j's FF sessions passed too, by their logs). The summary now walks the six
+  sessions by mode and corner and fails on a missing one; on a copy of t25m's sessions it
+  passes, and it fails with an FF status of 1 and with an FF session removed, where the old
+  pattern passed the first.
 * ``make phase-spacing`` (steps 1.131 to 1.285 ns, phase 3 at 3.522
   to 3.715 ns), ``make cell-mix`` (hold cells 4.89%, SLVT 12.86%), ``make scan-shift-sim``
   (selects 10, 0 and 31), ``make scan-capture-sim`` (33,160 and 147,264 captures, no
@@ -166,8 +178,8 @@ audit sessions began at 09:33 in both modes, one thread each.
 
 The func audit passed about 47 ports a minute to 12:37 and ended its first pass between
 12:37 and 13:44; its second pass went faster (5,547 ports by 13:44). The shift audit
-slowed to about 11 a minute after 11:21. Five hours after the start neither had ended, so the four rows stay ``tool:`` with
-these rates. Both list ``rst_n`` as an input without an input delay; the SDC bounds it by
+slowed to about 11 a minute after 11:21. Five hours after the start neither had ended, so
+the four rows stay ``tool:`` with these rates. Both list ``rst_n`` as an input without an input delay; the SDC bounds it by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and the check's
 verdict on it is not known until the run ends.
 
@@ -179,5 +191,6 @@ a folder of its own, ``nice -n 10``, default thread counts). Its partition, ``ba
 reached SIGNOFF PASS in ``func`` and ``shift`` by 11:21 with the same netlist as r23 (equal
 SHA-256 of ``6_final.v``) and the same sign-off figures (setup +20.9 ps, hold +1.9 ps, IR
 0.367%). Its top ``base`` went to GDS over those views by 13:00; its first ECO round
-``base-eco`` was held (SIGSTOP) from 13:22 while t25m was signed off, and the rounds and the
-top's sign-off had not ended at this landing.
+``base-eco`` was held (SIGSTOP) from 13:22 to 14:12 while t25m was signed off, and the
+rounds and the top's sign-off had not ended at this landing. The rounds run the hold-cell
+recovery at its default of 12 ps, which misled the repair in t25l.

@@ -57,7 +57,7 @@ On the sign-off netlists and parasitics of t25m and r23 (build/checks_t25m, the 
 
 * Flat timing reads every loaded driver with parasitics. It meets setup and hold in both modes at SS and FF: `func` setup +2.3 ps and hold +10.7 ps at SS, hold +1.9 ps at FF; `shift` hold +13.7 ps at SS and +1.9 ps at FF. Its pending row is removed.
 * Flat clock skew: `clk_sys` 121.7 ps at SS (104.6 inside a partition, 16.8 between the partitions' `clk` pins, 54.8 for the top's leaves against the partitions' mean) and 93.8 ps at FF. The shift phases read 104.6, 152.1, 105.3 and 116.7 ps at SS (phases 0 to 3). Phase 1 reads 123.0 ps at FF. The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60), so no top can meet the 100 ps until the partition does.
-* The top's timing audit (`make timing-audit`) passes in both modes at SS and TT (its FF sessions were still running at this landing; t25j passed at FF): no unconstrained endpoint, the clock slew at TT 49.4 ps at most, every port register within its window of the clock's mean, and every exception commented.
+* The top's timing audit (`make timing-audit`) passes in both modes at SS, TT and FF (each session's log and status read; the target's summary had skipped the FF sessions, which is mended): no unconstrained endpoint, the clock slew at TT 49.4 ps at most, every port register within its window of the clock's mean, and every exception commented.
 * Hold buffers are 7.24% of the partition's cell area and 4.89% of the top's. SLVT cells are 5.34% and 12.86%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
 * Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.131 to 1.218 ns at SS, 1.199 to 1.285 ns at TT and 1.187 to 1.262 ns at FF, phase 3 at 3.522, 3.715 and 3.663 ns after phase 0.
 * Scan shift simulation on the final netlists passes: every partition chain alone, and every chain from the top's pins at the delay selects 10, 0 and 31 (160 partition chains and 19 of the top's, 422 flops on the longest path).
