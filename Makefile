@@ -65,12 +65,14 @@ port-views-ready:
 	@test -f $(TOP_PORT_VIEWS)/ohp_port.gds || { echo "signoff-top: the partition's views are missing, run make signoff-port first"; exit 1; }
 
 # The top is signed off after two rounds of its timing ECO on the routed database, as t25e
-# and t25f were made (runs/25).
+# and t25f were made (runs/25). The rounds run on 8 threads, as t25l and t25m did (runs/28).
 TOP_SIGNOFF_VARIANT = base-eco2
+SIGNOFF_ECO_CORES = 8
 
 signoff-top: macro-views port-views-ready top-final
-	$(MAKE) --no-print-directory top-eco TOP_VARIANT=base-eco TOP_ECO_FROM=base
-	$(MAKE) --no-print-directory top-eco TOP_VARIANT=$(TOP_SIGNOFF_VARIANT) TOP_ECO_FROM=base-eco
+	$(MAKE) --no-print-directory top-eco TOP_VARIANT=base-eco TOP_ECO_FROM=base TOP_CORES=$(SIGNOFF_ECO_CORES)
+	$(MAKE) --no-print-directory top-eco TOP_VARIANT=$(TOP_SIGNOFF_VARIANT) TOP_ECO_FROM=base-eco \
+	  TOP_CORES=$(SIGNOFF_ECO_CORES)
 	@status=0; \
 	signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT) || status=1; \
 	signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT) -D suffix=-shift -D workload=test=shift \
