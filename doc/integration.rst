@@ -3,16 +3,23 @@ Bronzite-OHP integration notes
 
 ``ohp_top`` is the receive overhead processor for the eight OTUC4 line ports of the switch. It is placed on the chip as one hard block of 195.696 x 822.69 um. Inside it the eight ``ohp_port`` partitions stand in a single column, ``u_port0`` at the south, with the top's logic in the spine segments and the central channel between them. Each port takes four OTUC slices from the FEC block on the west edge and gives slot-tagged payload to the ODU demapper on the east edge. Function, ports and registers are given in the Bronzite-OHP specification and the Bronzite-OHP interface specification.
 
-Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25j. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25j is t25 after four rounds of the top's timing ECO (``make top-eco``), t25e, t25f, t25h and t25j, each from the one before and all over r23's views. The ECO removed spare hold cells and buffers that drive nothing, repaired slew, setup and hold, and routed every net again. It did not move the floorplan, pins, bumps or power grid, and figures of these are given from t25 where no run of t25j measured them again. Figures of earlier runs are given only for comparison, and each names its run. A fifth round, t25m, was made from t25j after these notes were written: it splits the host output stage's enable net by position and keeps every hold cell, changing 42 cells and the routes of 84 nets. It meets setup at SS by 12.2 ps and hold at FF by 6.8 ps in both modes in its sign-off timing group (build/signoff/t25m-timing), its flat clock skew reads within 2 ps and its phase spacing within 4 ps of t25j's (build/checks_t25m), and its power and IR drop equal t25j's to the figures given (build/signoff/t25m-layout and t25m-shiftpower). The figures below have not been measured again on t25m, and the hand-off views of this pass rest on t25j.
+Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25m. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25m is t25 after five rounds of the top's timing ECO (``make top-eco``), each from the one before and all over r23's views. t25e was made from t25 and t25f from t25e by the ECO of commit 92b7fd1, t25h from t25f by that of commit 48f9cf4, t25j from t25h by that of commit 788e793, and t25m from t25j by that of commit f73fbd3, with:
 
-The ECO also changed the clock tree of the top. In t25j each of the segments S0, S1 and S2 has one ``BUFx2_ASAP7_75t_R`` ahead of its ``clock_ports_S<k>`` buffer, which drives only the ``clk`` pins of that segment's two partitions. Those pins therefore arrive later than in t25f, and by the ECO's own timing at SS, midway between early and late, they moved from 511.3 to 536.3 ps in S0, from 519.1 to 543.9 ps in S1 and from 511.4 to 536.5 ps in S2, with S3 left at 528.0 ps. The segments' ``clk_sys`` delay cells (``func_S<k>_delay*``) are ``BUFx4_ASAP7_75t_R``, as in t25f, and the later clock leaves that t25h gave the host output stage have been taken out. The copies of clock leaf buffers that t25h placed beside registers far from their leaf stay in t25j. The partition's timing views give the tie-driven outputs ``dmp_tag[5]``, ``[6]`` and ``[20]`` their constant as the pin's function, so the top's timing has no unconstrained endpoint at them.
+.. code-block:: text
 
-The partition r23 passes the sign-off command in both modes but misses the project's own partition skew budget. The top t25j was signed off over r23's views in groups and does not pass. It misses setup at SS by 2.0 ps at four registers of ``u_host_tx/host_out_data``, all from ``host_out_ready``. Every ``fec_`` input meets its budget, hold is met in both modes at SS, TT and FF, and slew is met. Of the project's own checks it misses flat clock skew and, at the same host registers, flat setup in ``func`` at SS by 0.9 ps. The timing audit finds no unconstrained endpoint and passes in every mode and corner. Its routing and LVS are clean, and its DRC found no marker in a judged rule on the 332 of the die's 1,660 windows that it ran on (build/signoff/t25j-layout and t25j-decks). The open items stand in the sign-off pending list.
+   make top-eco TOP_VARIANT=t25m TOP_ECO_FROM=t25j TOP_PORT_VIEWS=$PWD/build/port/views_r23 \
+     TOP_CORES=8 TOP_ECO_RECOVER_MARGIN=off
+
+The rounds to t25j removed spare hold cells and buffers that drive nothing, repaired slew, setup and hold, and routed every net again. The round of t25m splits the enable net of the host output stage into runs of loads by position and keeps every hold cell. It changed 42 cells and gave 84 nets new routes. No round moved the floorplan, pins, bumps or power grid, and figures of these are given from t25 where no run of t25m measured them again. Figures of earlier runs are given only for comparison, and each names its run.
+
+The ECO rounds also changed the clock tree of the top. Since t25j each of the segments S0, S1 and S2 has one ``BUFx2_ASAP7_75t_R`` ahead of its ``clock_ports_S<k>`` buffer, which drives only the ``clk`` pins of that segment's two partitions. Those pins therefore arrive later than in t25f, and by the ECO's own timing at SS, midway between early and late, they moved from 511.3 to 536.3 ps in S0, from 519.1 to 543.9 ps in S1 and from 511.4 to 536.5 ps in S2, with S3 left at 528.0 ps. The segments' ``clk_sys`` delay cells (``func_S<k>_delay*``) are ``BUFx4_ASAP7_75t_R``, as in t25f, and the later clock leaves that t25h gave the host output stage have been taken out. The copies of clock leaf buffers that t25h placed beside registers far from their leaf stay in t25j. The round of t25m took out, added and moved no clock buffer, so t25m has the clock tree of t25j. The partition's timing views give the tie-driven outputs ``dmp_tag[5]``, ``[6]`` and ``[20]`` their constant as the pin's function, so the top's timing has no unconstrained endpoint at them.
+
+The partition r23 passes the sign-off command in both modes but misses the project's own partition skew budget. The top t25m was signed off over r23's views in groups and is not signed off as a whole. Every check that the groups ran passes. Setup and hold are met in both modes at SS, TT and FF, with 12.2 ps of setup to spare at SS (``fec_p7_valid[0]``) and 6.8 ps of hold at FF, and every ``fec_`` input meets its budget. Slew and capacitance are met. Placement, macros, grid, routing, power, IR drop, the function group, DRC and LVS pass (build/signoff/t25m-timing, t25m-layout, t25m-routing, t25m-shiftpower, t25m-function and t25m-decks). The routing check of the layout group was killed (openroad exit -9), and it passes when run alone (t25m-routing). The timing group reports a failure only because its pending row for the setup miss of t25j no longer had anything under it, and that row has been removed. The DRC found no marker in a judged rule on the 332 of the die's 1,660 windows that it ran on. The sign-off command's audits of clocks, SDC, constraints and exceptions were not run on t25m, and on t25j they had not ended five hours into a whole run (build/signoff/t25j-whole). ``make timing-audit``, which stands in for them, passes on t25m in both modes at SS, TT and FF. Of the project's own checks t25m misses only flat clock skew. The open items stand in the sign-off pending list.
 
 Floorplan
 ---------
 
-The partition is 183.60 x 92.34 um, with its core 0.54 um in from the die on every side. In the top the partitions stand 6.048 um in from the west and east edges, and the rows are, from the south (t25 as placed, which the ECO rounds to t25j did not move):
+The partition is 183.60 x 92.34 um, with its core 0.54 um in from the die on every side. In the top the partitions stand 6.048 um in from the west and east edges, and the rows are, from the south (t25 as placed, which the ECO rounds to t25m did not move):
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +102,7 @@ Because the keep-outs stand in one column, the top also blocks M7 for the die's 
 Pins
 ----
 
-The top's pins were placed in t25, and the ECO rounds to t25j did not move them.
+The top's pins were placed in t25, and the ECO rounds to t25m did not move them.
 
 .. list-table::
    :header-rows: 1
@@ -159,13 +166,13 @@ Clocks
      - 100 ps / 10 ps
      - a test pin, asynchronous to ``clk_sys``
 
-``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low. In ``shift`` the test controller passes ``scan_clk`` through a cascade of three delay steps and takes the four phases from it, each one step after the one before. The step is selected by the static pin ``scan_dly_sel``, which the tester sets to the value of the corner at which the part is tested: SS 0, TT 10, FF 20. The timing of every mode holds it at the value of the corner being timed (``sdc/delay_select.tcl``). Where the part's speed is not known, the SS value is used. It shifts correctly on every part, with steps of about 0.5 ns at FF. With its corner's select each step of t25j over r23 lies between 1.132 and 1.283 ns, and phase 3 arrives 3.518 to 3.712 ns after phase 0, clear of the next phase 0 edge (``make phase-spacing``).
+``clk_sys`` clocks all functional registers. In ``func``, ``scan_clk`` reaches only the scan retiming stages in the top, and it may be held low. In ``shift`` the test controller passes ``scan_clk`` through a cascade of three delay steps and takes the four phases from it, each one step after the one before. The step is selected by the static pin ``scan_dly_sel``, which the tester sets to the value of the corner at which the part is tested: SS 0, TT 10, FF 20. The timing of every mode holds it at the value of the corner being timed (``sdc/delay_select.tcl``). Where the part's speed is not known, the SS value is used. It shifts correctly on every part, with steps of about 0.5 ns at FF. With its corner's select each step of t25m over r23 lies between 1.131 and 1.285 ns, and phase 3 arrives 3.522 to 3.715 ns after phase 0, clear of the next phase 0 edge (``make phase-spacing``).
 
-The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. The longest step at its corner's select, 1.283 ns at TT in t25j, is 1.347 ns with the 5% late derate, which leaves 0.90 ns at the shortest high time.
+The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high time of at least 2.25 ns. Each lockup crossing into a later phase spans one step, and that step must stay below the high time of ``scan_clk``, because the latch after each phase's retiming flop opens on that phase's falling edge and the next phase must capture before then. The longest step at its corner's select, 1.285 ns at TT in t25m, is 1.349 ns with the 5% late derate, which leaves 0.90 ns at the shortest high time.
 
 The clock multiplexers that switch each partition and spine segment between ``clk_sys`` and its shift phase have no glitch protection. ``test_mode`` must therefore change only while both clocks are stopped low, as the scan procedures below do.
 
-The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t25j over r23 (build/checks_t25j). The partition's figures from its own pin are all of r23. Its late arrivals come from ``make partition-skew``, which runs at SS only, its mean arrival from its sign-off (build/signoff/port_r23-func2), and its earliest and latest clock pin on a rising ``clk`` from its Liberty views (build/port/views_r23). The earliest clock pin in the Liberty views is that of the PSI SRAM (``u_oh_check.u_psi_ram``), not a register. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's SDC, the segment's ``clock_ports_S<k>`` buffer in the top, and an ideal edge in the Liberty view.
+The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t25m over r23 (build/checks_t25m). The partition's figures from its own pin are all of r23. Its late arrivals come from ``make partition-skew``, which runs at SS only, its mean arrival from its sign-off (build/signoff/port_r23-func2), and its earliest and latest clock pin on a rising ``clk`` from its Liberty views (build/port/views_r23). The earliest clock pin in the Liberty views is that of the PSI SRAM (``u_oh_check.u_psi_ram``), not a register. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's SDC, the segment's ``clock_ports_S<k>`` buffer in the top, and an ideal edge in the Liberty view.
 
 .. list-table::
    :header-rows: 1
@@ -175,17 +182,17 @@ The insertion delay of ``clk_sys`` is given below. The arrivals in the top are l
      - TT
      - FF
    * - top pin ``clk_sys``, partitions' ``clk`` pins
-     - 565.1 to 582.3 ps
+     - 565.8 to 582.5 ps
      - not measured in this pass
-     - 291.8 to 309.6 ps
+     - 292.5 to 311.5 ps
    * - top pin ``clk_sys``, every register of both levels
-     - 869.1 to 991.3 ps
+     - 869.8 to 991.5 ps
      - not measured in this pass
-     - 454.0 to 547.0 ps
+     - 454.7 to 548.5 ps
    * - partition pin ``clk``, its registers, in the top
-     - 304.0 to 409.3 ps
+     - 304.0 to 409.2 ps
      - not measured in this pass
-     - 162.1 to 237.4 ps
+     - 162.2 to 237.4 ps
    * - partition pin ``clk``, its registers, late (``make partition-skew``)
      - 396.1 to 499.9 ps, mean 442.4 ps
      - not measured in this pass
@@ -199,9 +206,9 @@ The insertion delay of ``clk_sys`` is given below. The arrivals in the top are l
      - 151.2 to 284.6 ps
      - 119.0 to 227.6 ps
 
-At SS the latest partition pins are those of S1 (``u_port2``, 582.3 ps) and the earliest those of S3 (``u_port7``, 565.1 ps). In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 872.1 to 977.4 ps at SS and of phase 3 at 4,561.3 to 4,678.1 ps, in the same run.
+At SS the latest partition pins are those of S1 (``u_port2``, 582.5 ps) and the earliest those of S3 (``u_port7``, 565.8 ps). In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 874.6 to 979.2 ps at SS and of phase 3 at 4,567.6 to 4,684.3 ps, in the same run.
 
-The spread of the arrivals at every register of one clock is the flat skew, which the specification limits to 100 ps. In t25j it is 122.2 ps at SS and 93.0 ps at FF for ``clk_sys``, against 129.0 and 107.2 ps in t25f, so only the SS figure misses. Of the 122.2 ps a single partition spreads by 104.6 ps from its own pin, the partitions' pins lie 17.3 ps apart, and the top's own clock pins lie from 36.2 ps before to 55.1 ps after the partitions' mean arrival. In ``shift`` the phases spread by 105.3 to 150.3 ps at SS, the most at phase 1, and by 76.6 to 121.3 ps at FF, where only phase 1 is over.
+The spread of the arrivals at every register of one clock is the flat skew, which the specification limits to 100 ps. In t25m it is 121.7 ps at SS and 93.8 ps at FF for ``clk_sys``, against 122.2 and 93.0 ps in t25j, so only the SS figure misses. Of the 121.7 ps a single partition spreads by 104.6 ps from its own pin, the partitions' pins lie 16.8 ps apart, and the top's own clock pins lie from 35.5 ps before to 54.8 ps after the partitions' mean arrival. In ``shift`` the phases spread by 104.6 to 152.1 ps at SS, the most at phase 1, and by 76.6 to 123.0 ps at FF, where only phase 1 is over.
 
 Slice inputs and payload outputs
 --------------------------------
@@ -272,7 +279,7 @@ The FEC and demapper budgets are split between the levels. The top keeps its por
      - 274 ps
      - 340 ps
 
-The partition's layouts of this pass were built to the 400 and 340 ps of the split before the revision, so the top's sign-off carries any miss at its own pins. On t25j over r23's views every ``fec_`` input meets its budget at SS, with 13.5 ps to spare at the worst (``fec_p7_valid[0]``) and 16.7 to 28.1 ps at the worst input of each other port. The outputs meet theirs with 121.4 ps to spare (``dmp_p2_tag[16]``). Both figures are from sign-off timing (build/signoff/t25j-timing). The inputs gained their margin from the later partition clock pins of S0 to S2, and the outputs lost some of theirs to it (138.8 ps in t25f). Earlier runs missed some inputs. t25 missed 21 by up to 11.8 ps, t25f 13 by up to 8.0 ps (``fec_p5_valid[1]``) and t25h 11 valid bits by up to 4.6 ps. t25 over r21's views met every ``fec_`` input with 17.7 ps to spare (build/signoff/t25r21-timing). The margin is narrower over r23's views because r23's model has a setup time at these pins about 35 ps longer at SS than r21's (``fec_valid[1]``, -76.5 against -111.4 ps rising). t25j was not timed over r21's views. The north ports face registers of the spine segment. Their inputs keep 250 ps for the top and 718 ps for the partition, and their outputs 480 ps inside the partition and 488 ps outside. The host stream is the top's alone, and the scan ports keep 2.0 ns at both levels because the top retimes every chain in its segment.
+The partition's layouts of this pass were built to the 400 and 340 ps of the split before the revision, so the top's sign-off carries any miss at its own pins. On t25m over r23's views every ``fec_`` input meets its budget at SS, with 12.2 ps to spare at the worst (``fec_p7_valid[0]``) and 13.9 to 26.4 ps at the worst input of each other port. The outputs meet theirs with 123.2 ps to spare (``dmp_p2_tag[16]``). Both figures are from sign-off timing (build/signoff/t25m-timing). The inputs gained their margin in t25j from the later partition clock pins of S0 to S2, and the outputs lost some of theirs to it (138.8 ps in t25f). t25j had 13.5 ps at the worst input and 121.4 ps at the outputs. Earlier runs missed some inputs. t25 missed 21 by up to 11.8 ps, t25f 13 by up to 8.0 ps (``fec_p5_valid[1]``) and t25h 11 valid bits by up to 4.6 ps. t25 over r21's views met every ``fec_`` input with 17.7 ps to spare (build/signoff/t25r21-timing). The margin is narrower over r23's views because r23's model has a setup time at these pins about 35 ps longer at SS than r21's (``fec_valid[1]``, -76.5 against -111.4 ps rising). t25j and t25m were not timed over r21's views. The north ports face registers of the spine segment. Their inputs keep 250 ps for the top and 718 ps for the partition, and their outputs 480 ps inside the partition and 488 ps outside. The host stream is the top's alone, and the scan ports keep 2.0 ns at both levels because the top retimes every chain in its segment.
 
 Power
 -----
@@ -315,7 +322,7 @@ The 80 SRAMs of the block draw 105.6 mW. The ``func`` power is taken with all po
 
    * - Mode
      - ``ohp_port``, r23
-     - ``ohp_top`` with its eight partitions, t25j over r23
+     - ``ohp_top`` with its eight partitions, t25m over r23
    * - ``func``
      - 36.3 mW
      - 306.3 mW
@@ -332,7 +339,7 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
      - Share
      - ``func``, VDD / VSS
      - ``shift``, VDD / VSS
-   * - ``ohp_top`` (t25j over r23)
+   * - ``ohp_top`` (t25m over r23)
      - 2.0%
      - 1.946% / 1.632%
      - 1.256% / 1.054%
@@ -341,9 +348,9 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
      - 0.367% / 0.273%
      - 0.116% / 0.115%
 
-Both levels meet their shares in both modes. The worst drops of the two levels add up to 2.31% of VDD and 1.91% of VSS in ``func``, against 2.4%. The partition's figures come from its sign-off (build/signoff/port_r23-func2 and port_r23-shift) and the top's from its sign-off in groups (build/signoff/t25j-layout and t25j-shiftpower), in which each partition draws the power of its own run.
+Both levels meet their shares in both modes. The worst drops of the two levels add up to 2.31% of VDD and 1.91% of VSS in ``func``, against 2.4%. The partition's figures come from its sign-off (build/signoff/port_r23-func2 and port_r23-shift) and the top's from its sign-off in groups (build/signoff/t25m-layout and t25m-shiftpower), in which each partition draws the power of its own run.
 
-The block's IR results hold for this bump plan only (``signoff/ohp_top.bumps.toml``, written by ``make top-bumps``). The bumps are 16 um pads on a 50 um pitch for each rail, landing on the top's M9 mesh, with VDD and VSS rows alternating 25 um apart and centred on the die's height:
+The IR results of t25m hold for this bump plan only (``signoff/ohp_top.bumps.toml``, written by ``make top-bumps``). The bumps are 16 um pads on a 50 um pitch for each rail, landing on the top's M9 mesh, with VDD and VSS rows alternating 25 um apart and centred on the die's height:
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +436,7 @@ Capture
 Capture must be done in ``func``:
 
 #. Stop ``scan_clk`` low after the last shift edge. ``clk_sys`` is already low.
-#. Wait until phase 3 is low, at least one ``scan_clk`` period after ``scan_clk`` falls. Phase 3 lags ``scan_clk`` by up to 4.68 ns at SS (the latest phase 3 register, Clocks).
+#. Wait until phase 3 is low, at least one ``scan_clk`` period after ``scan_clk`` falls. Phase 3 lags ``scan_clk`` by up to 4.68 ns at SS (the latest phase 3 register of t25m, Clocks).
 #. Lower ``test_mode`` and ``scan_en``.
 #. Pulse ``clk_sys`` once.
 #. Return to shift by the steps above.
@@ -439,7 +446,7 @@ A capture in ``shift`` would fail because the functional paths from phase 0 regi
 Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff``, with a manifest of every file, its SHA-256 and its source. The views, their sources and what they rest on are described in the Bronzite-OHP hand-off views. The hand-off of this pass was built on r23 and t25j.
+``make handoff`` writes the views of both levels into ``build/handoff``, with a manifest of every file, its SHA-256 and its source. The views, their sources and what they rest on are described in the Bronzite-OHP hand-off views. The hand-off of this pass was built on r23 and t25m.
 
 .. list-table::
    :header-rows: 1
@@ -463,14 +470,14 @@ Hand-off files
    * - the shift phase plan (``doc/handoff/shift_phase_plan.rst``)
      - the phase of each partition and spine segment, each chain's phase, its retiming flops and lockup latches, and its length from pin to pin
 
-The chain order files and the shift phase plan were written by ``make scan-handoff`` from the chain files of r23 and t25m. The ECO rounds since t25 move no flop in a chain, so the order is t25's as stitched, and ``make handoff`` found the committed chain order to be t25j's own.
+The chain order files and the shift phase plan were written by ``make scan-handoff`` from the chain files of r23 and t25m. The ECO rounds since t25 move no flop in a chain, so the order is t25's as stitched, and ``make handoff`` found the committed chain order to be t25m's own.
 
 The kit gives typical timing only for the SRAMs, so timing figures that rest on an SRAM path are estimates.
 
 Measured figures
 ----------------
 
-The figures below come from r23 and t25j, the final runs of this pass. Runs are named by their folder in build/signoff or by the target that made them.
+The figures below come from r23 and t25m, the final runs of this pass. Runs are named by their folder in build/signoff or by the target that made them.
 
 .. list-table::
    :header-rows: 1
@@ -488,20 +495,20 @@ The figures below come from r23 and t25j, the final runs of this pass. Runs are 
      - +1.9 ps
      - same
    * - worst setup slack of ``ohp_top``, SS
-     - -2.0 ps, 4 endpoints, from ``host_out_ready``
-     - +1,327.1 ps
-     - t25j over r23, sign-off timing (t25j-timing)
+     - +12.2 ps, from ``fec_p7_valid[0]``
+     - +1,326.7 ps
+     - t25m over r23, sign-off timing (t25m-timing)
    * - worst hold slack of ``ohp_top``
-     - +2.0 ps at FF
-     - +2.0 ps at FF
+     - +6.8 ps at FF
+     - +6.8 ps at FF
      - same
    * - flat setup slack of both levels, SS
-     - -0.9 ps, from ``host_out_ready``
-     - +950.4 ps, recovery from ``rst_n`` at the reset synchronizer
-     - t25j over r23, ``make flat-timing``
+     - +2.3 ps, from ``fec_p7_valid[0]``
+     - +950.6 ps, recovery from ``rst_n`` at the reset synchronizer
+     - t25m over r23, ``make flat-timing``
    * - flat hold slack of both levels, SS / FF
-     - +10.3 ps / +1.9 ps
-     - +10.5 ps / +1.9 ps
+     - +10.7 ps / +1.9 ps
+     - +13.7 ps / +1.9 ps
      - same
    * - clock skew inside a partition, from its ``clk`` pin, SS
      - 103.8 ps (budget 60 ps)
@@ -510,7 +517,7 @@ The figures below come from r23 and t25j, the final runs of this pass. Runs are 
    * - power of ``ohp_top``, all levels, TT
      - 306.3 mW
      - 198.3 mW
-     - t25j over r23, sign-off power (t25j-layout, t25j-shiftpower)
+     - t25m over r23, sign-off power (t25m-layout, t25m-shiftpower)
    * - worst static IR drop in the top, VDD / VSS
      - 1.946% / 1.632%
      - 1.256% / 1.054%
@@ -520,18 +527,18 @@ The figures below come from r23 and t25j, the final runs of this pass. Runs are 
      - 0.116% / 0.115%
      - r23, sign-off (port_r23-func2, port_r23-shift)
    * - clock insertion from the top's pin to the registers, SS and FF
-     - 869.1 to 991.3 ps, 454.0 to 547.0 ps
-     - phase 0: 872.1 to 977.4 ps, 461.2 to 550.6 ps
-     - t25j over r23, ``make clock-skew``
+     - 869.8 to 991.5 ps, 454.7 to 548.5 ps
+     - phase 0: 874.6 to 979.2 ps, 460.9 to 551.6 ps
+     - t25m over r23, ``make clock-skew``
    * - flat clock skew, SS / FF, against the specification's 100 ps
-     - 122.2 / 93.0 ps
-     - worst phase 150.3 / 121.3 ps (phase 1)
+     - 121.7 / 93.8 ps
+     - worst phase 152.1 / 123.0 ps (phase 1)
      - same
    * - mean arrival of each shift phase after ``scan_clk``, without derate, SS and FF
      -
-     - SS: 873.8, 2,005.9, 3,177.0, 4,391.6 ps; FF: 477.3, 1,665.0, 2,877.9, 4,138.2 ps
-     - t25j over r23, ``make phase-spacing``
+     - SS: 875.8, 2,006.6, 3,179.8, 4,397.6 ps; FF: 478.2, 1,665.0, 2,879.0, 4,141.1 ps
+     - t25m over r23, ``make phase-spacing``
 
-Flat timing and sign-off both miss setup in ``func`` at the host output stage, flat at two registers and sign-off at four. Both count the host stream's port delay from nearly the same ``clk_sys`` arrival, 925.0 ps at SS flat and 926.1 ps in sign-off. The worst path runs from ``host_out_ready`` through the ``BUFx24_ASAP7_75t_R`` that drives its enable to 40 loads (``u_host_tx/wire15945``) into ``u_host_tx/host_out_data[34]``, and reads -0.9 ps flat against -2.0 ps. The worst ``fec_`` input, timed through the partition's netlist rather than its model, reads +2.3 ps flat (``fec_p7_valid[0]``) against +13.5 ps.
+Flat timing and sign-off both meet setup in ``func`` at SS, and in both the worst path starts at ``fec_p7_valid[0]``. It reads +12.2 ps in sign-off, which times the partition by its model, and +2.3 ps flat, which times it by its netlist. The host output stage missed in t25j, where one ``BUFx24_ASAP7_75t_R`` (``u_host_tx/wire15945``) drove its enable to 40 loads. In t25m four ``BUFx4_ASAP7_75t_R`` share those loads by position, and the stage meets by 27.9 ps in sign-off (``u_host_tx/host_out_data[54]``). None of its paths is among the ten worst flat paths of ``clk_sys``, which are all ``fec_`` inputs at +2.3 to +9.6 ps.
 
-Against t25f, t25j is better in flat hold (``shift`` at SS +10.5 against -11.7 ps, ``func`` at SS +10.3 against +0.2 ps) and in flat clock skew (122.2 and 93.0 against 129.0 and 107.2 ps at SS and FF). It is worse in flat setup in ``func`` at SS (-0.9 against +1.2 ps) and in the margin of the ``dmp_`` outputs (121.4 against 138.8 ps, Port timing).
+Against t25j, t25m is better in setup at SS in ``func`` (+12.2 against -2.0 ps in sign-off, +2.3 against -0.9 ps flat), in hold at FF in sign-off (+6.8 against +2.0 ps) and in flat hold in ``shift`` at SS (+13.7 against +10.5 ps). Its worst ``fec_`` input has 1.3 ps less to spare (12.2 against 13.5 ps). Its flat skew of ``clk_sys`` is within 1 ps of t25j's, that of phase 1 in ``shift`` is 1.8 ps larger at SS, and its power and IR drop equal t25j's to the figures given.
