@@ -44,20 +44,30 @@ test:
 	.ci/test
 
 # every level from a clean checkout to GDS, then the sign-off command in both modes and the
-# project's scripts. Each part runs even when one before it fails, and the target fails if
-# any did. The top is made in a make of its own, once the partition's views exist, since its
-# configuration picks the partition's views when it is read.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-port || status=1; \
+# project's scripts. Each part runs even when another fails, and the target fails if any did.
+# The top is made in a make of its own, once the partition's views exist, since its
+# configuration picks the partition's views when it is read. The partition's sign-off runs
+# beside the top's layout and sign-off, because the top's audits take hours.
+SIGNOFF_LOGS = build/signoff-logs
+
+signoff: macro-views port-final port-views
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/port.*; status=0; \
+	echo "signoff: the partition's sign-off writes $(SIGNOFF_LOGS)/port.log"; \
+	( $(MAKE) --no-print-directory signoff-port > $(SIGNOFF_LOGS)/port.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/port.status ) & \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/port.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/port.status 2>/dev/null)" = 0 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+SIGNOFF_PORT_JOBS = 2
+
 signoff-port: macro-views port-final port-views
 	@status=0; \
-	signoff run signoff/ohp_port.toml || status=1; \
-	signoff run signoff/ohp_port.toml -D suffix=-shift -D workload=test=shift -D power_mode=shift || status=1; \
+	signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) || status=1; \
+	signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) -D suffix=-shift -D workload=test=shift \
+	  -D power_mode=shift || status=1; \
 	exit $$status
 
 .PHONY: port-views-ready
@@ -66,15 +76,39 @@ port-views-ready:
 
 # The top is signed off after two rounds of its timing ECO on the routed database, as t25e
 # and t25f were made (runs/25). The rounds run on 8 threads, as t25l and t25m did (runs/28).
+# The first round removes the spare hold cells of the tree stage. The second keeps every hold
+# cell, because a second recovery left hold short at 11 endpoints in t25l and its repair then
+# put a delay cell on a setup path (runs/28).
 TOP_SIGNOFF_VARIANT = base-eco2
 SIGNOFF_ECO_CORES = 8
 
 signoff-top: macro-views port-views-ready top-final
 	$(MAKE) --no-print-directory top-eco TOP_VARIANT=base-eco TOP_ECO_FROM=base TOP_CORES=$(SIGNOFF_ECO_CORES)
 	$(MAKE) --no-print-directory top-eco TOP_VARIANT=$(TOP_SIGNOFF_VARIANT) TOP_ECO_FROM=base-eco \
-	  TOP_CORES=$(SIGNOFF_ECO_CORES)
-	@status=0; \
-	signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT) || status=1; \
-	signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT) -D suffix=-shift -D workload=test=shift \
+	  TOP_CORES=$(SIGNOFF_ECO_CORES) TOP_ECO_RECOVER_MARGIN=off
+	$(MAKE) --no-print-directory signoff-top-runs
+
+# The shift run starts once the func run has passed its routing check, whose tiles take about
+# 8.5 GB each, so that the two runs' tiles never load the machine at once. SIGNOFF_TOP_VARS
+# names another partition's views and sign-off (-D port_variant=...), and
+# SIGNOFF_TOP_OPTIONS adds options such as --record.
+SIGNOFF_TOP_JOBS = 4
+SIGNOFF_TOP_SHIFT_JOBS = 3
+SIGNOFF_TOP_VARS =
+SIGNOFF_TOP_OPTIONS =
+SIGNOFF_TOP = signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT) $(SIGNOFF_TOP_VARS) \
+  $(SIGNOFF_TOP_OPTIONS)
+
+.PHONY: signoff-top-runs
+signoff-top-runs:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/top-func.*; status=0; \
+	echo "signoff-top: the func run writes $(SIGNOFF_LOGS)/top-func.log"; \
+	( $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/top-func.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/top-func.status ) & \
+	while [ ! -f $(SIGNOFF_LOGS)/top-func.status ] && \
+	  ! grep -qE '^[A-Z/]+ +routing ' $(SIGNOFF_LOGS)/top-func.log 2>/dev/null; do sleep 60; done; \
+	$(SIGNOFF_TOP) -j $(SIGNOFF_TOP_SHIFT_JOBS) -D suffix=-shift -D workload=test=shift \
 	  -D power_mode=shift || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/top-func.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/top-func.status 2>/dev/null)" = 0 || status=1; \
 	exit $$status
