@@ -46,19 +46,28 @@ test:
 # every level from a clean checkout to GDS, then the sign-off command in both modes and the
 # project's scripts. Each part runs even when another fails, and the target fails if any did.
 # The top is made in a make of its own, once the partition's views exist, since its
-# configuration picks the partition's views when it is read. The partition's sign-off runs
-# beside the top's layout and sign-off, because the top's audits take hours.
+# configuration picks the partition's views when it is read. The top's audits take hours, so
+# the partition's sign-off runs beside the top's layout and sign-off, and the project's
+# scripts start as soon as both func runs have written their parasitics.
 SIGNOFF_LOGS = build/signoff-logs
+signoff_parasitics = grep -qE '^[A-Z/]+ +parasitics ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null
 
 signoff: macro-views port-final port-views
-	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/port.*; status=0; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; \
 	echo "signoff: the partition's sign-off writes $(SIGNOFF_LOGS)/port.log"; \
 	( $(MAKE) --no-print-directory signoff-port > $(SIGNOFF_LOGS)/port.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/port.status ) & \
+	echo "signoff: the project's scripts write $(SIGNOFF_LOGS)/own-checks.log"; \
+	( until { $(call signoff_parasitics,port) && $(call signoff_parasitics,top-func); } || \
+	    [ -f $(SIGNOFF_LOGS)/top.done ]; do sleep 60; done; \
+	  $(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/own-checks.status ) & \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	wait; cat $(SIGNOFF_LOGS)/port.log; \
-	test "$$(cat $(SIGNOFF_LOGS)/port.status 2>/dev/null)" = 0 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	touch $(SIGNOFF_LOGS)/top.done; wait; \
+	cat $(SIGNOFF_LOGS)/port.log $(SIGNOFF_LOGS)/own-checks.log; \
+	for part in port own-checks; do \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 || status=1; \
+	done; \
 	exit $$status
 
 SIGNOFF_PORT_JOBS = 2

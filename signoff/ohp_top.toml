@@ -5,7 +5,10 @@ design = "designs/ohp_top.json"
 # row can name the variant whose drop misses, and each partition counts with the power of the
 # partition's run of the same name.
 name = "ohp_top$suffix"
-patience = 12
+# The audit behind clocks, sdc, constrained and exceptions has not ended in a working day on
+# this top (runs/29). Patience 3 stops it at three hours, so that a whole run ends within a
+# session with the audit failed by its time-out.
+patience = 3
 
 [files]
 synth = "build/top/results/asap7/ohp_top/$variant/1_2_yosys.v"
