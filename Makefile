@@ -70,13 +70,16 @@ signoff: macro-views port-final port-views
 	done; \
 	exit $$status
 
+# make signoff writes each run's figures to runs/signoff.csv, which the record check of later
+# runs compares with
+SIGNOFF_OPTIONS = --record
 SIGNOFF_PORT_JOBS = 2
 
 signoff-port: macro-views port-final port-views
 	@status=0; \
-	signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) || status=1; \
-	signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) -D suffix=-shift -D workload=test=shift \
-	  -D power_mode=shift || status=1; \
+	signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_OPTIONS) -D suffix=-shift \
+	  -D workload=test=shift -D power_mode=shift || status=1; \
 	exit $$status
 
 .PHONY: port-views-ready
@@ -99,14 +102,12 @@ signoff-top: macro-views port-views-ready top-final
 
 # The shift run starts once the func run has passed its routing check, whose tiles take about
 # 8.5 GB each, so that the two runs' tiles never load the machine at once. SIGNOFF_TOP_VARS
-# names another partition's views and sign-off (-D port_variant=...), and
-# SIGNOFF_TOP_OPTIONS adds options such as --record.
+# names another partition's views and sign-off (-D port_variant=...).
 SIGNOFF_TOP_JOBS = 4
 SIGNOFF_TOP_SHIFT_JOBS = 3
 SIGNOFF_TOP_VARS =
-SIGNOFF_TOP_OPTIONS =
 SIGNOFF_TOP = signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT) $(SIGNOFF_TOP_VARS) \
-  $(SIGNOFF_TOP_OPTIONS)
+  $(SIGNOFF_OPTIONS)
 
 .PHONY: signoff-top-runs
 signoff-top-runs:
