@@ -60,9 +60,9 @@ signoff: macro-views port-final port-views
 	echo "signoff: the project's scripts write $(SIGNOFF_LOGS)/own-checks.log"; \
 	( until { $(call signoff_parasitics,port) && $(call signoff_parasitics,top-func); } || \
 	    [ -f $(SIGNOFF_LOGS)/top.done ]; do sleep 60; done; \
-	  $(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; \
+	  $(MAKE) --no-print-directory -k own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/own-checks.status ) & \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	SIGNOFF_WAIT=$(SIGNOFF_LOGS)/port.status $(MAKE) --no-print-directory signoff-top || status=1; \
 	touch $(SIGNOFF_LOGS)/top.done; wait; \
 	cat $(SIGNOFF_LOGS)/port.log $(SIGNOFF_LOGS)/own-checks.log; \
 	for part in port own-checks; do \
@@ -73,13 +73,16 @@ signoff: macro-views port-final port-views
 # make signoff writes each run's figures to runs/signoff.csv, which the record check of later
 # runs compares with
 SIGNOFF_OPTIONS = --record
-SIGNOFF_PORT_JOBS = 2
+SIGNOFF_PORT_JOBS = 3
 
 signoff-port: macro-views port-final port-views
-	@status=0; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/port-shift.*; status=0; \
+	( signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_OPTIONS) -D suffix=-shift \
+	    -D workload=test=shift -D power_mode=shift > $(SIGNOFF_LOGS)/port-shift.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/port-shift.status ) & \
 	signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
-	signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_OPTIONS) -D suffix=-shift \
-	  -D workload=test=shift -D power_mode=shift || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/port-shift.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/port-shift.status 2>/dev/null)" = 0 || status=1; \
 	exit $$status
 
 .PHONY: port-views-ready
@@ -100,9 +103,13 @@ signoff-top: macro-views port-views-ready top-final
 	  TOP_CORES=$(SIGNOFF_ECO_CORES) TOP_ECO_RECOVER_MARGIN=off
 	$(MAKE) --no-print-directory signoff-top-runs
 
-# The shift run starts once the func run has passed its routing check, whose tiles take about
+# The top's power and IR read each partition's power from the partition's report, so under
+# make signoff the top's runs wait until the partition's runs have ended (SIGNOFF_WAIT). The
+# shift run starts once the func run has passed its routing check, whose tiles take about
 # 8.5 GB each, so that the two runs' tiles never load the machine at once. SIGNOFF_TOP_VARS
-# names another partition's views and sign-off (-D port_variant=...).
+# names another partition's views and sign-off (-D port_variant=...). SIGNOFF_WAIT comes in
+# the environment, since a variable on make's command line would enter the stages' stamps.
+SIGNOFF_WAIT ?=
 SIGNOFF_TOP_JOBS = 4
 SIGNOFF_TOP_SHIFT_JOBS = 3
 SIGNOFF_TOP_VARS =
@@ -111,6 +118,7 @@ SIGNOFF_TOP = signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT)
 
 .PHONY: signoff-top-runs
 signoff-top-runs:
+	@until [ -z "$(SIGNOFF_WAIT)" ] || [ -f "$(SIGNOFF_WAIT)" ]; do sleep 60; done
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/top-func.*; status=0; \
 	echo "signoff-top: the func run writes $(SIGNOFF_LOGS)/top-func.log"; \
 	( $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/top-func.log 2>&1; \
