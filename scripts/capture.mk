@@ -5,7 +5,7 @@ CAPTURE_PORT_NETLIST ?= $(CAPTURE_PORT_RESULTS)/6_final.v
 CAPTURE_PORT_CHAINS ?= $(CAPTURE_PORT_RESULTS)/scan_chains.txt
 CAPTURE_TOP_NETLIST ?= $(CAPTURE_TOP_RESULTS)/6_final.v
 CAPTURE_TOP_CHAINS ?= $(CAPTURE_TOP_RESULTS)/scan_chains.txt
-CAPTURE_PLAN ?= $(CURDIR)/doc/handoff/shift_phase_plan.rst
+CAPTURE_PLAN ?= $(CHECKS_PLAN)
 
 # The top shifts through all eight partitions at about 0.8 s a cycle, which makes about
 # 20 minutes for two patterns, so it takes fewer patterns than the partition alone.
@@ -17,7 +17,7 @@ CAPTURE_TOP = --top $(CAPTURE_TOP_NETLIST) --plan $(CAPTURE_PLAN) --delay-select
 
 .PHONY: scan-capture-sim scan-capture-sim-bad
 
-scan-capture-sim:
+scan-capture-sim: checks-plan
 	scripts/scan_capture_sim $(CAPTURE_PORT_NETLIST) $(CAPTURE_PORT_CHAINS) --patterns $(CAPTURE_PORT_PATTERNS) \
 	  --work $(CAPTURE_WORK)/port
 	scripts/scan_capture_sim $(CAPTURE_PORT_NETLIST) $(CAPTURE_PORT_CHAINS) $(CAPTURE_TOP) \

@@ -36,11 +36,21 @@ xprop-check:
 CHECKS_DELAY_SELECTS ?= 10 0 31
 CHECKS_SCAN_TOP_OPTIONS ?=
 
-scan-shift-sim:
+# The top's expected stages come from a phase plan of the chains as this variant stitched
+# them. The committed plan is the released top's, and a top placed again stitches its own
+# chains by location, with other lengths.
+CHECKS_TOP_CHAINS ?= $(CHECKS_TOP_RESULTS)/scan_chains.txt
+CHECKS_PLAN ?= $(CHECKS_WORK)/plan/shift_phase_plan.rst
+
+.PHONY: checks-plan
+checks-plan:
+	scripts/scan_handoff $(CHECKS_PORT_CHAINS) $(CHECKS_TOP_CHAINS) --out $(CHECKS_WORK)/plan
+
+scan-shift-sim: checks-plan
 	scripts/scan_shift_sim $(CHECKS_PORT_NETLIST) $(CHECKS_PORT_CHAINS) --work $(CHECKS_WORK)/scan_port
 	scripts/scan_shift_sim $(CHECKS_PORT_NETLIST) $(CHECKS_PORT_CHAINS) --top $(CHECKS_TOP_NETLIST) \
-	  $(CHECKS_SCAN_TOP_OPTIONS) --delay-select $(CHECKS_DELAY_SELECTS) --jobs $(CHECKS_THREADS) \
-	  --work $(CHECKS_WORK)/scan_top
+	  --plan $(CHECKS_PLAN) $(CHECKS_SCAN_TOP_OPTIONS) --delay-select $(CHECKS_DELAY_SELECTS) \
+	  --jobs $(CHECKS_THREADS) --work $(CHECKS_WORK)/scan_top
 
 CHECKS_BIST_TOP ?= $(CHECKS_TOP_NETLIST)
 CHECKS_BIST_PORT ?= $(CHECKS_PORT_NETLIST)
