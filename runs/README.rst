@@ -677,3 +677,23 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 6,936.2 um2 of cells
      - 28
+   * - ``ohp_top`` base-eco, release clone: first ECO round of ``make signoff`` on ``base``
+     - b05661d
+     - GDS; sign-off timing over the release's partition views
+     - -1.9 ps
+     - 
+     - -2.5 ps at FF (two lockup latches)
+     - 
+     - 0
+     - 
+     - 29
+   * - ``ohp_top`` base-eco2, release clone: second round, every hold cell kept
+     - a7cf619
+     - GDS; the release run's func run, stopped by a full disk
+     - +19.6 ps
+     - 0
+     - met, +6.7 ps at FF
+     - 
+     - 0
+     - 
+     - 29

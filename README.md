@@ -8,9 +8,9 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25m, five rounds of the top's timing ECO on t25, signed off over r23's views in groups) meets setup and hold in both modes at SS, TT and FF (setup +12.2 ps at SS, hold +6.8 ps at FF), and every group run on it passes: timing, slew, routing, DRC (no marker in 332 windows), LVS, IR drop and power in both modes, placement, grid, macros and the function group. It is not signed off because sign-off's audit of its clocks and constraints (`clocks`, `sdc`, `constrained`, `exceptions`) was still running five hours into a whole run on t25j, so no whole run of the top has ended. Of the project's own checks the partition skew and the flat clock skew miss; flat timing, the timing audit, phase spacing and the test deliverables pass on t25m. Every miss stands in `signoff/pending`, and each names its run. The integration notes and the hand-off views (`doc/integration.rst`, `doc/handoff/views.rst`, `make handoff`) were written on t25j and have not been brought to t25m; the chain order and phase plan were written again from t25m.
+The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25m, five rounds of the top's timing ECO on t25, signed off over r23's views in groups) meets setup and hold in both modes at SS, TT and FF (setup +12.2 ps at SS, hold +6.8 ps at FF), and every group run on it passes: timing, slew, routing, DRC (no marker in 332 windows), LVS, IR drop and power in both modes, placement, grid, macros and the function group. It is not signed off because sign-off's audit of its clocks and constraints (`clocks`, `sdc`, `constrained`, `exceptions`) has not ended within a session on this top (still running 5.6 hours into a whole run on t25j, and stopped by its one-hour time-out at patience 1 on t25m with 6,424 and 5,411 of 9,171 ports done, runs/29), so no whole run of the top has ended. Of the project's own checks the partition skew and the flat clock skew miss; flat timing, the timing audit, phase spacing and the test deliverables pass on t25m. Every miss stands in `signoff/pending`, and each names its run. The integration notes, the hand-off views page and `make handoff` are on r23 and t25m. No release has been declared: the top that `make signoff` builds for itself (`base-eco2`) has not yet passed a whole run (below).
 
-This pass closed the top's timing (runs/28). The round t25l (commit aaa6c21 on t25j) split the host output stage's enable net by position, which took that stage from -2.0 to +29.5 ps, but its hold-cell recovery left hold short at 11 endpoints and the repair restored `host_in_data[62]` with a 129 ps delay cell, setup -4.8 ps there. Since the top's hold cells are already 4.9% of its cell area against the 8% limit, the round t25m (commit f73fbd3, `TOP_ECO_RECOVER_MARGIN=off`) ran t25l's steps on t25j with every hold cell kept. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function; the whole run on t25j passed them again. A release run of `make signoff` was started from a clean checkout of commit 21e637f (runs/28, release run): its `ohp_port` (`base`) reached SIGNOFF PASS in both modes with the same netlist as r23, its top went to GDS over those views, and its ECO rounds (`base-eco`, `base-eco2`) had not ended at this landing. t25m is t25 after rounds of five ECO commits, and `make signoff` would build its own top, `base-eco2`, instead.
+This pass closed the top's timing (runs/28). The round t25l (commit aaa6c21 on t25j) split the host output stage's enable net by position, which took that stage from -2.0 to +29.5 ps, but its hold-cell recovery left hold short at 11 endpoints and the repair restored `host_in_data[62]` with a 129 ps delay cell, setup -4.8 ps there. Since the top's hold cells are already 4.9% of its cell area against the 8% limit, the round t25m (commit f73fbd3, `TOP_ECO_RECOVER_MARGIN=off`) ran t25l's steps on t25j with every hold cell kept. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function; the whole run on t25j passed them again. t25m is t25 after rounds of five ECO commits, and `make signoff` builds its own top, `base-eco2`, instead. The release clone (runs/29) has now built it: its first ECO round on `base` and its second, which keeps every hold cell (`TOP_ECO_RECOVER_MARGIN=off`, commit a7cf619), route clean, and the release run's sign-off of `base-eco2` met setup at SS by +19.6 ps and hold at FF by +6.7 ps in both modes, with routing, LVS, gatesim, bench, coverage and equivalence passing. It missed the slew limit at one pin (`u_gcc_collect/g_seg[1].u_stage/_557_/A2`, 0.3212 ns against 0.32 ns). The run then stopped on a full disk, and its power and IR had failed on the partition's report, which the partition's run, going beside it, had not yet written. `make signoff` now waits for the partition's runs before the top's (commit 4f270b2), and the simulations of the project's scripts take the top's chain lengths from the variant's own chains, since `base` stitches by location to other lengths than t25 (six of the top's chains failed against the committed plan at every select, on `base`, `base-eco` and `base-eco2` alike). The top's patience is 3, so that a whole run ends within a session with its audit failed by a three-hour time-out (commit a2f662c).
 
 ### `ohp_port`
 
@@ -35,7 +35,7 @@ r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at 
 
 `ohp_top` as routed (run t25m: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f by `make top-eco` of commit 92b7fd1, t25h by that of commit 48f9cf4, t25j by that of commit 788e793 and t25m by that of commit f73fbd3 with `TOP_ECO_RECOVER_MARGIN=off`, over r23's views, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25m TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
 
-`signoff run` on t25m in groups (`--only`; `-D variant=t25m -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 249fe47, pending rows of f73fbd3): build/signoff/t25m-timing, t25m-function, t25m-layout (its routing check was killed for memory and run again as t25m-routing), t25m-decks and, in `shift`, t25m-shiftpower. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed. A whole run on t25j with `--record` (build/signoff/t25j-whole, started 08:57, `-j 4`) passed every check but the four of the audit and `slack` (t25j's -2.0 ps) by 12:12, and its audit was still running at this landing.
+`signoff run` on t25m in groups (`--only`; `-D variant=t25m -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 249fe47, pending rows of f73fbd3): build/signoff/t25m-timing, t25m-function, t25m-layout (its routing check was killed for memory and run again as t25m-routing), t25m-decks and, in `shift`, t25m-shiftpower. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed. A whole run on t25j with `--record` (build/signoff/t25j-whole, started 08:57, `-j 4`) passed every check but the four of the audit and `slack` (t25j's -2.0 ps) by 12:12, and its audit was still running 5.6 hours after it began, when the session ended.
 
 | Checks | t25m | t25j (last pass) |
 |---|---|---|
@@ -48,7 +48,7 @@ r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at 
 | setup at SS | met, +12.2 ps (`fec_p7_valid[0]`); the host output stage and `host_in_data` met | -2.0 ps at 4 `u_host_tx/host_out_data` registers |
 | hold | met in `func` and `shift` at SS, TT and FF (+6.8 ps at FF in both modes) | met, +2.0 ps at FF |
 | electrical | pass: slew, capacitance and fanout met at SS, TT and FF | pass |
-| clocks, sdc, constrained, exceptions | not ended: the audit behind them was still running after five hours in the whole run on t25j (`signoff/pending`, runs/28) | not ended |
+| clocks, sdc, constrained, exceptions | not ended: the audit behind them was still running 5.6 hours into the whole run on t25j, and alone on t25m it did a little over two thirds of its first pass in its one-hour time-out at patience 1 (`signoff/pending`, runs/29) | not ended |
 | goals, record | not judged: a run in groups measures only its groups' figures | same |
 
 ### The project's own checks
@@ -95,7 +95,7 @@ A row that names t25m measures the layout of the ECO of commit f73fbd3 on t25j (
 | BIST on all 80 memories, final netlists | passes | pass, all 80 | t25m on r23, `make bist-gate-sim` |
 | Control outputs known after reset (Icarus) | none unknown | none unknown | `make xprop-check` (build/checks_t25, RTL unchanged since) |
 
-The figures of `runs/signoff.csv` were written by `signoff run --record` on r23; the top has none there yet, since it was signed off in groups and the whole run with `--record` on t25j had not ended. The run records are in `runs/`.
+The figures of `runs/signoff.csv` were written by `signoff run --record` on r23; the top has none there yet, since it was signed off in groups and no whole run of the top has ended. `make signoff` now records every run it makes. The run records are in `runs/`.
 
 ## Building
 
@@ -110,13 +110,13 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make top-eco TOP_VARIANT=NEW TOP_ECO_FROM=ROUTED` | the top's timing ECO on a routed variant, written as a variant of its own: spare hold cells and buffers that drive nothing out, earlier rounds' later host output leaves out, buffers ahead of each segment's partition clock driver for the fec inputs, high-fanout nets on `host_out_ready`'s setup paths split by position, far clock leaves copied, slew, setup and hold repair, the C2 trunk's guides, every net routed again; `make signoff` runs it twice after `top-final` (runs/25 to runs/27) |
 | `make port-eco PORT_VARIANT=NEW PORT_ECO_FROM=ROUTED` | a timing ECO on a routed partition variant, written as a variant of its own; its round r17k passed sign-off's routing and LVS (runs/20, ECO routing); r23 passes without it, and `make signoff` does not use it |
 | `signoff run signoff/ohp_port.toml -D variant=V`, `signoff run signoff/ohp_top.toml -D variant=T -D port_variant=V -D port_views=DIR -D port_signoff=NAME` | sign-off of a flow variant; the defaults name `base`, `build/port/views` and the partition's run in `build/signoff/ohp_port-func` and `-shift` |
-| `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation at the typical delay select and both extremes, load, capture and unload simulation, flat timing, flat clock skew in its parts, the partition's own skew, the shift phase spacing, cell mix, BIST on all memories in a gate-level run, and the top's timing audit (`make timing-audit`), which stands in for sign-off's `clocks`, `sdc`, `constrained` and `exceptions` at the top where their audit does not end |
+| `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation at the typical delay select and both extremes, load, capture and unload simulation (both from a phase plan of the variant's own chains, `make checks-plan`), flat timing, flat clock skew in its parts, the partition's own skew, the shift phase spacing, cell mix, BIST on all memories in a gate-level run, and the top's timing audit (`make timing-audit`), which stands in for sign-off's `clocks`, `sdc`, `constrained` and `exceptions` at the top where their audit does not end |
 | `make own-checks-bad` | each of those scripts on a bad input, where it must fail |
 | `make macro-views` | run-time copies of the memories' LEF and Liberty that both sign-off configurations name |
 | `make scan-handoff` | writes the chain order of both levels and the shift phase plan into `doc/handoff/` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) in `build/handoff/`, listed in `doc/handoff/views.rst` |
 | `make model` | regenerates the reference model's cases in `tests/cases/` and shows them unchanged |
-| `make signoff` | every level from a clean checkout to GDS, the top through two rounds of its ECO (variant `base-eco2`), then `signoff run` in both modes and the project's scripts |
+| `make signoff` | every level from a clean checkout to GDS, the top through two rounds of its ECO on 8 threads (variant `base-eco2`, the second keeping every hold cell), then `signoff run --record` in both modes and the project's scripts. The partition's two runs go side by side beside the top's layout, the top's runs start once the partition's have ended, the top's shift run once its func run has passed the routing check, and the scripts once both func runs have written their parasitics. The parts' logs are in `build/signoff-logs` |
 
 `build/` holds every result and is not committed.
 
