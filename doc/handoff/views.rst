@@ -15,11 +15,12 @@ Its final stage merged r23's partition GDS itself. The hand-off of r23 and t25m 
 .. code-block:: text
 
    make handoff PORT_VARIANT=r23 TOP_VARIANT=t25m PORT_VIEWS=$PWD/build/port/views_r23 \
-     TOP_PORT_VIEWS=$PWD/build/port/views_r23 HANDOFF_TOP_SIGNOFF=$PWD/build/signoff/t25m-timing
+     TOP_PORT_VIEWS=$PWD/build/port/views_r23 HANDOFF_TOP_SIGNOFF=$PWD/build/signoff/t25m-timing \
+     HANDOFF_CORES=2
 
 It passed and wrote 27 files into build/handoff (log build/handoff_t25m.log), and its manifest names the sources above. The partition r23 passes the sign-off command in both modes (build/signoff/port_r23-func2 and port_r23-shift). The top t25m was signed off in groups and not as a whole, and its open items stand in the sign-off pending list and in the README.
 
-The top's abstract and models took 5 minutes 39 seconds for t25m, by the times of the files in build/handoff/top_views/t25m and its logs. The abstract took 6 seconds and each corner's model between 1 minute 44 seconds and 1 minute 56 seconds, and the whole target ended 5 minutes 44 seconds after it started, while other runs shared the machine. The log does not record the thread count (``HANDOFF_CORES``, 2 by default). For t25j the abstract and models took 8 minutes 22 seconds on 2 threads, for t25f 6 minutes 38 seconds and for t24 about 7 minutes. They are kept in ``build/handoff/top_views/<variant>`` and written again only when the content of a database, a SPEF, a partition model or the script differs from their stamp. Every other file is copied again on each run.
+The top's abstract and models took 5 minutes 39 seconds for t25m, by the times of the files in build/handoff/top_views/t25m and its logs. The abstract took 6 seconds and each corner's model between 1 minute 44 seconds and 1 minute 56 seconds, and the whole target ended 5 minutes 44 seconds after it started, while other runs shared the machine. The target ran on 2 threads (``HANDOFF_CORES``). For t25j the abstract and models took 8 minutes 22 seconds on 2 threads, for t25f 6 minutes 38 seconds and for t24 about 7 minutes. They are kept in ``build/handoff/top_views/<variant>`` and written again only when the content of a database, a SPEF, a partition model or the script differs from their stamp. Every other file is copied again on each run.
 
 Sources
 -------
