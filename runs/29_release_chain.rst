@@ -152,7 +152,10 @@ Still open in the chain
 -----------------------
 
 * The slew pin of ``base-eco2`` (0.3212 ns against 0.32 ns) fails ``electrical`` in both
-  modes. Its cause was not read.
+  modes. Its cause was not read. A third round, ``base-eco3`` from ``base-eco2`` with the
+  second round's arguments, was started in the release clone at 19:42 to see whether one
+  more repair removes it, and had not ended at this landing. ``make signoff`` still stops
+  at ``base-eco2``.
 * No whole run of ``base-eco2`` has ended. With the layouts stamped, the release run's parts
   are expected to take about 25 minutes for the partition's two runs, then about three and
   a half hours for the top's func run (its audit stops at three hours), with the shift run
