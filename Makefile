@@ -50,39 +50,37 @@ test:
 # the partition's sign-off runs beside the top's layout and sign-off, and the project's
 # scripts start as soon as both func runs have written their parasitics.
 SIGNOFF_LOGS = build/signoff-logs
-signoff_parasitics = grep -qE '^[A-Z/]+ +parasitics ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null
+
+# parts run in the background, each with its log and exit status in SIGNOFF_LOGS
+signoff_start = ( $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).status ) &
+signoff_ended = cat $(SIGNOFF_LOGS)/$(1).log; test "$$(cat $(SIGNOFF_LOGS)/$(1).status 2>/dev/null)" = 0
+signoff_reported = grep -qE '^[A-Z/]+ +$(2) ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null
 
 signoff: macro-views port-final port-views
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; \
 	echo "signoff: the partition's sign-off writes $(SIGNOFF_LOGS)/port.log"; \
-	( $(MAKE) --no-print-directory signoff-port > $(SIGNOFF_LOGS)/port.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/port.status ) & \
+	$(call signoff_start,port,$(MAKE) --no-print-directory signoff-port) \
 	echo "signoff: the project's scripts write $(SIGNOFF_LOGS)/own-checks.log"; \
-	( until { $(call signoff_parasitics,port) && $(call signoff_parasitics,top-func); } || \
+	( until { $(call signoff_reported,port,parasitics) && $(call signoff_reported,top-func,parasitics); } || \
 	    [ -f $(SIGNOFF_LOGS)/top.done ]; do sleep 60; done; \
-	  $(MAKE) --no-print-directory -k own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/own-checks.status ) & \
+	  $(call signoff_start,own-checks,$(MAKE) --no-print-directory -k own-checks) wait ) & \
 	SIGNOFF_WAIT=$(SIGNOFF_LOGS)/port.status $(MAKE) --no-print-directory signoff-top || status=1; \
 	touch $(SIGNOFF_LOGS)/top.done; wait; \
-	cat $(SIGNOFF_LOGS)/port.log $(SIGNOFF_LOGS)/own-checks.log; \
-	for part in port own-checks; do \
-	  test "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 || status=1; \
-	done; \
+	$(call signoff_ended,port) || status=1; \
+	$(call signoff_ended,own-checks) || status=1; \
 	exit $$status
 
 # make signoff writes each run's figures to runs/signoff.csv, which the record check of later
 # runs compares with
 SIGNOFF_OPTIONS = --record
-SIGNOFF_PORT_JOBS = 3
+SIGNOFF_PORT = signoff run signoff/ohp_port.toml -j 3 $(SIGNOFF_OPTIONS)
 
 signoff-port: macro-views port-final port-views
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/port-shift.*; status=0; \
-	( signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_OPTIONS) -D suffix=-shift \
-	    -D workload=test=shift -D power_mode=shift > $(SIGNOFF_LOGS)/port-shift.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/port-shift.status ) & \
-	signoff run signoff/ohp_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
-	wait; cat $(SIGNOFF_LOGS)/port-shift.log; \
-	test "$$(cat $(SIGNOFF_LOGS)/port-shift.status 2>/dev/null)" = 0 || status=1; \
+	$(call signoff_start,port-shift,$(SIGNOFF_PORT) -D suffix=-shift -D workload=test=shift \
+	  -D power_mode=shift) \
+	$(SIGNOFF_PORT) || status=1; \
+	wait; $(call signoff_ended,port-shift) || status=1; \
 	exit $$status
 
 .PHONY: port-views-ready
@@ -110,8 +108,6 @@ signoff-top: macro-views port-views-ready top-final
 # names another partition's views and sign-off (-D port_variant=...). SIGNOFF_WAIT comes in
 # the environment, since a variable on make's command line would enter the stages' stamps.
 SIGNOFF_WAIT ?=
-SIGNOFF_TOP_JOBS = 4
-SIGNOFF_TOP_SHIFT_JOBS = 3
 SIGNOFF_TOP_VARS =
 SIGNOFF_TOP = signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT) $(SIGNOFF_TOP_VARS) \
   $(SIGNOFF_OPTIONS)
@@ -121,12 +117,8 @@ signoff-top-runs:
 	@until [ -z "$(SIGNOFF_WAIT)" ] || [ -f "$(SIGNOFF_WAIT)" ]; do sleep 60; done
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/top-func.*; status=0; \
 	echo "signoff-top: the func run writes $(SIGNOFF_LOGS)/top-func.log"; \
-	( $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_JOBS) > $(SIGNOFF_LOGS)/top-func.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/top-func.status ) & \
-	while [ ! -f $(SIGNOFF_LOGS)/top-func.status ] && \
-	  ! grep -qE '^[A-Z/]+ +routing ' $(SIGNOFF_LOGS)/top-func.log 2>/dev/null; do sleep 60; done; \
-	$(SIGNOFF_TOP) -j $(SIGNOFF_TOP_SHIFT_JOBS) -D suffix=-shift -D workload=test=shift \
-	  -D power_mode=shift || status=1; \
-	wait; cat $(SIGNOFF_LOGS)/top-func.log; \
-	test "$$(cat $(SIGNOFF_LOGS)/top-func.status 2>/dev/null)" = 0 || status=1; \
+	$(call signoff_start,top-func,$(SIGNOFF_TOP) -j 4) \
+	until [ -f $(SIGNOFF_LOGS)/top-func.status ] || $(call signoff_reported,top-func,routing); do sleep 60; done; \
+	$(SIGNOFF_TOP) -j 3 -D suffix=-shift -D workload=test=shift -D power_mode=shift || status=1; \
+	wait; $(call signoff_ended,top-func) || status=1; \
 	exit $$status
