@@ -66,7 +66,8 @@ and ``exceptions`` runs one OpenROAD session a mode at SS, and it was still runn
 after it began in the whole run on t25j (build/signoff/t25j-whole, patience 12, ``-j 4``,
 beside other runs): func had ended its first pass over 9,171 ports and had 7,530 of its
 second, shift had 8,154 of its first. To learn the time-out, the audit was run alone on t25m
-at patience 1 (build/signoff/probe-p1, ``--only clocks``, beside the first ECO round):
+at patience 1 (``--only clocks``, beside the first ECO round, log build/probe_p1.log; its folder
+build/signoff/probe-p1 was removed in the clean-up below after the counts were read):
 
 .. code-block:: text
 
@@ -82,7 +83,7 @@ its time-out, which stands in ``signoff/pending`` as a 'tool:' row, and the whol
 with the figures of every other check. The run's other tools have three times their own
 time-outs. To end within a session, the parts of ``make signoff`` also run side by side:
 
-* the partition's two runs (``-j 2``) beside the top's layout and sign-off,
+* the partition's two runs (``-j 3`` each) beside the top's layout and sign-off,
 * the top's shift run (``-j 3``) beside its func run (``-j 4``), started once the func run
   has passed its routing check, so that the two runs' routing tiles (about 8.5 GB each) are
   never loaded together,
@@ -128,8 +129,10 @@ Three faults stopped the run, and none is a figure of the design:
   the top's layout does.
 * The disk filled. The build folders held about 115 GB, nearly all of earlier runs, and the
   release run's partition shift run failed from 18:37 and its top func run from 19:07.
-  The folders of superseded runs (top variants before t25, sign-off and check folders of
-  t25f to t25i, DRC windows of t25f to t25i) were removed, which left 48 GB free.
+  These folders were removed, which left 48 GB free: the top's results of variants before
+  t25, the sign-off folders of t25f, t25h and t25i, of runs before t25 and of the partition
+  before r23, the check folders of t22, t24, t25f, t25h and t25i, and the audit probe above.
+  Figures that earlier records give from those folders were read before they went.
 * The project's scripts stopped at their first failure. They now run with ``-k``.
 
 The project's scripts had started on ``base-eco2`` by then. The four-state reset check and

@@ -48,7 +48,7 @@ r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at 
 | setup at SS | met, +12.2 ps (`fec_p7_valid[0]`); the host output stage and `host_in_data` met | -2.0 ps at 4 `u_host_tx/host_out_data` registers |
 | hold | met in `func` and `shift` at SS, TT and FF (+6.8 ps at FF in both modes) | met, +2.0 ps at FF |
 | electrical | pass: slew, capacitance and fanout met at SS, TT and FF | pass |
-| clocks, sdc, constrained, exceptions | not ended: the audit behind them was still running 5.6 hours into the whole run on t25j, and alone on t25m it did a little over two thirds of its first pass in its one-hour time-out at patience 1 (`signoff/pending`, runs/29) | not ended |
+| clocks, sdc, constrained, exceptions | not ended: the audit behind them was still running 5.6 hours into the whole run on t25j, and on t25m, beside one ECO round, it had done 6,424 (func) and 5,411 (shift) of the 9,171 ports of its first pass when its one-hour time-out at patience 1 stopped it (`signoff/pending`, runs/29) | not ended |
 | goals, record | not judged: a run in groups measures only its groups' figures | same |
 
 ### The project's own checks
