@@ -303,6 +303,7 @@ module ohp_port
     .evt_psi       (evt_psi),
     .evt_gcc_drop  (evt_gcc_drop),
     .bist_busy     (bist_busy),
+    .dp_rst_n      (dp_rst_n),
     .psi_rd_req    (psi_rd_req),
     .psi_rd_addr   (psi_rd_addr),
     .psi_rd_valid  (psi_rd_valid),

@@ -39,6 +39,7 @@ module port_regs
   input  logic                    evt_psi,
   input  logic                    evt_gcc_drop,
   input  logic                    bist_busy,
+  input  logic                    dp_rst_n,
 
   output logic                    psi_rd_req,
   output logic [7:0]              psi_rd_addr,
@@ -225,8 +226,9 @@ module port_regs
     psi_rd_addr <= request_addr[7:0];
   end
 
-  // A pending read is lost when the soft reset clears the checker, and it is answered with 0 instead.
-  assign psi_done = psi_wait & (psi_rd_valid | soft_rst);
+  // The checker's reset (dp_rst_n) follows soft_rst by one cycle and clears a pending read, so a
+  // read is answered with 0 while either is in effect.
+  assign psi_done = psi_wait & (psi_rd_valid | soft_rst | ~dp_rst_n);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
