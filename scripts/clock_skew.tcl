@@ -1,8 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] flat_design.tcl]
 
 # Skew is the latest minus the earliest rising arrival at the clock pins of the flops and
-# latches of one clock, across every level, and is judged against the specification's
-# 100 ps. SRAM clock pins are left out. All arrivals are taken from the late analysis, so
+# latches and SRAMs of one clock, across every level, and is judged against the
+# specification's 100 ps. All arrivals are taken from the late analysis, so
 # the figure is the spread of the tree and not the OCV derate between its two halves.
 # Each shift phase is made from the one before, so a phase also reaches the registers of
 # every later phase. Its own registers are those that the next phase does not reach.
@@ -40,16 +40,10 @@ set inside_budget 60.0
 set top_budget 40.0
 
 set failed 0
-set memory [dict create]
 foreach clock $clocks {
   set arrivals {}
   set level_arrivals [dict create]
   foreach pin [dict get $registers $clock] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {![dict exists $memory $cell]} {
-      dict set memory $cell [get_property [get_lib_cells */$cell] is_memory]
-    }
-    if {[dict get $memory $cell]} continue
     set arrival [get_property $pin arrival_max_rise]
     lappend arrivals $arrival
     set level top

@@ -43,8 +43,8 @@ checked "constraints" {
 }
 
 # Skew inside the partition is the latest minus the earliest rising arrival at the clock
-# pins of its flops and latches, from the clk pin on, late analysis, SRAMs left out. The
-# top's clock distribution gives it 60 ps at SS.
+# pins of its flops, latches and SRAMs, from the clk pin on, late analysis. The top's clock
+# distribution gives it 60 ps at SS.
 set budget 60.0
 if {[info exists ::env(PARTITION_SKEW_BUDGET_PS)]} {
   set budget $::env(PARTITION_SKEW_BUDGET_PS)
@@ -65,7 +65,6 @@ set arrivals {}
 set listing {}
 foreach pin [all_registers -clock $clock_name -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
   set arrival [get_property $pin arrival_max_rise]
   lappend arrivals $arrival
   lappend listing [list $arrival [get_full_name $pin] [get_property $cell ref_name]]

@@ -2,7 +2,8 @@
 # node whose whole subtree is early, so that every register clock pin of clk_sys lies within
 # window ps of the latest one at the slow corner. Arrivals come from the placement estimate,
 # without derate. Each round reads the arrivals again, so a chain that fell short in one
-# round is lengthened in the next. Memories' clock pins neither set nor limit the window.
+# round is lengthened in the next. Memories' clock pins count as registers' do, since each
+# is a sink of clk_sys and its shift phase.
 
 namespace eval clock_balance {
   variable window 45.0
@@ -64,6 +65,12 @@ proc clock_balance::delay {iterm count} {
   variable added
   set block [ord::get_db_block]
   lassign [[$iterm getInst] getLocation] x y
+
+  # a memory's chain starts at its clock pin, which memory_leaves.tcl then moves clear of
+  # the pin edge
+  if {[[$iterm getInst] getMaster] isBlock} {
+    lassign [$iterm getAvgXY] found x y
+  }
   for {set i 0} {$i < $count} {incr i} {
     set name clkbuf_delay_$added
     set inst [odb::dbInst_create $block $master $name]
@@ -140,13 +147,12 @@ proc clock_balance::run {} {
     estimate_parasitics -placement
     set arrivals [dict create]
     foreach pin [all_registers -clock_pins] {
-      if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
       dict set arrivals [[sta::sta_to_db_pin $pin] getId] [get_property $pin arrival_max_rise]
     }
     set values [dict values $arrivals]
     set earliest [tcl::mathfunc::min {*}$values]
     set latest [tcl::mathfunc::max {*}$values]
-    utl::info FLW 952 [format "clock balance round %d: %d register clock pins from %.1f to %.1f ps, %d delay buffers of %.1f ps" \
+    utl::info FLW 952 [format "clock balance round %d: %d clock pins from %.1f to %.1f ps, %d delay buffers of %.1f ps" \
       $round [llength $values] $earliest $latest $added $unit]
     if {$round == $rounds} break
 

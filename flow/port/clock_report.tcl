@@ -28,7 +28,7 @@ puts [format "FIGURE clock_setup_%s_ps %.1f" $corner [expr {[sta::worst_slack_cm
 puts [format "FIGURE clock_hold_%s_ps %.1f" $corner [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # Skew and insertion are read without derate, from the clk pin to the clock pin of every
-# register of clk_sys; memories are listed apart.
+# register and memory of clk_sys; the memories are also listed apart.
 set_timing_derate -early -cell_delay -net_delay 1.0
 set_timing_derate -late -cell_delay -net_delay 1.0
 set block [ord::get_db_block]
@@ -40,7 +40,6 @@ foreach pin [all_registers -clock clk_sys -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
     lappend memory_arrivals $arrival
-    continue
   }
   lappend arrivals $arrival
   set iterm [sta::sta_to_db_pin $pin]
@@ -55,7 +54,7 @@ set latest [tcl::mathfunc::max {*}$arrivals]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "FIGURE clock_skew_%s_ps %.1f" $corner [expr {$latest - $earliest}]]
 puts [format "FIGURE clock_insertion_%s_ps %.1f" $corner $mean]
-puts [format "clk_sys at %s: %d register clock pins from %.1f to %.1f ps, mean %.1f ps" \
+puts [format "clk_sys at %s: %d clock pins from %.1f to %.1f ps, mean %.1f ps" \
   $corner [llength $arrivals] $earliest $latest $mean]
 if {[llength $memory_arrivals]} {
   puts [format "memories at %s: %d clock pins from %.1f to %.1f ps" $corner [llength $memory_arrivals] \

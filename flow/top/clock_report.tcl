@@ -57,14 +57,9 @@ if {$::env(CLOCK_MODE) eq "func"} {
 
 # arrival of every register clock pin and partition clk pin under each clock
 set reached [dict create]
-set memory [dict create]
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set cell [$master getName]
-  if {![dict exists $memory $cell]} { dict set memory $cell [get_property [get_lib_cells */$cell] is_memory] }
-  if {[dict get $memory $cell]} continue
+  if {[[$inst getMaster] isBlock]} continue
   dict for {clock time} [late_arrivals [lindex [$pin vertices] 0]] {
     dict set reached $clock [get_full_name $pin] [list top [channel_of $::channels $inst] $time]
   }
