@@ -91,14 +91,16 @@ port-views-ready:
 # and t25f were made (runs/25). The rounds run on 8 threads, as t25l and t25m did (runs/28).
 # The first round removes the spare hold cells of the tree stage. The second keeps every hold
 # cell, because a second recovery left hold short at 11 endpoints in t25l and its repair then
-# put a delay cell on a setup path (runs/28).
+# put a delay cell on a setup path (runs/28). Its slew margin is 20%, because with 10% one
+# placement buffer's net of base-eco2 read 0.3212 ns at sign-off against the 0.32 ns limit
+# (runs/29).
 TOP_SIGNOFF_VARIANT = base-eco2
 SIGNOFF_ECO_CORES = 8
 
 signoff-top: macro-views port-views-ready top-final
 	$(MAKE) --no-print-directory top-eco TOP_VARIANT=base-eco TOP_ECO_FROM=base TOP_CORES=$(SIGNOFF_ECO_CORES)
 	$(MAKE) --no-print-directory top-eco TOP_VARIANT=$(TOP_SIGNOFF_VARIANT) TOP_ECO_FROM=base-eco \
-	  TOP_CORES=$(SIGNOFF_ECO_CORES) TOP_ECO_RECOVER_MARGIN=off
+	  TOP_CORES=$(SIGNOFF_ECO_CORES) TOP_ECO_RECOVER_MARGIN=off TOP_ECO_SLEW_MARGIN=20
 	$(MAKE) --no-print-directory signoff-top-runs
 
 # The top's power and IR read each partition's power from the partition's report, so under
