@@ -398,7 +398,7 @@ Start-up runs as follows:
 
 ``rst_n`` alone stops all ports and the host stream, and a host packet in progress is lost. While ``test_mode`` is high the synchronized reset is held inactive, so ``rst_n`` has no effect during scan test.
 
-A soft reset alone stops one port. While it is set the partition ignores its FEC inputs and holds ``dmp_pN_valid`` low. Register access to the port goes on, since its registers are not reset, and the host must leave at least 4 ``clk_sys`` cycles between the write that sets ``SOFT_RST`` and the write that clears it. A resize commit that has not reached its boundary is cancelled, and the working owner table is restored from the active one. If a GCC packet from the port is open on ``host_out``, it ends with the records that were queued when it started, and the queue is emptied then. After the soft reset is cleared the port searches for frame again.
+A soft reset alone stops one port. While it is set the partition ignores its FEC inputs and holds ``dmp_pN_valid`` low. Register access to the port goes on, since its registers are not reset, and the host must leave at least 4 ``clk_sys`` cycles between the write that sets ``SOFT_RST`` and the write that clears it. A resize commit that has not reached its boundary is cancelled, and the working owner table is restored from the active one. If a GCC packet from the port is open on ``host_out``, it ends with the records that were queued when it started, and the rest of the queue has been emptied by then, or at the latest in the cycle after. After the soft reset is cleared the port searches for frame again.
 
 Memory BIST
 -----------
@@ -406,12 +406,12 @@ Memory BIST
 BIST runs March C- on all ten SRAMs of a port at once. It is started from the host, one port or several at a time:
 
 #. Set ``CTRL.SOFT_RST`` of the port.
-#. Wait until any GCC packet from that port on ``host_out`` has ended. The port's queue is emptied at that point.
+#. Wait until any GCC packet from that port on ``host_out`` has ended. The port's queue has been emptied by then.
 #. Write a 1 to the port's bit of ``BIST_START``.
 #. Read the port's ``BIST_STATUS`` until its done bit is set. The failing-memories field then names each SRAM that failed.
 #. Clear ``CTRL.SOFT_RST``.
 
-A start made without the soft reset, or before step 2 is complete, is refused, sets the refused bit in ``BIST_STATUS`` and leaves the port as it was. The soft reset stays in effect until BIST ends, whatever is written to ``SOFT_RST`` meanwhile.
+A start made without the soft reset, or before the open packet's last record has left the port, is refused, sets the refused bit in ``BIST_STATUS`` and leaves the port as it was. A start made once that record has left can be accepted before the packet ends on ``host_out``, since the rest of the queue has been emptied then, and the records already taken arrive intact. The top can also open a packet of the port for 8 cycles and drop it unsent, where it still sees records that the soft reset has just emptied, and a start in that time is refused. This can happen just after the soft reset takes effect and just after a packet of the port has returned its last record. A start made after step 2 is accepted when its ``BIST_START`` word is taken on ``host_in`` at least 17 ``clk_sys`` cycles after the ``CTRL`` word of step 1 and at least 8 cycles after the last word of the port's packet on ``host_out``. The soft reset stays in effect until BIST ends, whatever is written to ``SOFT_RST`` meanwhile.
 
 A BIST run destroys the contents of the deskew files, the PSI SRAM and the GCC queue. After the soft reset is cleared, the next PSI check waits for a complete multiframe capture.
 

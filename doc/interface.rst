@@ -121,7 +121,7 @@ Partition ports
    * - ``gcc_pop``, ``gcc_hold``
      - in
      - 1, 1
-     - pop one record; a packet from this port is open
+     - pop one record; a packet from this port is open, until its last record has been returned
    * - ``gcc_valid``, ``gcc_data``
      - out
      - 1, 64
@@ -221,9 +221,9 @@ A GCC packet is a header word followed by L records, with ``host_out_last`` high
    * - 1:0
      - slice
 
-The header is sent as soon as the length is fixed, so the stream may stay busy for up to 10 cycles before the first record. Packets are never interleaved. When ``host_tx`` is free and both kinds wait, the read response goes first. GCC packets are taken from the ports round robin, starting after the port served last.
+The header is sent as soon as the length is fixed, so the stream may stay busy for up to 10 cycles before the first record. Packets are never interleaved. When ``host_tx`` is free and both kinds wait, the read response goes first. GCC packets are taken from the ports round robin, starting after the port served last. The next port is chosen from the cycle after ``host_tx`` takes the last record of the packet before, which can be before that record leaves ``host_out``.
 
-``host_out_data``, ``host_out_valid`` and ``host_out_last`` leave from registers, and a word is on them in the cycle after ``host_tx`` takes it from a read response or the GCC collector. A skid register of one word sits behind the output register. ``host_tx`` takes a word only while the skid register is empty, so ``host_out_ready`` acts on these two registers alone. While ``host_out_ready`` is low, one more word can be taken into the skid register. It is presented in the cycle after the word ahead of it is taken, so a packet goes on at one word a cycle once ``host_out_ready`` is high again. ``host_tx`` counts as free between packets while its skid register is empty.
+``host_out_data``, ``host_out_valid`` and ``host_out_last`` leave from registers, and a word is on them in the cycle after ``host_tx`` takes it from a read response or the GCC collector. A skid register of one word sits behind the output register. ``host_tx`` takes a word only while the skid register is empty, so ``host_out_ready`` acts on these two registers alone. While ``host_out_ready`` is low, one more word can be taken into the skid register. It is presented in the cycle after the word ahead of it is taken, so the skid register adds no pause once ``host_out_ready`` is high again. A packet can still pause for one cycle between two records where a record write of its port meets a pop. ``host_tx`` counts as free between packets while its skid register is empty.
 
 Port registers
 --------------
@@ -250,7 +250,7 @@ Port registers
      - ``STATUS``
      - RO
      - 
-     - 3:0 in frame per slice, 7:4 multiframe lock per slice, 8 deskew running, 9 OMFI lock, 10 PSI mismatch, 11 soft reset in effect, 12 BIST busy, 31:16 resize contexts in use
+     - 3:0 in frame per slice, 7:4 multiframe lock per slice, 8 deskew running, 9 OMFI lock as the tagger uses it, 10 PSI mismatch, 11 soft reset in effect, 12 BIST busy, 31:16 resize contexts in use
    * - 0x003
      - ``ALARM``
      - RW1C
@@ -278,6 +278,10 @@ Port registers
      - PSI byte m as captured, slice s in bits 8s+7:8s
 
 ``STATUS.31:16`` has one bit per context, bit 16 for context 0. A read of an address that is not listed returns 0.
+
+``STATUS`` bit 9 changes after the last word of each frame, for the frame that follows, and falls when the deskew stops.
+
+``CTRL`` changes two cycles after the request that writes it. The soft reset, and ``STATUS`` bit 11 with it, follows one cycle later, and the datapath reset one cycle after that. A ``STATUS`` read requested in the cycle after the write therefore still shows the old bit 11, and one requested two cycles after it shows the new. A read of ``PSI[m]`` is answered with 0 while the soft reset or the datapath reset is in effect, which covers every read requested from the cycle after the write that sets ``SOFT_RST`` to the cycle after the write that clears it. A read requested two cycles after the clearing write is answered from the table.
 
 Top registers
 -------------
@@ -359,7 +363,7 @@ Where requests meet
    * - PSI capture, PSI check and a host read of ``PSI[m]``
      - the SRAM serves capture, then check, then the host read, whose response is delayed
    * - a host read of ``PSI[m]`` and the port's soft reset
-     - a read taken while the soft reset is in effect, or still waiting when it takes effect, is answered with 0, three cycles after its request at the soonest
+     - a read requested in the cycles given under Port registers, or still waiting when the soft reset takes effect, is answered with 0, three cycles after its request at the soonest
    * - an ``OWNER[k]`` write and a read of ``OWNER[k]`` or ``WORKING[k]`` in the next cycle
      - the read returns the written value
    * - GCC record write and a pop
@@ -369,8 +373,8 @@ Where requests meet
    * - a read, and a command taken behind it before the read's response is queued
      - the command waits in the input buffer and is decoded in the cycle after the response is queued, so a write to the address being read does not change the response
    * - soft reset during a GCC packet of that port
-     - the packet ends with the records queued when it started; the queue is emptied when it ends, even if the soft reset has been released by then
-   * - BIST start while the port is not in soft reset, or while its GCC queue has not yet been emptied
+     - the packet ends with the records queued when it started; the rest of the queue is emptied once the packet's last record has left the port, at the latest one cycle after the packet ends, and after the soft reset the port queues records again from then on
+   * - BIST start while the port is not in soft reset, or while its GCC queue has not yet been emptied, or while BIST runs
      - refused, ``BIST_STATUS.REFUSED`` set, traffic unchanged
    * - writes to ``CTRL.SOFT_RST`` while BIST runs
      - the soft reset stays in effect until BIST ends

@@ -104,7 +104,7 @@ Frame aligner (``fa_align``)
 
 One aligner serves each slice. It keeps the last two valid raw words as a window and compares the FAS at all 16 byte offsets in every valid cycle: offsets 1 to 15 start in the previous word, and offset 0 is compared in bytes 0 to 5 of the current word, so that a frame aligned to the word is found without delay. The compare runs beside the data path on the input register, and the offset it finds steers the rotation of later words. Where several offsets match, the earliest in transmission order wins.
 
-The aligner starts out of frame. The first FAS found gives a candidate offset. If the FAS is found again at that offset exactly 956 aligned words later, the aligner goes in frame, and the word 0 of that checking frame is the first word delivered. Otherwise the search starts again, and a FAS found in the same word becomes the new candidate. In frame, the FAS is checked once per frame at its expected place, and five frames in a row without it put the aligner out of frame, which pulses ``evt_oof``. All six FAS bytes must match.
+The aligner starts out of frame. The first FAS found gives a candidate offset. If the FAS is found again at that offset exactly 956 aligned words later, the aligner goes in frame, and the word 0 of that checking frame is the first word delivered. Otherwise the search starts again, and a FAS found in the same word becomes the new candidate. In frame, the FAS is checked once per frame at its expected place, and five frames in a row without it put the aligner out of frame, which pulses ``evt_oof``. A FAS found in the word of the fifth miss becomes the new candidate. All six FAS bytes must match.
 
 The aligned word that starts with the FAS is word 0 of the frame. Aligned words are delivered only in frame. Each one is sent when the raw word holding its last byte arrives, and the word after the FAS is word 1 of the frame.
 
@@ -115,7 +115,7 @@ Deskew buffer (``dsk_buffer``)
 
 Each slice writes its aligned words into its two 64x64 register files (bits 63:0 in file 2s, bits 127:64 in file 2s+1) while it is in frame and multiframe locked. Each slice keeps the address and MFAS of the latest frame start it has written.
 
-Deskew starts in the cycle in which the last of the four slices writes the start of a frame with the MFAS that the other three have already started. At that moment every other slice must have written at most 62 words since its own start of that frame, counting that cycle. The four read pointers are set to the four frame-start addresses and the buffer runs. If a slice is further ahead, the deskew alarm is raised when that slice writes its 63rd word while all four slices are ready, at most once for each MFAS value, and the search goes on at the next frame start. Every restart clears the stored frame starts, so no word is delivered twice.
+Deskew starts in the cycle in which the last of the four slices writes the start of a frame with the MFAS that the other three have already started. At that moment every other slice must have written at most 62 words since its own start of that frame, counting that cycle. The four read pointers are set to the four frame-start addresses and the buffer runs. If a slice is further ahead, the deskew alarm is raised when that slice writes its 63rd word while all four slices are ready, at most once for each MFAS value, and the search goes on at the next frame start. At most one alarm is raised in a cycle, and where several slices write their 63rd word in one cycle, the MFAS of the lowest of them is the one that counts. Every restart clears the stored frame starts, so no word is delivered twice.
 
 While running, the buffer reads one word from every slice in each cycle in which every slice has at least one word that was written in an earlier cycle and not yet read. A word written in one cycle can be read in the next cycle at the earliest. A slice may lead the last slice by at most 62 words, counting both skew and any difference in the slices' valid patterns. When a slice would still hold 63 unread words after the cycle's read, a read and a write would meet on one address, so the buffer raises the deskew alarm (``evt_deskew``), holds its output invalid, and restarts at the next frame start. No word is delivered after the alarm until the restart. A slice that leaves frame or multiframe lock also restarts the deskew, without the alarm. ``ds_restart`` pulses when a running deskew stops, and words read before the stop are still delivered.
 
@@ -139,7 +139,7 @@ Resize tracker (``rsz_track``)
 
 The resize overhead of a slice in a frame describes the slot 20s + p, where *p* is the frame's multiframe position. It holds CTRL (0 IDLE, 1 ADD, 2 REMOVE, 3 NORM), TSGS and TPID. The tracker takes a frame's records at word 239 if the deskew has run since word 0 and the OMFI was locked at word 0, in slice order 0 to 3.
 
-``RSZ_CONTEXTS`` contexts follow the resizes, one client (TPID) each. A context is free, collecting or armed. Each one holds its TPID and three masks over the 80 slots: slots to add, slots to remove and slots acknowledged.
+Eight contexts (``RSZ_CONTEXTS``) follow the resizes, one client (TPID) each. A context is free, collecting or armed. Each one holds its TPID and three masks over the 80 slots: slots to add, slots to remove and slots acknowledged.
 
 * ADD or REMOVE with TPID *t* on slot *k*: the collecting context of *t* takes the slot, or else the lowest free context becomes collecting for *t*. Slot *k* is set in the add or the remove mask and cleared in the other, and its acknowledge bit takes TSGS. With no free context the record is dropped and the overflow alarm is set.
 * NORM with TPID *t* on slot *k*: if the collecting context of *t* has slot *k* in one of its masks, and every slot of its masks is acknowledged, the context is armed.
@@ -158,7 +158,7 @@ A frame's records are queued only if the deskew runs and ``GCC_EN`` is set in ev
 
 The top pulls records through the ``gcc_`` port. Records are returned in order, one for each pop, 2 cycles after the pop, or 3 cycles when a record write takes the SRAM in the pop's cycle. A record write waits while a delayed pop is pending, so no record is later than 3 cycles.
 
-If the port's soft reset arrives while the top holds a GCC packet open on this port (``gcc_hold``), the queue's read side stays out of reset until the packet ends, and the queue is emptied then, even if the soft reset has been released by then. The write side stops at once and stays stopped while the flush is pending. Pops issued before ``gcc_hold`` falls are still delivered. The read side counts as emptied one cycle after the soft reset is seen with ``gcc_hold`` low and no pop in flight.
+If the port's soft reset arrives while the top holds a GCC packet open on this port (``gcc_hold``, held until the packet's last record has reached the GCC collector, not until the packet ends on ``host_out``), the queue's read side stays out of reset until ``gcc_hold`` falls, and the queue is emptied then, even if the soft reset has been released by then. The write side stops at once and stays stopped while the flush is pending. Pops issued before ``gcc_hold`` falls are still delivered. The read side counts as emptied one cycle after the soft reset is seen with ``gcc_hold`` low and no pop in flight.
 
 Tagger (``pl_tag``)
 ~~~~~~~~~~~~~~~~~~~
@@ -175,7 +175,7 @@ A register access is registered at the north pins and decoded one cycle later, s
 Memory BIST (``mbist_ctrl``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A BIST start is accepted only while the port is held in soft reset and its GCC queue read side has been emptied. A start at any other time, including the cycle in which the soft reset falls, is refused and flagged. While BIST runs the soft reset is held. ``bist_busy`` is high from the cycle after an accepted start for 2,562 cycles, and ``bist_done`` pulses in the next cycle with ``bist_fail`` final. BIST runs March C- on all ten SRAMs at once, through the memory wrappers, with solid backgrounds of zeros and ones:
+A BIST start is accepted only while the port is held in soft reset, its GCC queue read side has been emptied and no BIST runs. A start at any other time, including the cycle in which the soft reset falls and every cycle in which BIST runs, is refused and flagged. While BIST runs the soft reset is held. ``bist_busy`` is high from the cycle after an accepted start for 2,562 cycles, and ``bist_done`` pulses in the next cycle with ``bist_fail`` final. BIST runs March C- on all ten SRAMs at once, through the memory wrappers, with solid backgrounds of zeros and ones:
 
 * up or down: write 0
 * up: read 0, write 1
@@ -325,7 +325,7 @@ Every register outside the reset synchronizer has a synchronous reset, because t
      - that partition's datapath: aligners, deskew, overhead checker, resize contexts, GCC extractor and tagger
      - 4 ``clk_sys`` cycles
 
-``sync_rst`` releases ``rst_n`` on ``clk_sys``, and the synchronized reset reaches each partition through one register per spine segment. In ``test_mode`` the synchronized reset is held inactive, and the synchronizer flops are left out of the chains. The scan retiming flops have no reset.
+``sync_rst`` releases ``rst_n`` on ``clk_sys``, and the synchronized reset reaches each partition through one register per spine segment. In ``test_mode`` the synchronized reset is held inactive, and the synchronizer flops are left out of the chains. The scan retiming flops have no reset. The RTL library also holds a two-flop synchronizer, ``sync_2ff``, whose ``q`` is ``d`` as sampled two rising edges of its clock earlier, and no unit of this design uses it.
 
 While a partition is in reset or soft reset, it ignores its FEC inputs and keeps ``dmp_valid`` low. While any part of the top or any partition is still in reset, ``host_in_ready`` and ``host_out_valid`` are low. The register values of a port survive its soft reset.
 
