@@ -68,7 +68,9 @@
       "+test=gcc_bist",
       "+test=resets",
       "+test=host_stream +seed=3",
-      "+test=shift"
+      "+test=shift",
+      "+test=psi_soft_reset",
+      "+test=psi_bist_end"
     ],
     "timescale": "1ns/1ps"
   },

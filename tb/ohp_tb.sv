@@ -1216,13 +1216,19 @@ module ohp_tb;
     end
   endtask
 
-  task automatic host_read(int target, int address, int cycle, output logic [31:0] data, output int taken);
+  function automatic int next_tag();
     int tag;
-    int id;
     tag = 12'hC00 + reactive_tag;
     reactive_tag = (reactive_tag + 1) % 1024;
     expect_kind[tag] = 0;
     response_seen[tag] = 1'b0;
+    return tag;
+  endfunction
+
+  task automatic host_read(int target, int address, int cycle, output logic [31:0] data, output int taken);
+    int tag;
+    int id;
+    tag = next_tag();
     wait_until(cycle);
     id = push_command(command_word(2, target, address, tag, 0), now);
     while (!response_seen[tag]) begin
@@ -1968,6 +1974,233 @@ module ohp_tb;
     tasks_open--;
   endtask
 
+  // PSI reads where a soft reset ends. No FEC traffic is sent, so nothing is captured and the
+  // PSI table holds the same bytes for the whole run.
+  localparam int ANSWER_CYCLES = 250;
+  localparam int SOFT_RESET_HOLD = 40;
+  localparam logic [31:0] TOP_ID_VALUE = 32'h4F48_5401;
+
+  function automatic void setup_quiet(int cycles);
+    for (int lane = 0; lane < LANES; lane++) begin
+      stall_from[lane][0] = 0;
+      stall_until[lane][0] = cycles + 40000;
+      stall_count[lane] = 1;
+    end
+    end_cycle = cycles;
+  endfunction
+
+  function automatic logic [63:0] read_word(int target, int address);
+    return command_word(2, target, address, next_tag(), 0);
+  endfunction
+
+  // A read that is never answered holds every later command, so the run ends at the first one.
+  task automatic await_answer(logic [63:0] word, string what, output logic [31:0] data);
+    int deadline;
+    deadline = now + ANSWER_CYCLES;
+    while (!response_seen[word[43:32]] && now < deadline) begin
+      @(tick);
+    end
+    if (!response_seen[word[43:32]]) begin
+      fail($sformatf("%s: read of %0d:%03h not answered within %0d cycles, host_in_ready %0d", what, word[59:56],
+                     word[55:44], ANSWER_CYCLES, host_in_ready));
+      finish_run();
+      // no tick follows the end of a run
+      @(tick);
+    end
+    data = response_data[word[43:32]];
+  endtask
+
+  // Words queued together while the host port is idle are taken on consecutive cycles, and the
+  // first few of them (consecutive) must be. Every read among them is answered in turn.
+  task automatic send_group(logic [63:0] words [$], int consecutive, string what, output logic [31:0] data [$]);
+    int          ids [$];
+    logic [31:0] value;
+    foreach (words[i]) begin
+      ids.push_back(push_command(words[i], now));
+    end
+    data.delete();
+    foreach (words[i]) begin
+      if (words[i][63:60] == 4'd2) begin
+        await_answer(words[i], what, value);
+        data.push_back(value);
+      end
+    end
+    for (int i = 1; i < consecutive; i++) begin
+      if (taken_at[ids[i]] != taken_at[ids[0]] + i) begin
+        fail($sformatf("%s: word %0d of the sequence taken %0d cycles after the first", what, i,
+                       taken_at[ids[i]] - taken_at[ids[0]]));
+      end
+    end
+  endtask
+
+  // One case on each of ports 0 to 4: a PSI read in the cycle after SOFT_RST is set, one
+  // command ahead of its release, in the cycle after the release and two commands after it,
+  // and a CTRL read in the cycle after the release. A TOP_ID read follows each.
+  localparam int RELEASE_CASES = 5;
+
+  task automatic psi_soft_reset_reads();
+    int          address;
+    int          taken;
+    logic [31:0] captured;
+    logic [31:0] data [$];
+    logic [63:0] words [$];
+    logic [63:0] set_word;
+    logic [63:0] release_word;
+    string       what;
+    tasks_open++;
+    for (int port = 0; port < RELEASE_CASES; port++) begin
+      address = 12'h200 + 85 * port;
+      set_word = command_word(1, port, 12'h001, 0, 32'h7);
+      release_word = command_word(1, port, 12'h001, 0, 32'h6);
+
+      // captured bytes, read outside soft reset
+      captured = 32'h0;
+      if (port < 4) begin
+        host_read(port, address, now, captured, taken);
+      end
+
+      if (port > 0) begin
+        host_write(port, 12'h001, 32'h7, now, taken);
+        wait_until(taken + SOFT_RESET_HOLD);
+      end
+      case (port)
+        0: begin
+          what = "PSI read in the cycle after SOFT_RST is set";
+          words = {set_word, read_word(port, address), read_word(8, 12'h000)};
+        end
+        1: begin
+          what = "PSI read one command ahead of the release of SOFT_RST";
+          words = {read_word(port, address), release_word, read_word(8, 12'h000)};
+        end
+        2: begin
+          what = "PSI read in the cycle after the release of SOFT_RST";
+          words = {release_word, read_word(port, address), read_word(8, 12'h000)};
+        end
+        3: begin
+          what = "PSI read two commands after the release of SOFT_RST";
+          words = {release_word, command_word(1, port, 12'h004, 0, 32'h22), read_word(port, address),
+                   read_word(8, 12'h000)};
+        end
+        default: begin
+          what = "CTRL read in the cycle after the release of SOFT_RST";
+          words = {release_word, read_word(port, 12'h001), read_word(8, 12'h000)};
+        end
+      endcase
+      what = $sformatf("port %0d %s", port, what);
+      send_group(words, port == 3 ? 3 : 2, what, data);
+
+      if (port == 1 && data[0] != 32'h0) begin
+        fail($sformatf("%s: %h, expected 0 in soft reset", what, data[0]));
+      end else if (port == 4 && data[0] != 32'h6) begin
+        fail($sformatf("%s: %h, expected 6", what, data[0]));
+      end else if (port != 1 && port != 4 && data[0] != 32'h0 && data[0] != captured) begin
+        fail($sformatf("%s: %h, expected 0 or the captured %h", what, data[0], captured));
+      end
+      if (data[1] != TOP_ID_VALUE) begin
+        fail($sformatf("%s: TOP_ID read behind it returned %h", what, data[1]));
+      end
+
+      if (port == 0) begin
+        wait_until(now + SOFT_RESET_HOLD);
+        host_write(port, 12'h001, 32'h6, now, taken);
+      end
+      wait_until(now + SOFT_RESET_HOLD);
+    end
+    tasks_open--;
+  endtask
+
+  // BIST on every port, with SOFT_RST released while it runs, so that the soft reset ends
+  // with BIST, and back-to-back PSI reads of the port across that end. The reads of each port
+  // start one cycle later after its BIST start than those of the port before, and 12 cycles
+  // later again in the second round, so that on ports of equal latency the end meets the read
+  // round trip (8 to 10 cycles through the top) at a different cycle in every crossing.
+  localparam int BIST_ROUNDS = 2;
+  localparam int ROUND_SHIFT = 12;
+  localparam int BIST_SPACING = 180;
+  localparam int STREAM_LEAD = 20;
+  localparam int STREAM_TRAIL = 60;
+
+  task automatic psi_bist_end_reads();
+    int          started [PORTS];
+    int          base;
+    int          taken;
+    int          shift;
+    int          stop;
+    bit          busy;
+    logic [31:0] data;
+    logic [63:0] words [$];
+    string       what;
+    tasks_open++;
+    for (int round = 0; round < BIST_ROUNDS; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        host_write(p, 12'h001, 32'h7, now, taken);
+      end
+      wait_until(taken + SOFT_RESET_HOLD);
+
+      // start, then release SOFT_RST once BIST is seen busy
+      base = now;
+      for (int p = 0; p < PORTS; p++) begin
+        host_write(8, 12'h001, 32'(1) << p, base + BIST_SPACING * p, started[p]);
+        busy = 1'b0;
+        for (int i = 0; i < 8 && !busy; i++) begin
+          host_read(8, 12'h010 + p, now, data, taken);
+          busy = data[0];
+        end
+        if (!busy) begin
+          fail($sformatf("BIST_STATUS[%0d] never busy after its start", p));
+        end
+        host_write(p, 12'h001, 32'h6, now, taken);
+        host_read(p, 12'h002, now, data, taken);
+        if (data[12:11] != 2'b11) begin
+          fail($sformatf("port %0d STATUS %h after SOFT_RST is released during BIST, expected soft reset and BIST busy",
+                         p, data));
+        end
+      end
+
+      // reads across each end of BIST
+      for (int p = 0; p < PORTS; p++) begin
+        shift = ROUND_SHIFT * round + p;
+        if (now > started[p] + BIST_CYCLES - STREAM_LEAD + shift) begin
+          fail($sformatf("the reads of port %0d start %0d cycles late", p,
+                         now - started[p] - BIST_CYCLES + STREAM_LEAD - shift));
+        end
+        wait_until(started[p] + BIST_CYCLES - STREAM_LEAD + shift);
+        stop = started[p] + BIST_CYCLES + STREAM_TRAIL + shift;
+        words.delete();
+        while (now < stop) begin
+          if (commands.size() == 0) begin
+            words.push_back(read_word(p, 12'h200 + words.size()));
+            void'(push_command(words[words.size() - 1], now));
+          end
+          @(tick);
+        end
+        for (int i = 0; i < words.size(); i++) begin
+          what = $sformatf("port %0d PSI read %0d of %0d across the end of BIST", p, i + 1, words.size());
+          await_answer(words[i], what, data);
+          if (data != 32'h0) begin
+            fail($sformatf("%s: %h, expected 0", what, data));
+          end
+        end
+        words = {read_word(8, 12'h000)};
+        void'(push_command(words[0], now));
+        await_answer(words[0], $sformatf("TOP_ID read after the reads of port %0d", p), data);
+        if (data != TOP_ID_VALUE) begin
+          fail($sformatf("TOP_ID read after the reads of port %0d returned %h", p, data));
+        end
+        host_read(p, 12'h002, now, data, taken);
+        if (data[12:11] != 2'b00) begin
+          fail($sformatf("port %0d STATUS %h after BIST, expected neither soft reset nor BIST busy", p, data));
+        end
+        host_read(8, 12'h010 + p, now, data, taken);
+        if (data != 32'h2) begin
+          fail($sformatf("BIST_STATUS[%0d] is %h after BIST, expected done with no failing memory", p, data));
+        end
+        host_write(8, 12'h010 + p, 32'h2, now, taken);
+      end
+    end
+    tasks_open--;
+  endtask
+
   // run 10: shift with random scan data and clock gates open, then every chain judged at its pins
   localparam int SHIFT_CYCLES = 2000;
   localparam int CHAIN_LIMIT = 450;
@@ -2492,6 +2725,10 @@ module ohp_tb;
       measuring = 1'b1;
     end else if (test_name == "host_stream") begin
       setup_host_stream();
+    end else if (test_name == "psi_soft_reset") begin
+      setup_quiet(600);
+    end else if (test_name == "psi_bist_end") begin
+      setup_quiet(8000);
     end else begin
       directed = 1'b1;
       load_case(test_name);
@@ -2530,6 +2767,16 @@ module ohp_tb;
     if (test_name == "host_stream") begin
       fork
         host_stream_traffic();
+      join_none
+    end
+    if (test_name == "psi_soft_reset") begin
+      fork
+        psi_soft_reset_reads();
+      join_none
+    end
+    if (test_name == "psi_bist_end") begin
+      fork
+        psi_bist_end_reads();
       join_none
     end
     if (test_name == "gcc_bist") begin
