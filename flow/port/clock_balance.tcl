@@ -68,7 +68,7 @@ proc clock_balance::delay {iterm count} {
 
   # a memory's chain starts at its clock pin, which memory_leaves.tcl then moves clear of
   # the pin edge
-  if {[[$iterm getInst] getMaster] isBlock} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
     lassign [$iterm getAvgXY] found x y
   }
   for {set i 0} {$i < $count} {incr i} {
