@@ -56,7 +56,7 @@ signoff_start = ( $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo $$? > $(SIGNOFF_LOG
 signoff_ended = cat $(SIGNOFF_LOGS)/$(1).log; test "$$(cat $(SIGNOFF_LOGS)/$(1).status 2>/dev/null)" = 0
 signoff_reported = grep -qE '^[A-Z/]+ +$(2) ' $(SIGNOFF_LOGS)/$(1).log 2>/dev/null
 
-signoff: macro-views port-final port-views
+signoff: macro-views port-release
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; \
 	echo "signoff: the partition's sign-off writes $(SIGNOFF_LOGS)/port.log"; \
 	$(call signoff_start,port,$(MAKE) --no-print-directory signoff-port) \
@@ -73,9 +73,15 @@ signoff: macro-views port-final port-views
 # make signoff writes each run's figures to runs/signoff.csv, which the record check of later
 # runs compares with
 SIGNOFF_OPTIONS = --record
-SIGNOFF_PORT = signoff run signoff/ohp_port.toml -j 3 $(SIGNOFF_OPTIONS)
+SIGNOFF_PORT = signoff run signoff/ohp_port.toml -j 3 -D variant=$(PORT_SIGNOFF_VARIANT) $(SIGNOFF_OPTIONS)
 
-signoff-port: macro-views port-final port-views
+# the partition's base, its ECO round and the views of that round for the top
+.PHONY: port-release
+port-release: port-final
+	$(MAKE) --no-print-directory port-eco $(PORT_SIGNOFF_ECO)
+	$(MAKE) --no-print-directory port-views PORT_VARIANT=$(PORT_SIGNOFF_VARIANT)
+
+signoff-port: macro-views port-release
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/port-shift.*; status=0; \
 	$(call signoff_start,port-shift,$(SIGNOFF_PORT) -D suffix=-shift -D workload=test=shift \
 	  -D power_mode=shift) \
@@ -110,7 +116,7 @@ signoff-top: macro-views port-views-ready top-final
 # names another partition's views and sign-off (-D port_variant=...). SIGNOFF_WAIT comes in
 # the environment, since a variable on make's command line would enter the stages' stamps.
 SIGNOFF_WAIT ?=
-SIGNOFF_TOP_VARS =
+SIGNOFF_TOP_VARS = -D port_variant=$(PORT_SIGNOFF_VARIANT)
 SIGNOFF_TOP = signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT) $(SIGNOFF_TOP_VARS) \
   $(SIGNOFF_OPTIONS)
 

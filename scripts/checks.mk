@@ -1,6 +1,7 @@
 CHECKS_WORK = $(CURDIR)/build/checks
 CHECKS_THREADS ?= 3
-CHECKS_PORT_RESULTS ?= $(CURDIR)/build/port/results/asap7/ohp_port/base
+CHECKS_PORT_RESULTS ?= $(CURDIR)/build/port/results/asap7/ohp_port/$(PORT_SIGNOFF_VARIANT)
+CHECKS_PORT_PLACED ?= $(CURDIR)/build/port/results/asap7/ohp_port/base/3_place.odb
 CHECKS_TOP_RESULTS ?= $(CURDIR)/build/top/results/asap7/ohp_top/$(TOP_SIGNOFF_VARIANT)
 CHECKS_PORT_SIGNOFF ?= $(CURDIR)/build/signoff/ohp_port-func
 CHECKS_TOP_SIGNOFF ?= $(CURDIR)/build/signoff/ohp_top-func
@@ -127,7 +128,7 @@ cell-mix:
 	env CELL_MIX_ODB=$(CHECKS_TOP_ODB) $(CHECKS_OPENROAD) scripts/cell_mix.tcl
 
 # netlist of the placed partition, for the shift simulation before the layout exists
-$(CHECKS_WORK)/port_place.v: $(CHECKS_PORT_RESULTS)/3_place.odb
+$(CHECKS_WORK)/port_place.v: $(CHECKS_PORT_PLACED)
 	@mkdir -p $(dir $@)
 	echo 'read_db $<; write_verilog $@' | $(CHECKS_OPENROAD)
 
@@ -185,7 +186,7 @@ own-checks-bad: $(CHECKS_WORK)/port_place.v
 	  FLAT_TOP_SPEF=$(SPACING_BAD_TOP_SIGNOFF)/parasitics/SS.spef FLAT_PORT_SPEF=$(SPACING_BAD_PORT_SIGNOFF)/parasitics/SS.spef \
 	  $(CHECKS_OPENROAD) scripts/phase_spacing.tcl | tee $(CHECKS_BAD)/spacing.log; \
 	  grep -q '^FAIL phase' $(CHECKS_BAD)/spacing.log
-	printf '%s\n' 'read_db $(CHECKS_PORT_RESULTS)/3_place.odb' \
+	printf '%s\n' 'read_db $(CHECKS_PORT_PLACED)' \
 	  'foreach inst [[ord::get_db_block] getInsts] {' \
 	  '  set slvt [[ord::get_db] findMaster [regsub {_R$$} [[$$inst getMaster] getName] _SL]]' \
 	  '  if {$$slvt ne "NULL"} { $$inst swapMaster $$slvt }' \
