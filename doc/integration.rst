@@ -350,25 +350,22 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
 
 Both levels meet their shares in both modes. The worst drops of the two levels add up to 2.31% of VDD and 1.91% of VSS in ``func``, against 2.4%. The partition's figures come from its sign-off (build/signoff/port_r23-func2 and port_r23-shift) and the top's from its sign-off in groups (build/signoff/t25m-layout and t25m-shiftpower), in which each partition draws the power of its own run.
 
-The IR results of t25m hold for this bump plan only (``signoff/ohp_top.bumps.toml``, written by ``make top-bumps``). The bumps are 16 um pads on a 50 um pitch for each rail, landing on the top's M9 mesh, with VDD and VSS rows alternating 25 um apart and centred on the die's height:
+The bumps are 16 um pads in one array on a 50 um pitch, shared by both rails, landing on the top's M9 mesh (``signoff/ohp_top.bumps.toml``, written by ``make top-bumps`` from the top's floorplan). The rails alternate along each row and each column, so every bump centre is at least 50 um from every other. The array has 4 columns, at x 28.048, 78.048, 128.048 and 178.048 um, and 17 rows, from y 11.345 to 811.345 um, centred on the die's height:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Bumps
-     - Columns, x in um
-     - Rows, y in um
+     - Sites
    * - VDD
-     - 64
-     - 15.548, 65.548, 115.548, 165.548
-     - 16, from 36.345 to 786.345
+     - 34
+     - column and row numbers of even sum, from (28.048, 11.345) um
    * - VSS
-     - 51
-     - 40.548, 90.548, 140.548
-     - 17, from 11.345 to 811.345
+     - 34
+     - column and row numbers of odd sum, from (78.048, 11.345) um
 
-The eight register files of a partition draw 12 mW in a stripe 48 um wide, at x 44.4 to 92.5 um of the partition (r23, placed as in r21), about 3 W/mm2. The MX partitions are mirrored in y only, so the stripe lies at the same x in every partition, x 50.4 to 98.5 um in the top, and a column of each rail runs over it. Sign-off takes each bump as four points along every M9 strap of its rail under the pad.
+The eight register files of a partition draw 12 mW in a stripe 48 um wide, at x 44.4 to 92.5 um of the partition (r23, placed as in r21), about 3 W/mm2. The MX partitions are mirrored in y only, so the stripe lies at the same x in every partition, x 50.4 to 98.5 um in the top, and the array's second column runs over it. Sign-off takes each bump as four points along every M9 strap of its rail under the pad.
 
 Resets
 ------

@@ -355,6 +355,6 @@ The top is a single column of the eight partitions, so that each partition's wes
 Power
 -----
 
-The partition has rails on M1 and M2 and straps on M5 and M6 across the whole core, over the macros and the keep-out. Its supply pins are the M6 straps. The top adds M7 stubs over the partitions' M6 straps, a mesh on M8 and M9, and the partition's M1 to M6 pattern in its own areas. Power comes from bumps on a 50 um pitch for each rail.
+The partition has rails on M1 and M2 and straps on M5 and M6 across the whole core, over the macros and the keep-out. Its supply pins are the M6 straps. The top adds M7 stubs over the partitions' M6 straps, a mesh on M8 and M9, and the partition's M1 to M6 pattern in its own areas. Power comes from one array of bumps on a 50 um pitch, shared by both rails, which alternate along each row and each column, so every bump centre is at least 50 um from every other.
 
-The IR limit of 3% per rail applies at 1.25 times each mode's power. Static drop is linear in current, so at the measured power the limit is 2.4%, of which the top keeps 2.0% and each partition 0.4%. The eight register files of a partition draw 12 mW in a 48 um wide stripe, about 3 W/mm2, at the same x in every partition, so a bump column of each rail runs over that stripe. The SRAMs count 1.5 mW for each 64x64 file and 0.6 mW for each other macro.
+The IR limit of 3% per rail applies at 1.25 times each mode's power. Static drop is linear in current, so at the measured power the limit is 2.4%, of which the top keeps 2.0% and each partition 0.4%. The eight register files of a partition draw 12 mW in a 48 um wide stripe, about 3 W/mm2, at the same x in every partition, so a column of the bump array runs over the centre of that stripe. The SRAMs count 1.5 mW for each 64x64 file and 0.6 mW for each other macro.
