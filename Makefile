@@ -75,7 +75,14 @@ signoff: macro-views port-release
 SIGNOFF_OPTIONS = --record
 SIGNOFF_PORT = signoff run signoff/ohp_port.toml -j 3 -D variant=$(PORT_SIGNOFF_VARIANT) $(SIGNOFF_OPTIONS)
 
-# the partition's base, its ECO round and the views of that round for the top
+# The partition that make signoff signs off and hands to the top is one ECO round on base,
+# with setup repaired by sizing at a 10 ps margin. Its tree balances the memories' clock pins
+# with the registers', which moved hold buffers onto the memories' inputs, and base missed
+# setup by 51 ps on a BIST write path through one of them and hold at FF on scan paths. The
+# settings stay out of port.mk, which is an input of the partition's route stamp.
+PORT_SIGNOFF_VARIANT = base-eco
+PORT_SIGNOFF_ECO = PORT_VARIANT=$(PORT_SIGNOFF_VARIANT) PORT_ECO_FROM=base PORT_ECO_SETUP_MARGIN=10
+
 .PHONY: port-release
 port-release: port-final
 	$(MAKE) --no-print-directory port-eco $(PORT_SIGNOFF_ECO)

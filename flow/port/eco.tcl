@@ -122,12 +122,29 @@ if {$::env(ECO_CLOCK_SLEW) ne ""} {
 estimate_parasitics -placement
 eco_read_spef
 
+# The resizer cannot buffer ahead of a held port buffer (RSZ-3006 on base's net1781), so the
+# nets into the held cells stay as routed while the repairs run.
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+utl::info FLW 1109 "[llength $held_nets] nets into held cells kept as routed"
+
 repair_design -slew_margin $::env(SLEW_MARGIN)
 if {$::env(ECO_SETUP_MARGIN) ne ""} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 lassign [eco_legalize $block] changed removed
 utl::info FLW 1103 "[expr {$changed + $removed}] cells new, resized, moved or removed"
 utl::info FLW 1107 "[eco_changed_nets $block] nets with new guides"

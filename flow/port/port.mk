@@ -132,13 +132,6 @@ PORT_ECO_HOLD_MARGIN = 10
 # leaf drivers upsized where a clock pin reads more than this slew at SS, in ps (empty: none)
 PORT_ECO_CLOCK_SLEW = 90
 
-# The partition that make signoff signs off and hands to the top is one ECO round on base,
-# with setup repaired by sizing at a 10 ps margin. Its tree balances the memories' clock pins
-# with the registers', which moved hold buffers onto the memories' inputs, and base missed
-# setup by 51 ps on a BIST write path through one of them and hold at FF on scan paths.
-PORT_SIGNOFF_VARIANT = base-eco
-PORT_SIGNOFF_ECO = PORT_VARIANT=$(PORT_SIGNOFF_VARIANT) PORT_ECO_FROM=base PORT_ECO_SETUP_MARGIN=10
-
 port-eco:
 	@test -f $(PORT_ECO_SOURCE)/6_final.odb || { echo "port-eco: $(PORT_ECO_SOURCE)/6_final.odb is missing"; exit 1; }
 	@test "$(PORT_VARIANT)" != "$(PORT_ECO_FROM)" || { echo "port-eco: give the ECO a variant of its own"; exit 1; }

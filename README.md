@@ -108,7 +108,7 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make top-synth`, `top-floorplan`, ... `top-final` | `ohp_top` over the partition's views |
 | `make check-floorplan` | the placed partition against its floorplan and scan targets |
 | `make top-eco TOP_VARIANT=NEW TOP_ECO_FROM=ROUTED` | the top's timing ECO on a routed variant, written as a variant of its own: spare hold cells and buffers that drive nothing out, earlier rounds' later host output leaves out, buffers ahead of each segment's partition clock driver for the fec inputs, high-fanout nets on `host_out_ready`'s setup paths split by position, far clock leaves copied, slew, setup and hold repair, the C2 trunk's guides, every net routed again; `make signoff` runs it twice after `top-final` (runs/25 to runs/27) |
-| `make port-eco PORT_VARIANT=NEW PORT_ECO_FROM=ROUTED` | a timing ECO on a routed partition variant, written as a variant of its own; its round r17k passed sign-off's routing and LVS (runs/20, ECO routing); r23 passes without it, and `make signoff` does not use it |
+| `make port-eco PORT_VARIANT=NEW PORT_ECO_FROM=ROUTED` | a timing ECO on a routed partition variant, written as a variant of its own: slew repair, setup repair by sizing where `PORT_ECO_SETUP_MARGIN` is given, hold repair, and the changed nets routed again; `make port-release` runs it on `base` as `make signoff` does |
 | `signoff run signoff/ohp_port.toml -D variant=V`, `signoff run signoff/ohp_top.toml -D variant=T -D port_variant=V -D port_views=DIR -D port_signoff=NAME` | sign-off of a flow variant; the defaults name `base`, `build/port/views` and the partition's run in `build/signoff/ohp_port-func` and `-shift` |
 | `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation at the typical delay select and both extremes, load, capture and unload simulation (both from a phase plan of the variant's own chains, `make checks-plan`), flat timing, flat clock skew in its parts, the partition's own skew, the shift phase spacing, cell mix, BIST on all memories in a gate-level run, and the top's timing audit (`make timing-audit`), which stands in for sign-off's `clocks`, `sdc`, `constrained` and `exceptions` at the top where their audit does not end |
 | `make own-checks-bad` | each of those scripts on a bad input, where it must fail |
@@ -116,7 +116,7 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make scan-handoff` | writes the chain order of both levels and the shift phase plan into `doc/handoff/` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) in `build/handoff/`, listed in `doc/handoff/views.rst` |
 | `make model` | regenerates the reference model's cases in `tests/cases/` and shows them unchanged |
-| `make signoff` | every level from a clean checkout to GDS, the top through two rounds of its ECO on 8 threads (variant `base-eco2`, the second keeping every hold cell), then `signoff run --record` in both modes and the project's scripts. The partition's two runs go side by side beside the top's layout, the top's runs start once the partition's have ended, the top's shift run once its func run has passed the routing check, and the scripts once both func runs have written their parasitics. The parts' logs are in `build/signoff-logs` |
+| `make signoff` | every level from a clean checkout to GDS, the partition through one round of its ECO (variant `base-eco`, setup repaired by sizing), the top over that round's views and through two rounds of its ECO on 8 threads (variant `base-eco2`, the second keeping every hold cell and repairing slew at a 20% margin), then `signoff run --record` in both modes and the project's scripts. The partition's two runs go side by side beside the top's layout, the top's runs start once the partition's have ended, the top's shift run once its func run has passed the routing check, and the scripts once both func runs have written their parasitics. The parts' logs are in `build/signoff-logs` |
 
 `build/` holds every result and is not committed.
 
