@@ -172,7 +172,7 @@ The tester must give ``scan_clk`` a duty cycle of 50% within 5%, which is a high
 
 The clock multiplexers that switch each partition and spine segment between ``clk_sys`` and its shift phase have no glitch protection. ``test_mode`` must therefore change only while both clocks are stopped low, as the scan procedures below do.
 
-The insertion delay of ``clk_sys`` is given below. The arrivals in the top are late arrivals with the 5% derate of the SDC, from ``make clock-skew`` on the sign-off netlists and parasitics of t25m over r23 (build/checks_t25m). The partition's figures from its own pin are all of r23. Its late arrivals come from ``make partition-skew``, which runs at SS only, its mean arrival from its sign-off (build/signoff/port_r23-func2), and its earliest and latest clock pin on a rising ``clk`` from its Liberty views (build/port/views_r23). The earliest clock pin in the Liberty views is that of the PSI SRAM (``u_oh_check.u_psi_ram``), not a register. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's SDC, the segment's ``clock_ports_S<k>`` buffer in the top, and an ideal edge in the Liberty view.
+The insertion delay of ``clk_sys`` is given below, over every clock sink, SRAM clock pins included. The partition's figures are of ``base-eco``, the partition that ``make signoff`` signs off. Its late arrivals come from ``make partition-skew`` on its sign-off netlist and SPEF (build/checks/partition-skew), which runs at SS only, and its earliest and latest clock pin on a rising ``clk`` from its Liberty views (build/port/views). The top's rows are of t25m over r23 (``make clock-skew``, build/checks_t25m), whose skew checks still left the SRAM clock pins out, and they have not been measured on a top over ``base-eco``. The figures differ with what drives the ``clk`` pin: a ``BUFx2_ASAP7_75t_R`` in the partition's SDC, the segment's ``clock_ports_S<k>`` buffer in the top, and an ideal edge in the Liberty view.
 
 .. list-table::
    :header-rows: 1
@@ -181,34 +181,30 @@ The insertion delay of ``clk_sys`` is given below. The arrivals in the top are l
      - SS
      - TT
      - FF
-   * - top pin ``clk_sys``, partitions' ``clk`` pins
+   * - top pin ``clk_sys``, partitions' ``clk`` pins (t25m)
      - 565.8 to 582.5 ps
      - not measured in this pass
      - 292.5 to 311.5 ps
-   * - top pin ``clk_sys``, every register of both levels
+   * - top pin ``clk_sys``, every register of both levels (t25m)
      - 869.8 to 991.5 ps
      - not measured in this pass
      - 454.7 to 548.5 ps
-   * - partition pin ``clk``, its registers, in the top
+   * - partition pin ``clk``, its registers, in the top (t25m)
      - 304.0 to 409.2 ps
      - not measured in this pass
      - 162.2 to 237.4 ps
-   * - partition pin ``clk``, its registers, late (``make partition-skew``)
-     - 396.1 to 499.9 ps, mean 442.4 ps
-     - not measured in this pass
-     - not measured in this pass
-   * - partition pin ``clk``, its registers, mean (partition sign-off)
-     - 413.6 ps
-     - 283.4 ps
-     - 210.5 ps
-   * - partition pin ``clk``, its clock pins (partition's Liberty view)
-     - 205.6 to 379.9 ps
-     - 151.2 to 284.6 ps
-     - 119.0 to 227.6 ps
+   * - partition pin ``clk``, its registers and SRAMs, late (``make partition-skew``, ``base-eco``)
+     - 446.1 to 651.9 ps, mean 509.5 ps
+     - not measured
+     - not measured
+   * - partition pin ``clk``, its clock pins (Liberty view of ``base-eco``)
+     - 309.3 to 521.7 ps
+     - 223.7 to 396.7 ps
+     - 174.0 to 322.3 ps
 
 At SS the latest partition pins are those of S1 (``u_port2``, 582.5 ps) and the earliest those of S3 (``u_port7``, 565.8 ps). In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 874.6 to 979.2 ps at SS and of phase 3 at 4,567.6 to 4,684.3 ps, in the same run.
 
-The spread of the arrivals at every register of one clock is the flat skew, which the specification limits to 100 ps. In t25m it is 121.7 ps at SS and 93.8 ps at FF for ``clk_sys``, against 122.2 and 93.0 ps in t25j, so only the SS figure misses. Of the 121.7 ps a single partition spreads by 104.6 ps from its own pin, the partitions' pins lie 16.8 ps apart, and the top's own clock pins lie from 35.5 ps before to 54.8 ps after the partitions' mean arrival. In ``shift`` the phases spread by 104.6 to 152.1 ps at SS, the most at phase 1, and by 76.6 to 123.0 ps at FF, where only phase 1 is over.
+The spread of the arrivals at every clock sink of one clock is the flat skew, which the specification limits to 100 ps. A partition alone already spreads by 205.9 ps at SS from its own pin (``base-eco``), so no top over it meets the limit. The latest sinks are the resize tracker's gated rows, where the wire from each row's root buffer to its split leaf buffers adds up to 141 ps after routing. In t25m, measured without the SRAM clock pins, the flat skew was 121.7 ps at SS and 93.8 ps at FF.
 
 Slice inputs and payload outputs
 --------------------------------

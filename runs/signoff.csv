@@ -24,38 +24,38 @@ ohp_port-func,bench_payload_words_per_cycle,25.387
 ohp_port-func,bench_power_from_ns,6988
 ohp_port-func,bench_power_to_ns,11616
 ohp_port-func,bench_shift_cycles,2000
-ohp_port-func,cell_area_um2,6589.4
+ohp_port-func,cell_area_um2,6757.9
 ohp_port-func,core_area_um2,16656.8
 ohp_port-func,die_area_um2,16953.6
 ohp_port-func,excepted_endpoints,80
 ohp_port-func,exceptions,8
-ohp_port-func,hold_slack_ns,0.001947
+ohp_port-func,hold_slack_ns,0.005959
 ohp_port-func,max_delays_ns,5
 ohp_port-func,period_ns,0.968
-ohp_port-func,power_mw,36.275
-ohp_port-func,setup_slack_ns,0.020935
-ohp_port-func,synth_cells,34789
+ohp_port-func,power_mw,37.4513
+ohp_port-func,setup_slack_ns,0.006173
+ohp_port-func,synth_cells,34965
 ohp_port-func,timed_endpoints,36574
-ohp_port-func,wire_length_um,354352
+ohp_port-func,wire_length_um,394760
 ohp_port-shift,bench_cycles,18720
 ohp_port-shift,bench_latency_over_skew_cycles,8
 ohp_port-shift,bench_payload_words_per_cycle,25.387
 ohp_port-shift,bench_power_from_ns,92
 ohp_port-shift,bench_power_to_ns,10040
 ohp_port-shift,bench_shift_cycles,2000
-ohp_port-shift,cell_area_um2,6589.4
+ohp_port-shift,cell_area_um2,6757.9
 ohp_port-shift,core_area_um2,16656.8
 ohp_port-shift,die_area_um2,16953.6
 ohp_port-shift,excepted_endpoints,80
 ohp_port-shift,exceptions,8
-ohp_port-shift,hold_slack_ns,0.001947
+ohp_port-shift,hold_slack_ns,0.005959
 ohp_port-shift,max_delays_ns,5
 ohp_port-shift,period_ns,0.968
-ohp_port-shift,power_mw,23.4284
-ohp_port-shift,setup_slack_ns,0.020935
-ohp_port-shift,synth_cells,34789
+ohp_port-shift,power_mw,24.1458
+ohp_port-shift,setup_slack_ns,0.006173
+ohp_port-shift,synth_cells,34965
 ohp_port-shift,timed_endpoints,36574
-ohp_port-shift,wire_length_um,354352
+ohp_port-shift,wire_length_um,394760
 ohp_top-func,bench_cycles,17529
 ohp_top-func,bench_latency_over_skew_cycles,8
 ohp_top-func,bench_payload_words_per_cycle,25.387
