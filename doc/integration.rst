@@ -3,7 +3,7 @@ Bronzite-OHP integration notes
 
 ``ohp_top`` is the receive overhead processor for the eight OTUC4 line ports of the switch. It is placed on the chip as one hard block of 195.696 x 822.69 um. Inside it the eight ``ohp_port`` partitions stand in a single column, ``u_port0`` at the south, with the top's logic in the spine segments and the central channel between them. Each port takes four OTUC slices from the FEC block on the west edge and gives slot-tagged payload to the ODU demapper on the east edge. Function, ports and registers are given in the Bronzite-OHP specification and the Bronzite-OHP interface specification.
 
-Measured figures in these notes name their run. They come from the final runs of this pass, the partition r23 and the top t25m. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25m is t25 after five rounds of the top's timing ECO (``make top-eco``), each from the one before and all over r23's views. t25e was made from t25 and t25f from t25e by the ECO of commit 92b7fd1, t25h from t25f by that of commit 48f9cf4, t25j from t25h by that of commit 788e793, and t25m from t25j by that of commit f73fbd3, with:
+Measured figures in these notes name their run. Most come from the partition r23 and the top t25m, which were laid out from the RTL before a PSI read at the end of a soft reset was mended and with the earlier bump plan. The bump plan and the partition's clock figures below are of the current layout, the partition ``base-eco``, whose top had not been signed off when these notes were written; figures of r23 and t25m stand until it has. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25m is t25 after five rounds of the top's timing ECO (``make top-eco``), each from the one before and all over r23's views. t25e was made from t25 and t25f from t25e by the ECO of commit 92b7fd1, t25h from t25f by that of commit 48f9cf4, t25j from t25h by that of commit 788e793, and t25m from t25j by that of commit f73fbd3, with:
 
 .. code-block:: text
 

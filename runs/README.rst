@@ -697,3 +697,33 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 
      - 29
+   * - ``ohp_port`` base, PSI mend, SRAM clock pins balanced in the tree
+     - 2a8bd84
+     - GDS; sign-off timing, stopped after it
+     - -51.0 ps
+     - -0.19 ns
+     - -28.6 ps at FF (44 endpoints)
+     - 0
+     - 0
+     - 
+     - 30
+   * - ``ohp_port`` base-eco, one ECO round on base (setup by sizing)
+     - e3fa1dd
+     - GDS; whole sign-off in both modes, port skew 68.9 ps misses
+     - +6.2 ps
+     - 0
+     - +6.0 ps at FF
+     - 
+     - 0
+     - 6,757.9 um2 of cells
+     - 30
+   * - ``ohp_top`` base over base-eco, bumps on one 50 um array
+     - e3fa1dd
+     - detailed routing, not ended at the landing
+     - -67.3 ps (flow, tree stage)
+     - -0.45 ns
+     - +23.7 ps at fast (flow)
+     - 324
+     - 
+     - 
+     - 30

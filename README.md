@@ -4,98 +4,75 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ![ohp_port as routed, cells coloured by unit](doc/images/ohp_port.png)
 
-`ohp_port` after detailed routing (run r23, flow of commit 16e067c, runs/23): aligners in blue on the west, deskew register files in two rows with their pin channels, resize tracker in red north of the keep-out, tagger in brown at the east edge, PSI and GCC memories on the south edge. Drawn by `make port-picture PORT_PICTURE_ODB=build/port/results/asap7/ohp_port/r23/6_final.odb`.
+`ohp_port` after detailed routing and its ECO round (variant `base-eco`, flow of commit e3fa1dd, runs/30): aligners in blue on the west, deskew register files in two rows with their pin channels, resize tracker in red north of the keep-out, tagger in brown at the east edge, PSI and GCC memories on the south edge. Drawn by `make port-picture PORT_PICTURE_ODB=build/port/results/asap7/ohp_port/base-eco/6_final.odb`.
 
 ## Status
 
-The design is **not signed off**. `ohp_port` (r23) reaches SIGNOFF PASS in `func` and in `shift`. `ohp_top` (t25m, five rounds of the top's timing ECO on t25, signed off over r23's views in groups) meets setup and hold in both modes at SS, TT and FF (setup +12.2 ps at SS, hold +6.8 ps at FF), and every group run on it passes: timing, slew, routing, DRC (no marker in 332 windows), LVS, IR drop and power in both modes, placement, grid, macros and the function group. It is not signed off because sign-off's audit of its clocks and constraints (`clocks`, `sdc`, `constrained`, `exceptions`) has not ended within a session on this top (still running 5.6 hours into a whole run on t25j, and stopped by its one-hour time-out at patience 1 on t25m with 6,424 and 5,411 of 9,171 ports done, runs/29), so no whole run of the top has ended. Of the project's own checks the partition skew and the flat clock skew miss; flat timing, the timing audit, phase spacing and the test deliverables pass on t25m. Every miss stands in `signoff/pending`, and each names its run. The integration notes, the hand-off views page and `make handoff` are on r23 and t25m. No release has been declared: the top that `make signoff` builds for itself (`base-eco2`) has not yet passed a whole run (below).
-
-This pass closed the top's timing (runs/28). The round t25l (commit aaa6c21 on t25j) split the host output stage's enable net by position, which took that stage from -2.0 to +29.5 ps, but its hold-cell recovery left hold short at 11 endpoints and the repair restored `host_in_data[62]` with a 129 ps delay cell, setup -4.8 ps there. Since the top's hold cells are already 4.9% of its cell area against the 8% limit, the round t25m (commit f73fbd3, `TOP_ECO_RECOVER_MARGIN=off`) ran t25l's steps on t25j with every hold cell kept. The RTL is unchanged since t25, so bench, coverage and mutants stand from build/signoff/t25-function; the whole run on t25j passed them again. t25m is t25 after rounds of five ECO commits, and `make signoff` builds its own top, `base-eco2`, instead. The release clone (runs/29) has now built it: its first ECO round on `base` and its second, which keeps every hold cell (`TOP_ECO_RECOVER_MARGIN=off`, commit a7cf619), route clean, and the release run's sign-off of `base-eco2` met setup at SS by +19.6 ps and hold at FF by +6.7 ps in both modes, with routing, LVS, gatesim, bench, coverage and equivalence passing. It missed the slew limit at one pin (`u_gcc_collect/g_seg[1].u_stage/_557_/A2`, 0.3212 ns against 0.32 ns). The run then stopped on a full disk, and its power and IR had failed on the partition's report, which the partition's run, going beside it, had not yet written. `make signoff` now waits for the partition's runs before the top's (commit 4f270b2), and the simulations of the project's scripts take the top's chain lengths from the variant's own chains, since `base` stitches by location to other lengths than t25 (six of the top's chains failed against the committed plan at every select, on `base`, `base-eco` and `base-eco2` alike). The top's patience is 3, so that a whole run ends within a session with its audit failed by a three-hour time-out (commit a2f662c).
+The design is **not signed off**. The RTL now answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again from a clean build for these changes (runs/30). The partition `base-eco` passes every sign-off check but one in both modes: its port-register skew misses. The top over it was laid out by its flow (`base`), and it has not been through its ECO rounds or sign-off, so neither level is signed off and no release is declared. Every miss stands in `signoff/pending` with its figure and run.
 
 ### `ohp_port`
 
-`signoff run --record` on r23 (flow of commit 16e067c; configuration as landed with this record, in which the partition's IR and slew rows left `signoff/pending`): **SIGNOFF PASS** in func (build/signoff/port_r23-func, 28 checks passed) and in shift (build/signoff/port_r23-shift, 28 passed). `runs/signoff.csv` holds these figures.
+`make signoff-port` at commit e3fa1dd (`signoff run --record` on `base-eco` in both modes, build/signoff/ohp_port-func and ohp_port-shift): **SIGNOFF FAIL** in both modes, 27 checks passed, `clocks` failed on the port skew. With that row in `signoff/pending` the verdict would be OPEN, not PASS. `runs/signoff.csv` holds the run's figures.
 
-| Partition item | Limit | r23 | r21 (last pass) |
+| Partition item | Limit | `base-eco` | r23 (RTL before the PSI mend, SRAM clock pins not balanced) |
 |---|---|---|---|
-| setup at SS | met | +20.9 ps | +27.0 ps |
-| hold at FF | met | +1.9 ps | +5.9 ps |
-| data slew, clock slew, port skew | sign-off limits | met | 1 pin at 0.336 ns |
-| IR drop, func / shift | 0.4% | 0.367% / 0.116% | 0.580% VDD, 0.630% VSS / pass |
-| power, func / shift | | 36.3 mW / 23.4 mW | 36.4 mW / 23.5 mW |
-| clock skew inside the partition, alone (`make partition-skew`) | 60 ps at SS | 103.8 ps | 97.7 ps |
-| utilization after global placement (`make check-floorplan`) | 53% | 53.5% (floorplan unchanged since r21); routed 57.8% by sign-off's figure, 59.51% by `scripts/cell_mix.tcl` (keep-out left out), reported | 53.5% |
-| every other sign-off check | pass | pass | pass |
+| setup at SS | met | +6.2 ps | +20.9 ps |
+| hold at FF | met | +6.0 ps | +1.9 ps |
+| port-register skew (`clocks`) | 48.4 ps | 68.9 ps at SS, 55 of 1,350 port registers over (miss) | met |
+| data slew, clock slew | sign-off limits | met | met |
+| IR drop, func / shift | 0.4% | 0.338% / 0.116% | 0.367% / 0.116% |
+| power, func / shift | | 37.5 mW / 24.1 mW | 36.3 mW / 23.4 mW |
+| mutants, lines, branches | 85%, 90%, 90% | 100%, 99.8%, 99.7% | 29 of 30, 99.8%, 99.7% |
+| clock skew inside the partition, every sink (`make partition-skew`) | 60 ps at SS | 205.9 ps (miss) | 103.8 ps, SRAMs left out |
+| utilization, routed (sign-off's figure) | reported | 58.8% | 57.8% |
+| DRC, LVS, routing, antennas, equivalence, crossings, gatesim, bench, every other check | pass | pass | pass |
 
-r22 kept every clock buffer 2.5 um off the memories' pin edges, cut the rows at the register files' channel ends and held the output port buffers at `HB3xp67`, which cured the slew pin. Its port buffers lost their supply pins (`global_connect` skips held cells), and one aligner flop hung beside the leaf buffers was lifted by no balancing node (port skew 74.2 ps against 48.4). r23 fixes both (runs/23). The partition's own skew is limited by the move from placement to routed parasitics, which adds 4 ps at the aligners and 36 ps at the resize tracker (runs/23, partition skew).
+`base` is the flow's layout. Its tree balanced every clock pin, memories included, into 46.1 ps on placement parasitics, but hold repair then put delay cells on the memories' inputs, and `base` missed setup by 51.0 ps on a BIST write path through one of them, hold at FF by 28.6 ps at 44 scan inputs, and slew at 9 pins. One ECO round (`make port-eco`, setup by sizing at a 10 ps margin) repaired them all and routed with no violation. After routing, some stages of the tree read far more than their placement estimate: the resize tracker's gated rows and one tagger leaf reach 651.9 and 546.3 ps against a mean of 509.5 ps, which is both skew misses. That cause has not been mended. The partition's wire length is 394,760 um against r23's 354,352 um.
 
 ### `ohp_top`
 
-![ohp_top as routed: partitions as their M6 supply pins in grey, spine fences in blue, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
+`ohp_top` `base` was built by `make top-final` at commit e3fa1dd over the views of `base-eco` (build/port/views), from 08:29. Its figures are the flow's own, since no sign-off run of it had ended at this landing:
 
-`ohp_top` as routed (run t25m: t25 of flow commit 11c754e over r21's views, then the ECO rounds t25e and t25f by `make top-eco` of commit 92b7fd1, t25h by that of commit 48f9cf4, t25j by that of commit 788e793 and t25m by that of commit f73fbd3 with `TOP_ECO_RECOVER_MARGIN=off`, over r23's views, with r23's GDS merged), drawn by `make top-picture TOP_VARIANT=t25m TOP_PORT_VIEWS=build/port/views_r23`. The congestion map `doc/images/ohp_top_congestion.png` is t24's.
+| Top item | Limit | `base` over `base-eco` (flow) | t25m over r23 (sign-off, RTL before the PSI mend) |
+|---|---|---|---|
+| setup at slow after the tree stage, flow's estimate | met | -67.3 ps (total -452.2 ps) | +12.2 ps at SS after five ECO rounds |
+| hold at fast after the tree stage, flow's estimate | met | +23.7 ps | +6.8 ps at FF |
+| global routing overflow | none | 324 (162 on M3 and 162 on M5) | 162 in t25's flow |
+| detailed routing | no violation | running at the landing: 18,007 violations after its first pass (09:42 to 10:16) | none |
+| bumps | one 50 um array | 34 VDD and 34 VSS bumps | 64 and 51 on two offset grids |
 
-`signoff run` on t25m in groups (`--only`; `-D variant=t25m -D port_variant=r23 -D port_views=build/port/views_r23 -D port_signoff=port_r23`, configuration of commit 249fe47, pending rows of f73fbd3): build/signoff/t25m-timing, t25m-function, t25m-layout (its routing check was killed for memory and run again as t25m-routing), t25m-decks and, in `shift`, t25m-shiftpower. Bench, coverage and mutants are t25's (build/signoff/t25-function), since the RTL has not changed. A whole run on t25j with `--record` (build/signoff/t25j-whole, started 08:57, `-j 4`) passed every check but the four of the audit and `slack` (t25j's -2.0 ps) by 12:12, and its audit was still running 5.6 hours after it began, when the session ended.
+`make signoff` takes this top through two ECO rounds (`base-eco`, `base-eco2`) before its sign-off, as t25e to t25m were taken (runs/25 to runs/28). Those rounds, the top's sign-off in both modes, its static IR on the new bump array, and the flat skew over every sink were not run in this session. The top's IR figures of t25m (1.946% of VDD in `func` against the 2.0% share) were reached on the old bump plan, with 64 VDD bumps where the array now has 34, and do not hold for it. The audit rows of `signoff/pending` ('tool:') were not tried again on this top.
 
-| Checks | t25m | t25j (last pass) |
-|---|---|---|
-| size, design, structure, equiv, crossings, rtl, gatesim, placement, grid, macros, power | pass | pass |
-| bench, coverage, mutants | pass on t25's RTL (mutants 28 of 30, 19 of 20 in control); passed again in the whole run on t25j | same |
-| power, func / shift | 306.3 mW / 198.3 mW | 306.3 mW / 198.3 mW |
-| ir, func / shift | VDD 1.946%, VSS 1.632% / VDD 1.256%, VSS 1.054%, pass | same |
-| routing | pass, no violation (t25m-routing) | pass |
-| lvs, drc | pass; drc no marker in 332 windows (t25m-decks) | pass; drc no marker in 332 windows (t25j-decks, and again in t25j-whole) |
-| setup at SS | met, +12.2 ps (`fec_p7_valid[0]`); the host output stage and `host_in_data` met | -2.0 ps at 4 `u_host_tx/host_out_data` registers |
-| hold | met in `func` and `shift` at SS, TT and FF (+6.8 ps at FF in both modes) | met, +2.0 ps at FF |
-| electrical | pass: slew, capacitance and fanout met at SS, TT and FF | pass |
-| clocks, sdc, constrained, exceptions | not ended: the audit behind them was still running 5.6 hours into the whole run on t25j, and on t25m, beside one ECO round, it had done 6,424 (func) and 5,411 (shift) of the 9,171 ports of its first pass when its one-hour time-out at patience 1 stopped it (`signoff/pending`, runs/29) | not ended |
-| goals, record | not judged: a run in groups measures only its groups' figures | same |
+![ohp_top t25m as routed: partitions as their M6 supply pins in grey, spine fences in blue, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
+
+`ohp_top` t25m as routed, the layout of the RTL before the PSI mend and of the old bump plan (runs/28), drawn by `make top-picture TOP_VARIANT=t25m TOP_PORT_VIEWS=build/port/views_r23`. The new top's floorplan is the same.
 
 ### The project's own checks
 
-On the sign-off netlists and parasitics of t25m and r23 (build/checks_t25m, the project's scripts as of commit 42399a0, with the views of commit 48f9cf4):
-
-* Flat timing reads every loaded driver with parasitics. It meets setup and hold in both modes at SS and FF: `func` setup +2.3 ps and hold +10.7 ps at SS, hold +1.9 ps at FF; `shift` hold +13.7 ps at SS and +1.9 ps at FF. Its pending row is removed.
-* Flat clock skew: `clk_sys` 121.7 ps at SS (104.6 inside a partition, 16.8 between the partitions' `clk` pins, 54.8 for the top's leaves against the partitions' mean) and 93.8 ps at FF. The shift phases read 104.6, 152.1, 105.3 and 116.7 ps at SS (phases 0 to 3). Phase 1 reads 123.0 ps at FF. The partition alone reads 103.8 ps at SS (`make partition-skew` on r23, build/checks_t25, budget 60), so no top can meet the 100 ps until the partition does.
-* The top's timing audit (`make timing-audit`) passes in both modes at SS, TT and FF (each session's log and status read; the target's summary had skipped the FF sessions, which is mended): no unconstrained endpoint, the clock slew at TT 49.4 ps at most, every port register within its window of the clock's mean, and every exception commented.
-* Hold buffers are 7.24% of the partition's cell area and 4.89% of the top's. SLVT cells are 5.34% and 12.86%. The partition's routed utilization is 59.51% (`scripts/cell_mix.tcl`).
-* Shift phase spacing (`make phase-spacing`) passes at SS, TT and FF with the selects SS 0, TT 10 and FF 20: steps of 1.131 to 1.218 ns at SS, 1.199 to 1.285 ns at TT and 1.187 to 1.262 ns at FF, phase 3 at 3.522, 3.715 and 3.663 ns after phase 0.
-* Scan shift simulation on the final netlists passes: every partition chain alone, and every chain from the top's pins at the delay selects 10, 0 and 31 (160 partition chains and 19 of the top's, 422 flops on the longest path).
-* Load, capture in `func` and unload (`make scan-capture-sim`) passes on the final netlists: the partition alone, 4 patterns (33,160 flop captures), and the top from its pins through all eight partitions, 2 patterns (147,264), with no mismatch.
-* BIST on all 80 memories passes on the final netlists of t25m and r23.
-* The four-state reset check passes (RTL unchanged since build/checks_t25).
+`make partition-skew` on `base-eco`'s sign-off netlist and SPEF (build/checks/partition-skew) misses, as above. The other scripts need the top's sign-off netlists and SPEF, and were not run on the new layout. On t25m over r23, the layout of the RTL before the PSI mend, they passed except for the two skew checks (runs/28, runs/29), which left the SRAM clock pins out then.
 
 ### Targets
 
-A row that names t25m measures the layout of the ECO of commit f73fbd3 on t25j (hold recovery off); the project's scripts are as of commit 42399a0; r23 is the partition's flow of commit 16e067c.
+Rows name their run. The new layout is commit e3fa1dd's flow: `base-eco` for the partition, `base` (flow only) for the top.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Payload throughput, all eight ports | at least 25.3 words a cycle | 25.387 | 50db3c4, r23 and t25 sign-off bench (`test=workload,seed=1`) |
+| Payload throughput, all eight ports | at least 25.3 words a cycle | 25.387 | 5c34a9c, build/signoff/rtl-top-bench and ohp_port-func (`test=workload,seed=1`) |
 | Latency less the skew absorbed | at most 11 cycles | 8 | same runs |
-| Bench at both levels | BENCH PASS | pass | build/signoff/port_r23-func, t25-function |
-| Line and branch coverage | 90% each | partition: lines 99.8%, branches 99.7%; top: lines 99.6%, branches 99.4% | same runs |
-| Mutants caught, top | 85%, 70% in control logic | 28 of 30, 19 of 20 in control | t25-function |
-| Mutants caught, partition | 85%, 70% in control logic | 29 of 30, 20 of 20 in control | port_r23-func |
-| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition r23 0.367% (func), 0.116% (shift); top t25m 1.946% of VDD, 1.632% of VSS (func), 1.256% of VDD, 1.054% of VSS (shift) | port_r23-func and -shift; t25m-layout, t25m-shiftpower |
-| `ohp_port` utilization (floorplan's figure) | 53% | 53.5% after global placement; 57.8% routed (sign-off's figure), reported | r23 sign-off (`utilisation_pct`), floorplan as r21 (`make check-floorplan`) |
-| Scan chains | at most 443 in a partition, 450 pin to pin | 414 to 415 in a partition, 380 to 422 pin to pin (`doc/handoff/shift_phase_plan.rst`) | r23 and t25m, `make scan-handoff` (chains as stitched in t25) |
-| Hold buffers | under 8% of cell area | 7.24% in the partition (r23); 4.89% at the top (t25m) | `scripts/cell_mix.tcl` (build/checks_t25m) |
-| SLVT cells | at most 25% | 5.34% (r23); 12.86% (t25m) | same |
-| `ohp_port` global and detailed routing | no overflow, no violation | none, none | r23 |
-| `ohp_top` global routing | no overflow | 162 in t25's flow, all on the C2 trunk's north branch, whose guides the ECO draws again on M7 | t25, t25f |
-| `ohp_top` detailed routing | no violation | none; none at sign-off | t25m (make top-eco), t25m-routing |
-| `ohp_top` setup and hold, `func` and `shift`, SS, TT and FF | met | setup +12.2 ps at SS (`func`), hold +6.8 ps at FF | t25m, sign-off timing group (t25m-timing) |
-| Flat skew, `clk_sys` and each shift phase | 100 ps | `clk_sys` 121.7 ps at SS, 93.8 ps at FF; phases 104.6 to 152.1 ps at SS | t25m on r23, `make clock-skew` |
-| Skew inside the partition, alone | 60 ps at SS | 103.8 ps | r23, `make partition-skew` |
-| Shift phase steps | 1.10 to 1.40 ns, phase 3 within 3.90 ns of phase 0 | 1.131 to 1.285 ns, 3.522 to 3.715 ns | t25m on r23, `make phase-spacing` |
-| Flat timing, both modes at SS and FF | met | met in both modes (`func` setup +2.3 ps at SS, hold +1.9 ps at FF) | t25m on r23, `make flat-timing` |
-| Scan shift, every chain, four phases | passes | pass at selects 10, 0 and 31 | t25m on r23, `make scan-shift-sim` |
-| Load, capture and unload | passes | pass, 33,160 captures in the partition and 147,264 at the top, no mismatch | t25m on r23, `make scan-capture-sim` |
-| BIST on all 80 memories, final netlists | passes | pass, all 80 | t25m on r23, `make bist-gate-sim` |
-| Control outputs known after reset (Icarus) | none unknown | none unknown | `make xprop-check` (build/checks_t25, RTL unchanged since) |
+| Bench at both levels | BENCH PASS | pass, with `psi_soft_reset` and `psi_bist_end` at the top | build/signoff/rtl-top-bench (15 of 15), ohp_port-func (12 of 12) |
+| Line and branch coverage | 90% each | partition: lines 99.8%, branches 99.7%; top: lines 99.6%, branches 99.4% | ohp_port-func; rtl-top-bench |
+| Mutants caught, partition | 85%, 70% in control logic | 100%, 100% in control | ohp_port-func |
+| Mutants caught, top | 85%, 70% in control logic | 93.3%, 95.0% in control | `.ci/run` on a clean clone of d1e3b7d (build/signoff/ci_mutants of that clone) |
+| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition 0.338% (func), 0.116% (shift); top not measured on the new bump array | ohp_port-func and -shift |
+| `ohp_port` setup and hold, both modes, SS, TT and FF | met | setup +6.2 ps at SS, hold +6.0 ps at FF | ohp_port-func |
+| `ohp_port` global and detailed routing | no overflow, no violation | none, none | `base` flow, `base-eco` ECO and sign-off |
+| `ohp_top` global routing | no overflow | 324, 162 on each of M3 and M5 | `base`, `make top-final` at e3fa1dd |
+| `ohp_top` setup and hold, `func` and `shift` | met | not signed off; the flow's estimate after the tree stage is setup -67.3 ps at slow, hold +23.7 ps at fast | `base`, 4_1_cts.log |
+| Flat skew, `clk_sys` and each shift phase, every sink | 100 ps | not measured on the new layout; a partition alone spreads by 205.9 ps, so it misses | `base-eco`, `make partition-skew` |
+| Skew inside the partition, every sink | 60 ps at SS | 205.9 ps | `base-eco`, `make partition-skew` |
+| Hold buffers, SLVT cells, scan chains, phase spacing, flat timing, scan shift and capture, BIST on the netlists, four-state reset | as in the requirements | not run on the new layout | |
 
-The figures of `runs/signoff.csv` were written by `signoff run --record` on r23; the top has none there yet, since it was signed off in groups and no whole run of the top has ended. `make signoff` now records every run it makes. The run records are in `runs/`.
+The run records are in `runs/`. The figures of r23 and t25m, the layout of the RTL before the PSI mend, stand in runs/23 to runs/29.
 
 ## Building
 
