@@ -60,7 +60,8 @@ in front of a memory starts at its clock pin (commits fd06889, 2a8bd84). ``base`
 The memories' clock pins now arrive with the registers, later than before, so hold repair put
 delay cells on the memories' inputs. One of them (179 ps) sits on the BIST write path into a
 register file, where it is shared with the functional write data. ``base``'s sign-off timing
-(build/signoff/ohp_port-func of the first run, stopped after its timing checks):
+(the first run into build/signoff/ohp_port-func, stopped after its timing checks, whose folder
+the run on ``base-eco`` then emptied and wrote again):
 
 .. code-block:: text
 
@@ -141,7 +142,7 @@ these nets are so much longer than in r23 was not read.
 Top over base-eco
 -----------------
 
-``make top-final`` at commit e3fa1dd over the views of ``base-eco`` began at 08:29 (the
+``make top-final`` at commit e3fa1dd over the views of ``base-eco`` ran from 08:29 to 10:37 (the
 partition's LEF abstract is byte for byte that of ``base``, so the top's synthesis, made
 earlier on ``base``'s views, stood). The flow's own figures:
 
@@ -150,12 +151,13 @@ earlier on ``base``'s views, stood). The flow's own figures:
    FLW-1027 bulk hold pass 0: 13451 delay cells at 7511 pins, 163 limited by setup
    FLW-1025 setup at slow: worst -67.3 ps, total -452.2 ps; hold at fast: worst 23.7 ps, total 0.0 ps, 0 endpoints
    Total          4274035        795143           18.60%             0 /  2 / 324
-   DRT-0199   Number of violations = 18007.     (first pass of detailed routing, 09:42 to 10:16)
+   DRT-0199   Number of violations = 18007.     (first pass of detailed routing)
+   DRT-0199   Number of violations = 4.         (11th and last pass, 10:33; 4 shorts)
 
 The global routing overflow lies on M3 and M5, 162 each, as t25's did on the C2 trunk, whose
 guides the ECO draws again. ``make top-bumps`` on this floorplan wrote the bump file of the new
-array. Detailed routing was still in its second pass when this record was written, and the
-run ends with the session.
+array. Detailed routing stopped at its pass limit with 4 shorts, which the ECO rounds route
+again; the flow then wrote the GDS. The rounds were not run.
 
 
 Not run, and left
@@ -163,8 +165,8 @@ Not run, and left
 
 * The top's two ECO rounds, its sign-off in both modes, its static IR on the new bump array
   and the project's scripts that read the top's netlists (flat timing and skew, phase
-  spacing, scan shift and capture, BIST, cell mix) were not run: the top had not been
-  through detailed routing in time. The IR of t25m was reached with 64 VDD bumps where the
+  spacing, scan shift and capture, BIST, cell mix) were not run: the top's flow ended at
+  10:37, too late for them before the landing. The IR of t25m was reached with 64 VDD bumps where the
   array has 34, so a miss of the top's 2.0% share is likely and not yet measured.
 * The audit rows ('tool:') were not tried again on a top.
 * The mutants at the top ran only in the rehearsal of ``.ci/run`` on a clean clone of d1e3b7d:

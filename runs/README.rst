@@ -719,11 +719,11 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 30
    * - ``ohp_top`` base over base-eco, bumps on one 50 um array
      - e3fa1dd
-     - detailed routing, not ended at the landing
+     - GDS, flow only, no ECO round or sign-off
      - -67.3 ps (flow, tree stage)
      - -0.45 ns
      - +23.7 ps at fast (flow)
      - 324
-     - 
+     - 4 shorts
      - 
      - 30

@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. The RTL now answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again from a clean build for these changes (runs/30). The partition `base-eco` passes every sign-off check but one in both modes: its port-register skew misses. The top over it was laid out by its flow (`base`), and it has not been through its ECO rounds or sign-off, so neither level is signed off and no release is declared. Every miss stands in `signoff/pending` with its figure and run.
+The design is **not signed off**. The RTL now answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again from a clean build for these changes (runs/30). The partition `base-eco` passes every sign-off check but one in both modes: its port-register skew misses. The top over it was laid out to GDS by its flow (`base`), with 4 shorts left by detailed routing, and it has not been through its ECO rounds or sign-off, so neither level is signed off and no release is declared. Every miss stands in `signoff/pending` with its figure and run.
 
 ### `ohp_port`
 
@@ -27,25 +27,25 @@ The design is **not signed off**. The RTL now answers a PSI read taken as a soft
 | utilization, routed (sign-off's figure) | reported | 58.8% | 57.8% |
 | DRC, LVS, routing, antennas, equivalence, crossings, gatesim, bench, every other check | pass | pass | pass |
 
-`base` is the flow's layout. Its tree balanced every clock pin, memories included, into 46.1 ps on placement parasitics, but hold repair then put delay cells on the memories' inputs, and `base` missed setup by 51.0 ps on a BIST write path through one of them, hold at FF by 28.6 ps at 44 scan inputs, and slew at 9 pins. One ECO round (`make port-eco`, setup by sizing at a 10 ps margin) repaired them all and routed with no violation. After routing, some stages of the tree read far more than their placement estimate: the resize tracker's gated rows and one tagger leaf reach 651.9 and 546.3 ps against a mean of 509.5 ps, which is both skew misses. That cause has not been mended. The partition's wire length is 394,760 um against r23's 354,352 um.
+`base` is the flow's layout. Its tree balanced every clock pin, memories included, into 46.1 ps on placement parasitics, but hold repair then put delay cells on the memories' inputs, and `base` missed setup by 51.0 ps on a BIST write path through one of them, hold at FF by 28.6 ps at 44 scan inputs, and slew at 9 pins. One ECO round (`make port-eco`, setup by sizing at a 10 ps margin) repaired them all and routed with no violation. After routing, some stages of the tree read far more than their placement estimate. The resize tracker's gated rows reach 651.9 ps against the partition's mean of 509.5 ps (`make partition-skew`), and the tagger's port register `dmp_data[310]` reaches 546.3 ps against the port registers' mean of 477.5 ps (sign-off's port skew), which gives both skew misses. That cause has not been mended. The partition's wire length is 394,760 um against r23's 354,352 um.
 
 ### `ohp_top`
 
-`ohp_top` `base` was built by `make top-final` at commit e3fa1dd over the views of `base-eco` (build/port/views), from 08:29. Its figures are the flow's own, since no sign-off run of it had ended at this landing:
+`ohp_top` `base` was built by `make top-final` at commit e3fa1dd over the views of `base-eco` (build/port/views), from 08:29 to 10:37. Its figures are the flow's own, since no sign-off run of it was made:
 
 | Top item | Limit | `base` over `base-eco` (flow) | t25m over r23 (sign-off, RTL before the PSI mend) |
 |---|---|---|---|
 | setup at slow after the tree stage, flow's estimate | met | -67.3 ps (total -452.2 ps) | +12.2 ps at SS after five ECO rounds |
 | hold at fast after the tree stage, flow's estimate | met | +23.7 ps | +6.8 ps at FF |
 | global routing overflow | none | 324 (162 on M3 and 162 on M5) | 162 in t25's flow |
-| detailed routing | no violation | running at the landing: 18,007 violations after its first pass (09:42 to 10:16) | none |
+| detailed routing | no violation | 4 shorts after 11 passes (09:42 to 10:33, 18,007 after the first) | none |
 | bumps | one 50 um array | 34 VDD and 34 VSS bumps | 64 and 51 on two offset grids |
 
 `make signoff` takes this top through two ECO rounds (`base-eco`, `base-eco2`) before its sign-off, as t25e to t25m were taken (runs/25 to runs/28). Those rounds, the top's sign-off in both modes, its static IR on the new bump array, and the flat skew over every sink were not run in this session. The top's IR figures of t25m (1.946% of VDD in `func` against the 2.0% share) were reached on the old bump plan, with 64 VDD bumps where the array now has 34, and do not hold for it. The audit rows of `signoff/pending` ('tool:') were not tried again on this top.
 
-![ohp_top t25m as routed: partitions as their M6 supply pins in grey, spine fences in blue, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
+![ohp_top base as routed: partitions as their M6 supply pins in grey, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
 
-`ohp_top` t25m as routed, the layout of the RTL before the PSI mend and of the old bump plan (runs/28), drawn by `make top-picture TOP_VARIANT=t25m TOP_PORT_VIEWS=build/port/views_r23`. The new top's floorplan is the same.
+`ohp_top` `base` over `base-eco` as routed by the flow, before any ECO round (runs/30), drawn by `make top-picture TOP_VARIANT=base`.
 
 ### The project's own checks
 
@@ -67,6 +67,7 @@ Rows name their run. The new layout is commit e3fa1dd's flow: `base-eco` for the
 | `ohp_port` setup and hold, both modes, SS, TT and FF | met | setup +6.2 ps at SS, hold +6.0 ps at FF | ohp_port-func |
 | `ohp_port` global and detailed routing | no overflow, no violation | none, none | `base` flow, `base-eco` ECO and sign-off |
 | `ohp_top` global routing | no overflow | 324, 162 on each of M3 and M5 | `base`, `make top-final` at e3fa1dd |
+| `ohp_top` detailed routing | no violation | 4 shorts, before any ECO round | `base`, `make top-final` at e3fa1dd |
 | `ohp_top` setup and hold, `func` and `shift` | met | not signed off; the flow's estimate after the tree stage is setup -67.3 ps at slow, hold +23.7 ps at fast | `base`, 4_1_cts.log |
 | Flat skew, `clk_sys` and each shift phase, every sink | 100 ps | not measured on the new layout; a partition alone spreads by 205.9 ps, so it misses | `base-eco`, `make partition-skew` |
 | Skew inside the partition, every sink | 60 ps at SS | 205.9 ps | `base-eco`, `make partition-skew` |
