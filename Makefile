@@ -101,14 +101,15 @@ port-views-ready:
 	@test -f $(TOP_PORT_VIEWS)/ohp_port.gds || { echo "signoff-top: the partition's views are missing, run make signoff-port first"; exit 1; }
 
 # The top is signed off after two rounds of its timing ECO on the routed database, as t25e
-# and t25f were made (runs/25). The rounds run on 8 threads, as t25l and t25m did (runs/28).
+# and t25f were made (runs/25). The rounds run on 12 threads, since detailed routing of every
+# net is most of a round and the machine has 15 cores.
 # The first round removes the spare hold cells of the tree stage. The second keeps every hold
 # cell, because a second recovery left hold short at 11 endpoints in t25l and its repair then
 # put a delay cell on a setup path (runs/28). Its slew margin is 20%, because with 10% one
 # placement buffer's net of base-eco2 read 0.3212 ns at sign-off against the 0.32 ns limit
 # (runs/29).
 TOP_SIGNOFF_VARIANT = base-eco2
-SIGNOFF_ECO_CORES = 8
+SIGNOFF_ECO_CORES = 12
 
 signoff-top: macro-views port-views-ready top-final
 	$(MAKE) --no-print-directory top-eco TOP_VARIANT=base-eco TOP_ECO_FROM=base TOP_CORES=$(SIGNOFF_ECO_CORES)
