@@ -108,13 +108,16 @@ port-views-ready:
 # put a delay cell on a setup path (runs/28). Its slew margin is 20%, because with 10% one
 # placement buffer's net of base-eco2 read 0.3212 ns at sign-off against the 0.32 ns limit
 # (runs/29).
-TOP_SIGNOFF_VARIANT = base-eco2
+# Both rounds left one placement buffer's net shorted to u_port4's supply pins, which
+# top-mend then routes again along an M7 column (runs/31).
+TOP_SIGNOFF_VARIANT = base-mend
 SIGNOFF_ECO_CORES = 12
 
 signoff-top: macro-views port-views-ready top-final
 	$(MAKE) --no-print-directory top-eco TOP_VARIANT=base-eco TOP_ECO_FROM=base TOP_CORES=$(SIGNOFF_ECO_CORES)
-	$(MAKE) --no-print-directory top-eco TOP_VARIANT=$(TOP_SIGNOFF_VARIANT) TOP_ECO_FROM=base-eco \
+	$(MAKE) --no-print-directory top-eco TOP_VARIANT=base-eco2 TOP_ECO_FROM=base-eco \
 	  TOP_CORES=$(SIGNOFF_ECO_CORES) TOP_ECO_RECOVER_MARGIN=off TOP_ECO_SLEW_MARGIN=20
+	$(MAKE) --no-print-directory top-mend TOP_VARIANT=$(TOP_SIGNOFF_VARIANT) TOP_MEND_FROM=base-eco2 TOP_CORES=4
 	$(MAKE) --no-print-directory signoff-top-runs
 
 # The top's power and IR read each partition's power from the partition's report, so under

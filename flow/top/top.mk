@@ -188,3 +188,36 @@ top-eco:
 	  $(TOP_ORFS) do-finish do-gds && \
 	  echo "$$hash" > $(TOP_STAMPS)/eco; \
 	fi
+
+# Routing mend on a routed variant, written as a variant of its own: each net of
+# TOP_MEND_GUIDES is routed again along an M7 column, and every other net keeps its wires.
+# The variant keeps the source's netlist, SDC and chain order.
+TOP_MEND_FROM ?= base-eco2
+TOP_MEND_SOURCE = $(TOP_WORK)/results/asap7/ohp_top/$(TOP_MEND_FROM)
+TOP_MEND_INPUTS = $(TOP_CONFIG) $(addprefix $(CURDIR)/flow/top/,route_mend.tcl column_guides.tcl post_global_route.tcl) \
+  $(TOP_FINAL_INPUTS)
+TOP_MEND_ITERATIONS = 20
+# In base-eco and base-eco2, detailed routing left this placement buffer's net from the
+# channel under u_port4 to the one above it on M7 jogging over M6, with 5 shorts to the
+# partition's supply pins. Column 71.82 um holds seven free M7 tracks between two M7 straps.
+TOP_MEND_GUIDES = u_cfg_fabric/g_seg\[2\].u_stage/net15125 71.82 409.26 510.72
+
+.PHONY: top-mend
+top-mend:
+	@test -f $(TOP_MEND_SOURCE)/6_final.odb || { echo "top-mend: $(TOP_MEND_SOURCE)/6_final.odb is missing"; exit 1; }
+	@test "$(TOP_VARIANT)" != "$(TOP_MEND_FROM)" || { echo "top-mend: give the mend a variant of its own"; exit 1; }
+	@mkdir -p $(TOP_STAMPS); \
+	hash=$$( { sha256sum $(TOP_MEND_SOURCE)/6_final.odb | cut -c1-64; cat $(TOP_MEND_INPUTS); \
+	  echo '$(TOP_VARIANT) $(TOP_MEND_FROM) $(TOP_CORES) $(TOP_MEND_ITERATIONS) $(TOP_MEND_GUIDES)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$hash" = "$$(cat $(TOP_STAMPS)/mend 2>/dev/null)" ]; then \
+	  echo "top-mend: inputs unchanged since $(TOP_STAMPS)/mend"; \
+	else \
+	  rm -f $(TOP_STAMPS)/mend && mkdir -p $(TOP_RESULTS) $(TOP_WORK)/logs/asap7/ohp_top/$(TOP_VARIANT) && \
+	  cp $(addprefix $(TOP_MEND_SOURCE)/,1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt) $(TOP_RESULTS)/ && \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/route_mend.tcl RUN_LOG_NAME_STEM=5_6_mend \
+	    MEND_IN_ODB=$(TOP_MEND_SOURCE)/6_final.odb MEND_DRT_ITERATIONS=$(TOP_MEND_ITERATIONS) \
+	    MEND_GUIDES='$(TOP_MEND_GUIDES)' > /dev/null && \
+	  grep -q "FLW-1230\] routing mend: 0 violations" $(TOP_WORK)/logs/asap7/ohp_top/$(TOP_VARIANT)/5_6_mend.log && \
+	  $(TOP_ORFS) do-finish do-gds && \
+	  echo "$$hash" > $(TOP_STAMPS)/mend; \
+	fi
