@@ -727,3 +727,33 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 4 shorts
      - 
      - 30
+   * - ``ohp_top`` base-eco, ECO round on base (12 threads)
+     - 0d8b638
+     - GDS, round's own extraction
+     - +0.8 ps
+     - 0
+     - -9.1 ps at fast (57 endpoints)
+     - 
+     - 6 (one net)
+     - 
+     - 31
+   * - ``ohp_top`` base-eco2, second ECO round, every hold cell kept
+     - 0d8b638
+     - GDS; sign-off in make signoff, not ended at the landing
+     - +6.6 ps at SS
+     - 0
+     - -0.35 ps at FF in shift (2 endpoints)
+     - 
+     - 14 (one net)
+     - 
+     - 31
+   * - ``ohp_top`` base-mend, the net over u_port4 routed again on M7
+     - 91edcfa
+     - GDS; sign-off's lvs and routing alone
+     - 
+     - 
+     - 
+     - 
+     - 0 (flow)
+     - 
+     - 31
