@@ -4,7 +4,8 @@ Top ECO rounds, routing mend and the partition's clock spread
 ``make signoff`` was run once at commit 0d8b638 on the build folder of runs/30, whose partition
 stages (``base``, ``base-eco``) and top flow (``base``) were unchanged and were not run again.
 It ran the partition's sign-off in both modes, the top's two ECO rounds on 12 threads
-(``base-eco``, ``base-eco2``), the top's sign-off of ``base-eco2`` in both modes and the project's scripts.
+(``base-eco``, ``base-eco2``), the top's sign-off of ``base-eco2`` in both modes and the
+project's scripts.
 
 Partition sign-off
 ------------------

@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. The RTL answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again for these changes (runs/30), and `make signoff` ran on that layout at commit 0d8b638 (runs/31). The partition `base-eco` is OPEN in both modes, with only its port-register skew failing. The top missed its IR share on the new array and hold in `shift` at FF by 0.35 ps, and routing left one net shorted to a partition's supply pins, which `make top-mend` now routes again. Both levels miss the skew budgets. Every miss stands in `signoff/pending` with its figure and run, so no release is declared.
+The design is **not signed off**. The RTL answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again for these changes (runs/30), and `make signoff` ran on that layout at commit 0d8b638 (runs/31). The partition `base-eco` is OPEN in both modes, with only its port-register skew failing. The top missed its IR share on the new array and hold in `shift` at FF by 0.35 ps, and routing left one net shorted to a partition's supply pins, which `make top-mend` now routes again. The partition misses its own skew budget, so the flat skew over both levels misses as well. Every miss stands in `signoff/pending` with its figure and run, so no release is declared.
 
 ### `ohp_port`
 
@@ -42,7 +42,7 @@ The top runs of this `make signoff` had started on `base-eco2` before the mend e
 | hold, `shift` at FF | met | -0.35 ps at 2 of 20,313 endpoints, from `fec_p0_valid[2]` (miss) | met |
 | static IR drop, `func`, VDD / VSS | 2.0% | 2.50% / 2.19% (miss) | 1.946% / 1.632% on the earlier bump plan |
 | routing and LVS | no violation | 10 M6 shorts and 4 V6 cut-spacing errors on one net; `base-mend`: pass, sign-off's `lvs` and `routing` run alone | pass |
-| equivalence, crossings, macros, power, bench, coverage, parasitics, electrical, corners | pass | pass | pass |
+| lock, placement, size, design, structure, grid, equivalence, crossings, macros, power, bench, coverage, parasitics, electrical, corners, gate simulation | pass | pass | pass |
 | bumps | one 50 um array | 34 VDD and 34 VSS bumps | 64 and 51 on two offset grids |
 
 The drop misses because the new array has 34 bumps a rail where t25m's plan had 64 VDD bumps, over the same M9 mesh. The grid has not been strengthened for it. The audit behind `clocks`, `sdc`, `constrained` and `exceptions` ('tool:' rows of `signoff/pending`) was tried again in this run, at patience 3, and had not ended at the landing.
