@@ -200,7 +200,17 @@ miss was expected in runs/30. The grid was not strengthened.
 The gate simulation of ``base-eco2`` passed (22 of 22 items). Of the project's scripts, the
 four-state reset check, the shift simulation of the partition and of the top at delay selects
 10, 0 and 31 (20 chains, 8,290 flops, none failing) and the load, capture and unload simulation
-(4 patterns, 33,160 bits compared, no mismatch) passed on ``base-eco2`` (build/checks).
+(4 patterns, 33,160 bits compared, no mismatch) passed on ``base-eco2`` (build/checks). Flat timing of both netlists with every copy's SPEF
+misses setup in ``func`` at SS, where sign-off over the partition's Liberty views reads +6.6 ps:
+
+.. code-block:: text
+
+   FAIL flat setup slack -4.1 ps in func at SS, paths in /work/main/build/checks/flat-timing/setup_func_SS.rpt
+   FIGURE flat_hold_slack_func_SS_ps 9.2
+
+Its worst paths run from ``host_in_valid`` to ``u_host_rx/ready_q`` (-4.1 ps) and from
+``fec_p4_valid[3]`` into ``u_port4`` (-0.5 ps). The difference between the two analyses was not
+traced.
 
 Not run or not ended
 --------------------

@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. The RTL answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again for these changes (runs/30), and `make signoff` ran on that layout at commit 0d8b638 (runs/31). The partition `base-eco` is OPEN in both modes, with only its port-register skew failing. The top missed its IR share on the new array and hold in `shift` at FF by 0.35 ps, and routing left one net shorted to a partition's supply pins, which `make top-mend` now routes again. The partition misses its own skew budget, so the flat skew over both levels misses as well. Every miss stands in `signoff/pending` with its figure and run, so no release is declared.
+The design is **not signed off**. The RTL answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again for these changes (runs/30), and `make signoff` ran on that layout at commit 0d8b638 (runs/31). The partition `base-eco` is OPEN in both modes, with only its port-register skew failing. The top missed its IR share on the new array, hold in `shift` at FF by 0.35 ps and, in the project's flat timing, setup by 4.1 ps, and routing left one net shorted to a partition's supply pins, which `make top-mend` now routes again. The partition misses its own skew budget, so the flat skew over both levels misses as well. Every miss stands in `signoff/pending` with its figure and run, so no release is declared.
 
 ### `ohp_port`
 
@@ -53,7 +53,7 @@ The drop misses because the new array has 34 bumps a rail where t25m's plan had 
 
 ### The project's own checks
 
-`make partition-skew` on `base-eco` misses, as above. Under `make signoff` the scripts started on `base-eco2`'s sign-off netlist and SPEF. By the landing the four-state reset check, the shift simulation of the partition and of the top at delay selects 10, 0 and 31 (20 chains, 8,290 flops, none failing) and the load, capture and unload simulation (4 patterns, 33,160 bits compared, no mismatch) had passed (build/checks). The flat skew, flat timing and the rest had not ended. On t25m over r23 they passed except for the two skew checks (runs/28, runs/29), which left the SRAM clock pins out then.
+`make partition-skew` on `base-eco` misses, as above. Under `make signoff` the scripts started on `base-eco2`'s sign-off netlist and SPEF. By the landing the four-state reset check, the shift simulation of the partition and of the top at delay selects 10, 0 and 31 (20 chains, 8,290 flops, none failing) and the load, capture and unload simulation (4 patterns, 33,160 bits compared, no mismatch) had passed (build/checks). Flat timing misses setup in `func` at SS by 4.1 ps, from `host_in_valid` to `u_host_rx/ready_q`, where sign-off over the partition's Liberty views reads +6.6 ps (build/checks/flat-timing, pending row `flat_timing`). The flat skew and the rest had not ended. On t25m over r23 they passed except for the two skew checks (runs/28, runs/29), which left the SRAM clock pins out then.
 
 ### Targets
 
@@ -66,7 +66,7 @@ Rows name their run. The new layout is commit e3fa1dd's flow with the top's ECO 
 | Bench at both levels | BENCH PASS | pass, with `psi_soft_reset` and `psi_bist_end` at the top | make signoff: ohp_top-func (15 of 15), ohp_port-func (12 of 12) |
 | Line and branch coverage | 90% each | partition: lines 99.8%, branches 99.7%; top: lines 99.6%, branches 99.4% | ohp_port-func; rtl-top-bench |
 | Mutants caught, partition | 85%, 70% in control logic | 100%, 100% in control | ohp_port-func |
-| Mutants caught, top | 85%, 70% in control logic | 93.3%, 95.0% in control | `.ci/run` on a clean clone of d1e3b7d (build/signoff/ci_mutants of that clone) |
+| Mutants caught, top | 85%, 70% in control logic | 93.3%, 95.0% in control | `.ci/run` on a clean clone of 0d9e691 (build/signoff/ci_mutants of that clone) |
 | Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition 0.338% (func), 0.116% (shift); top 2.50% of VDD and 2.19% of VSS in func (miss), shift not reported at the landing | make signoff: ohp_port-func and -shift, ohp_top-func |
 | `ohp_port` setup and hold, both modes, SS, TT and FF | met | setup +6.2 ps at SS, hold +6.0 ps at FF | ohp_port-func |
 | `ohp_port` global and detailed routing | no overflow, no violation | none, none | `base` flow, `base-eco` ECO and sign-off |
@@ -75,8 +75,9 @@ Rows name their run. The new layout is commit e3fa1dd's flow with the top's ECO 
 | `ohp_top` setup and hold, `func` and `shift` | met | setup +6.6 ps at SS; hold +6.4 ps at SS and +7.8 ps at FF in `func`, -0.35 ps at FF in `shift` (miss) | make signoff: ohp_top-func, `base-eco2` |
 | Flat skew, `clk_sys` and each shift phase, every sink | 100 ps | not measured by the landing; a partition alone spreads by 205.9 ps, so it misses | `base-eco`, `make partition-skew` |
 | Skew inside the partition, every sink | 60 ps at SS | 205.9 ps | `base-eco`, `make partition-skew` |
-| Four-state reset, the partition's scan shift | as in the requirements | pass | make signoff: build/checks/xprop, scan_port |
-| Hold buffers, SLVT cells, scan chains, phase spacing, flat timing, the top's scan shift and capture, BIST on the netlists | as in the requirements | not ended by the landing | make signoff |
+| Four-state reset, scan shift at three delay selects, scan capture | as in the requirements | pass | make signoff: build/checks/xprop, scan_port, scan_top, capture |
+| Flat timing, both netlists with every SPEF | met | setup -4.1 ps in `func` at SS (miss), hold +9.2 ps | make signoff: build/checks/flat-timing, `base-eco2` |
+| Hold buffers, SLVT cells, scan chains, phase spacing, BIST on the netlists | as in the requirements | not ended by the landing | make signoff |
 
 The run records are in `runs/`. The figures of r23 and t25m, the layout of the RTL before the PSI mend, stand in runs/23 to runs/29.
 
