@@ -338,7 +338,7 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
    * - ``ohp_top`` (base-eco2 over base-eco, 50 um array)
      - 2.0%
      - 2.50% / 2.19%
-     - not measured
+     - run not ended
    * - ``ohp_top`` (t25m over r23, earlier bump plan)
      - 2.0%
      - 1.946% / 1.632%
