@@ -209,8 +209,9 @@ misses setup in ``func`` at SS, where sign-off over the partition's Liberty view
    FIGURE flat_hold_slack_func_SS_ps 9.2
 
 Its worst paths run from ``host_in_valid`` to ``u_host_rx/ready_q`` (-4.1 ps) and from
-``fec_p4_valid[3]`` into ``u_port4`` (-0.5 ps). The difference between the two analyses was not
-traced.
+``fec_p4_valid[3]`` into ``u_port4`` (-0.5 ps). ``func`` at FF and ``shift`` at SS and FF pass,
+with hold at +6.4 ps, +22.8 ps and +4.4 ps, so flat timing reads ``shift`` hold at FF 4.8 ps
+better than sign-off over the views. The difference between the two analyses was not traced.
 
 Not run or not ended
 --------------------

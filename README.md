@@ -76,7 +76,7 @@ Rows name their run. The new layout is commit e3fa1dd's flow with the top's ECO 
 | Flat skew, `clk_sys` and each shift phase, every sink | 100 ps | not measured by the landing; a partition alone spreads by 205.9 ps, so it misses | `base-eco`, `make partition-skew` |
 | Skew inside the partition, every sink | 60 ps at SS | 205.9 ps | `base-eco`, `make partition-skew` |
 | Four-state reset, scan shift at three delay selects, scan capture | as in the requirements | pass | make signoff: build/checks/xprop, scan_port, scan_top, capture |
-| Flat timing, both netlists with every SPEF | met | setup -4.1 ps in `func` at SS (miss), hold +9.2 ps | make signoff: build/checks/flat-timing, `base-eco2` |
+| Flat timing, both netlists with every SPEF | met | setup -4.1 ps in `func` at SS (miss); `func` at FF and `shift` at SS and FF pass, hold at least +4.4 ps | make signoff: build/checks/flat-timing, `base-eco2` |
 | Hold buffers, SLVT cells, scan chains, phase spacing, BIST on the netlists | as in the requirements | not ended by the landing | make signoff |
 
 The run records are in `runs/`. The figures of r23 and t25m, the layout of the RTL before the PSI mend, stand in runs/23 to runs/29.
