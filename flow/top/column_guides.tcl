@@ -1,9 +1,7 @@
-# Guides of a net that crosses a partition drawn again on one M7 column. Global routing
-# can leave such a net on M3 over the partition, where the partition leaves the top no
-# track, and detailed routing then jogs on M6 across the partition's supply pins. The
-# guides between the two channel rows are dropped, and the net is given runs on M2, M4 and
-# M6 along both rows, a via stack at the column and at each pin's gcell, and the column
-# (net, column and the rows at both ends in um, all on the gcell grid).
+# Global routing can leave a net that crosses a partition on M3 over it, where the partition
+# leaves the top no track, and detailed routing then jogs on M6 across the partition's supply
+# pins. The net's guides between the two channel rows are replaced by one M7 column (net,
+# column and both rows in um, on the gcell grid).
 proc column_guides {name column south north} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
