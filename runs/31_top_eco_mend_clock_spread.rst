@@ -156,10 +156,16 @@ whose seven free tracks lie between the M7 supply straps at 70.4 to 71.0 um and 
 and every other net keeps its wires. The guide drawing is the C2 trunk's, moved out of
 ``flow/top/eco.tcl`` into ``flow/top/column_guides.tcl``, which both scripts now source. That
 move changes the stamps of both ECO rounds, so the next ``make signoff`` runs them again. The
-rounds were not run after the move. On
-``base-eco2`` the mend (variant ``base-mend``, 19:05 to 19:47, 4 threads) left 2 violations
-after the first pass and none after the fourth. ``make signoff`` now runs it after the second
-round and signs off ``base-mend``.
+rounds were not run after the move. On ``base-eco2`` the mend (variant ``base-mend``, 19:05 to
+19:47, 4 threads) left 2 violations after the first pass and none after the fourth.
+``make signoff`` now runs it after the second round and signs off ``base-mend``.
+
+The mend, like the C2 trunk's guides, treats one net at a time. The cause lies in global
+routing, which counts tracks on M3 and M5 over the partitions that the partitions do not leave
+to the top: ``base`` ended global routing with 324 overflow, 162 on each of M3 and M5 (runs/30).
+Taking those layers' capacity over the partitions out of global routing would move every such
+net to M7 at once, but it changes the top's route stage and so every stage after it. It was not
+tried.
 
 Top sign-off
 ------------
@@ -200,8 +206,9 @@ miss was expected in runs/30. The grid was not strengthened.
 The gate simulation of ``base-eco2`` passed (22 of 22 items). Of the project's scripts, the
 four-state reset check, the shift simulation of the partition and of the top at delay selects
 10, 0 and 31 (20 chains, 8,290 flops, none failing) and the load, capture and unload simulation
-(4 patterns, 33,160 bits compared, no mismatch) passed on ``base-eco2`` (build/checks). Flat timing of both netlists with every copy's SPEF
-misses setup in ``func`` at SS, where sign-off over the partition's Liberty views reads +6.6 ps:
+(4 patterns, 33,160 bits compared, no mismatch) passed on ``base-eco2`` (build/checks).
+Flat timing of both netlists with every copy's SPEF misses setup in ``func`` at SS, where
+sign-off over the partition's Liberty views reads +6.6 ps:
 
 .. code-block:: text
 
@@ -212,6 +219,17 @@ Its worst paths run from ``host_in_valid`` to ``u_host_rx/ready_q`` (-4.1 ps) an
 ``fec_p4_valid[3]`` into ``u_port4`` (-0.5 ps). ``func`` at FF and ``shift`` at SS and FF pass,
 with hold at +6.4 ps, +22.8 ps and +4.4 ps, so flat timing reads ``shift`` hold at FF 4.8 ps
 better than sign-off over the views. The difference between the two analyses was not traced.
+
+The flat skew over every clock sink misses the 100 ps for ``clk_sys``, and most of it lies
+inside the partitions:
+
+.. code-block:: text
+
+   FAIL clock skew of clk_sys at SS is 234.8 ps, limit 100
+   FIGURE clock_skew_inside_partition_clk_sys_SS_ps 207.1
+   FIGURE clock_skew_partition_pins_clk_sys_SS_ps 27.7
+   FIGURE clock_skew_top_leaves_clk_sys_SS_ps 59.6
+   FAIL clock skew of clk_sys at FF is 170.8 ps, limit 100
 
 Not run or not ended
 --------------------

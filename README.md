@@ -8,7 +8,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. The RTL answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again for these changes (runs/30), and `make signoff` ran on that layout at commit 0d8b638 (runs/31). The partition `base-eco` is OPEN in both modes, with only its port-register skew failing. The top missed its IR share on the new array, hold in `shift` at FF by 0.35 ps and, in the project's flat timing, setup by 4.1 ps, and routing left one net shorted to a partition's supply pins, which `make top-mend` now routes again. The partition misses its own skew budget, so the flat skew over both levels misses as well. Every miss stands in `signoff/pending` with its figure and run, so no release is declared.
+The design is **not signed off**. The RTL answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again for these changes (runs/30), and `make signoff` ran on that layout at commit 0d8b638 (runs/31). The partition `base-eco` is OPEN in both modes, with only its port-register skew failing. The top missed its IR share on the new array, hold in `shift` at FF by 0.35 ps and, in the project's flat timing, setup by 4.1 ps, and routing left one net shorted to a partition's supply pins, which `make top-mend` now routes again. The partition misses its own skew budget, and the flat skew of `clk_sys` over both levels misses as well (234.8 ps at SS against 100). Every miss stands in `signoff/pending` with its figure and run, so no release is declared.
 
 ### `ohp_port`
 
@@ -53,7 +53,7 @@ The drop misses because the new array has 34 bumps a rail where t25m's plan had 
 
 ### The project's own checks
 
-`make partition-skew` on `base-eco` misses, as above. Under `make signoff` the scripts started on `base-eco2`'s sign-off netlist and SPEF. By the landing the four-state reset check, the shift simulation of the partition and of the top at delay selects 10, 0 and 31 (20 chains, 8,290 flops, none failing) and the load, capture and unload simulation (4 patterns, 33,160 bits compared, no mismatch) had passed (build/checks). Flat timing misses setup in `func` at SS by 4.1 ps, from `host_in_valid` to `u_host_rx/ready_q`, where sign-off over the partition's Liberty views reads +6.6 ps (build/checks/flat-timing, pending row `flat_timing`). The flat skew and the rest had not ended. On t25m over r23 they passed except for the two skew checks (runs/28, runs/29), which left the SRAM clock pins out then.
+`make partition-skew` on `base-eco` misses, as above. Under `make signoff` the scripts started on `base-eco2`'s sign-off netlist and SPEF. By the landing the four-state reset check, the shift simulation of the partition and of the top at delay selects 10, 0 and 31 (20 chains, 8,290 flops, none failing) and the load, capture and unload simulation (4 patterns, 33,160 bits compared, no mismatch) had passed (build/checks). Flat timing misses setup in `func` at SS by 4.1 ps, from `host_in_valid` to `u_host_rx/ready_q`, where sign-off over the partition's Liberty views reads +6.6 ps (build/checks/flat-timing, pending row `flat_timing`). The flat skew of `clk_sys` over every sink reads 234.8 ps at SS and 170.8 ps at FF, against 100 ps, and 207.1 ps of it at SS lies inside a partition. The shift phases' skew and the rest had not ended. On t25m over r23 they passed except for the two skew checks (runs/28, runs/29), which left the SRAM clock pins out then.
 
 ### Targets
 
@@ -73,7 +73,7 @@ Rows name their run. The new layout is commit e3fa1dd's flow with the top's ECO 
 | `ohp_top` global routing | no overflow | 324, 162 on each of M3 and M5 | `base`, `make top-final` at e3fa1dd |
 | `ohp_top` detailed routing | no violation | `base-eco2`: 10 shorts and 4 cut-spacing errors on one net; `base-mend`: none | make signoff: ohp_top-func; `signoff run --only lvs,routing` on `base-mend` (build/signoff/base-mend-routing) |
 | `ohp_top` setup and hold, `func` and `shift` | met | setup +6.6 ps at SS; hold +6.4 ps at SS and +7.8 ps at FF in `func`, -0.35 ps at FF in `shift` (miss) | make signoff: ohp_top-func, `base-eco2` |
-| Flat skew, `clk_sys` and each shift phase, every sink | 100 ps | not measured by the landing; a partition alone spreads by 205.9 ps, so it misses | `base-eco`, `make partition-skew` |
+| Flat skew, `clk_sys` and each shift phase, every sink | 100 ps | `clk_sys` 234.8 ps at SS and 170.8 ps at FF (miss), 207.1 ps of it inside a partition; shift phases not reported by the landing | make signoff: build/checks, `base-eco2` |
 | Skew inside the partition, every sink | 60 ps at SS | 205.9 ps | `base-eco`, `make partition-skew` |
 | Four-state reset, scan shift at three delay selects, scan capture | as in the requirements | pass | make signoff: build/checks/xprop, scan_port, scan_top, capture |
 | Flat timing, both netlists with every SPEF | met | setup -4.1 ps in `func` at SS (miss); `func` at FF and `shift` at SS and FF pass, hold at least +4.4 ps | make signoff: build/checks/flat-timing, `base-eco2` |
