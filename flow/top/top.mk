@@ -135,7 +135,7 @@ early-top: top-synth
 TOP_ECO_FROM ?= base
 TOP_ECO_SOURCE = $(TOP_WORK)/results/asap7/ohp_top/$(TOP_ECO_FROM)
 TOP_ECO_INPUTS = $(TOP_CONFIG) $(CURDIR)/sdc/ohp_top_flow.sdc $(CURDIR)/flow/common/eco.tcl \
-  $(addprefix $(CURDIR)/flow/top/,eco.tcl eco_clock.tcl column_guides.tcl off_partitions.tcl global_route.tcl post_global_route.tcl) \
+  $(addprefix $(CURDIR)/flow/top/,eco.tcl eco_clock.tcl off_partitions.tcl global_route.tcl post_global_route.tcl) \
   $(wildcard $(TOP_PORT_VIEWS)/ohp_port.lef $(TOP_PORT_VIEWS)/ohp_port_slow.lib $(TOP_PORT_VIEWS)/ohp_port_fast.lib)
 TOP_ECO_ITERATIONS = 20
 # hold kept at the pins whose hold cells are removed (off keeps every hold cell), hold margin
