@@ -757,3 +757,53 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0 (flow)
      - 
      - 31
+   * - ``ohp_top`` base-mend, sign-off in make signoff
+     - e4fb5d9
+     - sign-off, both modes
+     - +6.6 ps
+     - 0
+     - -0.35 ps at FF in shift (2 endpoints)
+     - 
+     - pass
+     - 6,999.8 um2 outside the partitions
+     - 32
+   * - ``ohp_top`` base-eco2, IR grid trials on a copy of sign-off's layout
+     - e4fb5d9
+     - static IR only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 33
+   * - ``ohp_port`` trial1, row side roots, inner clock nets on M5 and M6
+     - e4fb5d9 with edits
+     - global route, GRT-0116
+     - +17.9 ps after the tree stage
+     - 
+     - +20.0 ps after the tree stage
+     - 1,829
+     - 
+     - 
+     - 34
+   * - ``ohp_port`` trial2, tree drivers also moved round the memories
+     - e4fb5d9 with edits
+     - global route, GRT-0116
+     - +14.6 ps after the tree stage
+     - 
+     - +20.0 ps after the tree stage
+     - 169
+     - 
+     - 
+     - 34
+   * - ``ohp_port`` trial3, row side roots, platform clock layers
+     - e4fb5d9 with edits
+     - global route, GRT-0116
+     - +11.6 ps after the tree stage
+     - 
+     - +20.0 ps after the tree stage
+     - 140
+     - 
+     - 
+     - 34
