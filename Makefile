@@ -126,6 +126,8 @@ signoff-top: macro-views port-views-ready top-final
 # 8.5 GB each, so that the two runs' tiles never load the machine at once. SIGNOFF_TOP_VARS
 # names another partition's views and sign-off (-D port_variant=...). SIGNOFF_WAIT comes in
 # the environment, since a variable on make's command line would enter the stages' stamps.
+# Both runs take -j 4, so that each run's two port audits, which go to their three-hour
+# time-out, run side by side; at -j 3 the shift run ran them one after the other (runs/32).
 SIGNOFF_WAIT ?=
 SIGNOFF_TOP_VARS = -D port_variant=$(PORT_SIGNOFF_VARIANT)
 SIGNOFF_TOP = signoff run signoff/ohp_top.toml -D variant=$(TOP_SIGNOFF_VARIANT) $(SIGNOFF_TOP_VARS) \
@@ -138,6 +140,6 @@ signoff-top-runs:
 	echo "signoff-top: the func run writes $(SIGNOFF_LOGS)/top-func.log"; \
 	$(call signoff_start,top-func,$(SIGNOFF_TOP) -j 4) \
 	until [ -f $(SIGNOFF_LOGS)/top-func.status ] || $(call signoff_reported,top-func,routing); do sleep 60; done; \
-	$(SIGNOFF_TOP) -j 3 -D suffix=-shift -D workload=test=shift -D power_mode=shift || status=1; \
+	$(SIGNOFF_TOP) -j 4 -D suffix=-shift -D workload=test=shift -D power_mode=shift || status=1; \
 	wait; $(call signoff_ended,top-func) || status=1; \
 	exit $$status

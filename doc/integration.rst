@@ -3,7 +3,7 @@ Bronzite-OHP integration notes
 
 ``ohp_top`` is the receive overhead processor for the eight OTUC4 line ports of the switch. It is placed on the chip as one hard block of 195.696 x 822.69 um. Inside it the eight ``ohp_port`` partitions stand in a single column, ``u_port0`` at the south, with the top's logic in the spine segments and the central channel between them. Each port takes four OTUC slices from the FEC block on the west edge and gives slot-tagged payload to the ODU demapper on the east edge. Function, ports and registers are given in the Bronzite-OHP specification and the Bronzite-OHP interface specification.
 
-Measured figures in these notes name their run. Most come from the partition r23 and the top t25m, which were laid out from the RTL before a PSI read at the end of a soft reset was mended and with the earlier bump plan. The bump plan, the partition's clock figures and the top's drop on the new bump array are of the current layout (the partition ``base-eco`` and the top ``base-eco2`` after its two ECO rounds, runs/31). The top's sign-off of that layout had not ended when these notes were written, so its other figures of r23 and t25m stand until it has. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25m is t25 after five rounds of the top's timing ECO (``make top-eco``), each from the one before and all over r23's views. t25e was made from t25 and t25f from t25e by the ECO of commit 92b7fd1, t25h from t25f by that of commit 48f9cf4, t25j from t25h by that of commit 788e793, and t25m from t25j by that of commit f73fbd3, with:
+Measured figures in these notes name their run. Most come from the partition r23 and the top t25m, which were laid out from the RTL before a PSI read at the end of a soft reset was mended and with the earlier bump plan. The bump plan, the partition's clock figures and the top's drop on the new bump array are of the current layout (the partition ``base-eco`` and the top ``base-mend``, its two ECO rounds and the routing mend, runs/31 and runs/32). The other figures of these notes are still those of r23 and t25m. The top t25 was built over the views of r21, whose abstract is the same as r23's, and had its GDS merged with r23's partition. t25m is t25 after five rounds of the top's timing ECO (``make top-eco``), each from the one before and all over r23's views. t25e was made from t25 and t25f from t25e by the ECO of commit 92b7fd1, t25h from t25f by that of commit 48f9cf4, t25j from t25h by that of commit 788e793, and t25m from t25j by that of commit f73fbd3, with:
 
 .. code-block:: text
 
@@ -335,10 +335,10 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
      - Share
      - ``func``, VDD / VSS
      - ``shift``, VDD / VSS
-   * - ``ohp_top`` (base-eco2 over base-eco, 50 um array)
+   * - ``ohp_top`` (base-mend over base-eco, 50 um array)
      - 2.0%
      - 2.50% / 2.19%
-     - run not ended
+     - 1.61% / 1.41%
    * - ``ohp_top`` (t25m over r23, earlier bump plan)
      - 2.0%
      - 1.946% / 1.632%
@@ -348,7 +348,7 @@ The static IR limit is 3% per rail at 1.25 times each mode's power. Drop is line
      - 0.367% / 0.273%
      - 0.116% / 0.115%
 
-On the 50 um array the top misses its share in ``func``, since the array has 34 bumps a rail where the earlier plan had 64 VDD bumps over the same M9 mesh. With the partition's 0.338% the drops add up to 2.84% of VDD in ``func``, against 2.4%. On the earlier plan both levels met their shares in both modes, and the worst drops added up to 2.31% of VDD and 1.91% of VSS. The top's figures of base-eco2 come from the sign-off run of ``make signoff`` (build/signoff/ohp_top-func, runs/31), and those of t25m and r23 from their sign-off (build/signoff/port_r23-func2 and port_r23-shift, t25m-layout and t25m-shiftpower), in which each partition draws the power of its own run.
+On the 50 um array the top misses its share in ``func`` and meets it in ``shift``. The array has 34 bumps a rail where the earlier plan had 64 VDD bumps over the same M9 mesh, and sign-off joins each partition's current at the partition's centre line, so more than half of the drop lies in the partition's M6 straps between that line and the two nearest M7 stubs of the rail (runs/33). With the partition's 0.338% the drops add up to 2.84% of VDD in ``func``, against 2.4%. On the earlier plan both levels met their shares in both modes, and the worst drops added up to 2.31% of VDD and 1.91% of VSS. The top's figures of base-mend come from the sign-off runs of ``make signoff`` (build/signoff/ohp_top-func and ohp_top-shift, runs/32), and those of t25m and r23 from their sign-off (build/signoff/port_r23-func2 and port_r23-shift, t25m-layout and t25m-shiftpower), in which each partition draws the power of its own run.
 
 The bumps are 16 um pads in one array on a 50 um pitch, shared by both rails, landing on the top's M9 mesh (``signoff/ohp_top.bumps.toml``, written by ``make top-bumps`` from the top's floorplan). The rails alternate along each row and each column, so every bump centre is at least 50 um from every other. The array has 4 columns, at x 28.048, 78.048, 128.048 and 178.048 um, and 17 rows, from y 11.345 to 811.345 um, centred on the die's height:
 

@@ -56,12 +56,21 @@ ohp_port-shift,setup_slack_ns,0.006173
 ohp_port-shift,synth_cells,34965
 ohp_port-shift,timed_endpoints,36574
 ohp_port-shift,wire_length_um,394760
-ohp_top-func,bench_cycles,17529
+ohp_top-func,bench_cycles,18720
 ohp_top-func,bench_latency_over_skew_cycles,8
 ohp_top-func,bench_payload_words_per_cycle,25.387
 ohp_top-func,bench_power_from_ns,6988
 ohp_top-func,bench_power_to_ns,11616
 ohp_top-func,bench_shift_cycles,2000
+ohp_top-func,cell_area_um2,6999.84
+ohp_top-func,core_area_um2,160891
+ohp_top-func,die_area_um2,160997
+ohp_top-func,hold_slack_ns,-0.000351
+ohp_top-func,period_ns,0.968
+ohp_top-func,power_mw,315.72
+ohp_top-func,setup_slack_ns,0.006568
+ohp_top-func,synth_cells,31281
+ohp_top-func,wire_length_um,450391
 ohp_top-shift,bench_cycles,17529
 ohp_top-shift,bench_latency_over_skew_cycles,8
 ohp_top-shift,bench_payload_words_per_cycle,25.387

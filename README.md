@@ -8,11 +8,11 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ## Status
 
-The design is **not signed off**. The RTL answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again for these changes (runs/30), and `make signoff` ran on that layout at commit 0d8b638 (runs/31). The partition `base-eco` is OPEN in both modes, with only its port-register skew failing. The top missed its IR share on the new array, hold in `shift` at FF by 0.35 ps and, in the project's flat timing, setup by 4.1 ps, and routing left one net shorted to a partition's supply pins, which `make top-mend` now routes again. The partition misses its own skew budget, and the flat skew of `clk_sys` over both levels misses as well (234.8 ps at SS against 100). Every miss stands in `signoff/pending` with its figure and run, so no release is declared.
+The design is **not signed off**. The RTL answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again for these changes (runs/30), and `make signoff` of that layout ran at commit e4fb5d9 (runs/32). Every part of it has ended except the top's `shift` run, whose last step, sign-off's port audit in `shift`, started at 03:02 and runs to its 180-minute time-out, after this landing. The partition `base-eco` is OPEN in both modes, with only its port-register skew failing. The top `base-mend` is FAIL in `func` only on a pending row that no longer matched, and its `shift` run has so far failed only on another such row. Both rows were mended after the checks had run (runs/32). It misses its IR share in `func` on the new array and hold in `shift` at FF by 0.35 ps, and the project's flat timing misses setup by 4.1 ps. Clock skew misses at both levels: 205.9 ps inside the partition against its 60 ps budget, and 234.8 ps flat for `clk_sys` at SS against 100. Every miss stands in `signoff/pending` with its figure and run, so no release is declared.
 
 ### `ohp_port`
 
-`make signoff` (`signoff run --record` on `base-eco` in both modes, build/signoff/ohp_port-func and ohp_port-shift, 15:36 to 16:21 in runs/31): **SIGNOFF OPEN** in both modes, 27 checks passed, `clocks` open on the port skew. The figures equal runs/30's, and `runs/signoff.csv` holds them.
+`make signoff` (`signoff run --record` on `base-eco` in both modes, build/signoff/ohp_port-func and ohp_port-shift, runs/32): **SIGNOFF OPEN** in both modes, 27 checks passed, `clocks` open on the port skew. The figures equal runs/30's, and `runs/signoff.csv` holds them.
 
 | Partition item | Limit | `base-eco` | r23 (RTL before the PSI mend, SRAM clock pins not balanced) |
 |---|---|---|---|
@@ -27,25 +27,28 @@ The design is **not signed off**. The RTL answers a PSI read taken as a soft res
 | utilization, routed (sign-off's figure) | reported | 58.8% | 57.8% |
 | DRC, LVS, routing, antennas, equivalence, crossings, gatesim, bench, every other check | pass | pass | pass |
 
-Both skew misses come from clock nets that route round the keep-out and the SRAMs. The resize tracker's 80 row roots and a few trunk nets, such as the one ahead of the tagger's `dmp_data[310]`, route at 2 to 3 times their half-perimeter, so their stages read up to 145 ps against placement estimates of 67 to 84 ps. The spread over every clock pin is 82.8 ps after the tree stage, 164.7 ps at global route and 205.9 ps routed (runs/31). Balancing on global-route parasitics was tried twice and did not mend it. The tree that runs/31 points to, with no clock net across the keep-out or the SRAMs, has not been built.
+Both skew misses come from clock nets that route round the keep-out and the SRAMs. The resize tracker's 80 row roots and a few trunk nets route at 2 to 3 times their half-perimeter, so the spread over every clock pin is 82.8 ps after the tree stage, 164.7 ps at global route and 205.9 ps routed (runs/31). Three trial trees with side roots for the rows and buffers moved off the keep-out (runs/34) reached 62.0 ps at the tree stage but 119.0 ps at global route, and global routing overflowed in each, so the flow was not changed.
 
 ### `ohp_top`
 
-`make signoff` took the top `base` (runs/30) through its two ECO rounds on 12 threads, from 15:37 to 19:04 (runs/31). Both rounds, like `base`, left one net, a placement buffer's from the channel under `u_port4` to the one above, jogging on M6 across the partition's supply pins. `make top-mend` (`base-mend`) routes that net again along an M7 column, and detailed routing then ended with no violation. `make signoff` now runs it after the second round and signs off `base-mend`.
+`make signoff` signed off `base-mend`: the top `base` (runs/30), two ECO rounds (`base-eco`, `base-eco2`, runs/31) and the routing mend, which routes one placement buffer's net across `u_port4` again along an M7 column (runs/31, runs/32).
 
-The top runs of this `make signoff` had started on `base-eco2` before the mend existed, and had not ended at the landing. The figures below are the checks that had reported by then (build/signoff/ohp_top-func), and LVS and routing of `base-mend` from a run of those checks alone.
+`make signoff` (`signoff run --record` on `base-mend` in both modes, build/signoff/ohp_top-func and ohp_top-shift, runs/32): **SIGNOFF FAIL** in `func`, and `shift` not ended at the landing. The func run failed only its `record` check, because nothing failed any more under the pending row for the top's missing record. The shift run failed `ir`, because the IR row's key covered the shift run, whose drop passes. After these checks the record row was removed and the IR row narrowed to `ohp_top-func`. Neither check was run again. Every other failing item is on the pending list: IR in func, hold in shift at FF, and the four checks behind sign-off's port audit, which stopped at its 180-minute time-out in the func run ('tool:' rows, with `make timing-audit` standing in and passing).
 
-| Top item | Limit | `base-eco2` over `base-eco` (sign-off) | t25m over r23 (sign-off, RTL before the PSI mend) |
+| Top item | Limit | `base-mend` over `base-eco` (sign-off, runs/32) | t25m over r23 (sign-off, RTL before the PSI mend) |
 |---|---|---|---|
 | setup, `func` at SS | met | +6.6 ps | +12.2 ps |
 | hold, `func` at SS and FF | met | +6.4 ps, +7.8 ps | +6.8 ps at FF |
 | hold, `shift` at FF | met | -0.35 ps at 2 of 20,313 endpoints, from `fec_p0_valid[2]` (miss) | met |
 | static IR drop, `func`, VDD / VSS | 2.0% | 2.50% / 2.19% (miss) | 1.946% / 1.632% on the earlier bump plan |
-| routing and LVS | no violation | 10 M6 shorts and 4 V6 cut-spacing errors on one net; `base-mend`: pass, sign-off's `lvs` and `routing` run alone | pass |
-| lock, placement, size, design, structure, grid, equivalence, crossings, macros, power, bench, coverage, parasitics, electrical, corners, gate simulation | pass | pass | pass |
+| static IR drop, `shift`, VDD / VSS | 2.0% | 1.61% / 1.41% | |
+| DRC, LVS and routing | no violation | pass, DRC on 332 of the die's 1,660 windows | pass |
+| mutants, all and control | 85%, 70% | 93.3%, 95.0% | |
+| lock, placement, size, design, structure, grid, equivalence, crossings, macros, power, bench, coverage, parasitics, electrical, corners, gate simulation, RTL against netlist | pass | pass | pass |
+| audit behind `clocks`, `sdc`, `constrained`, `exceptions` | pass | stopped at the 180-minute time-out ('tool:' rows); `make timing-audit` passes | not run |
 | bumps | one 50 um array | 34 VDD and 34 VSS bumps | 64 and 51 on two offset grids |
 
-The drop misses because the new array has 34 bumps a rail where t25m's plan had 64 VDD bumps, over the same M9 mesh. The grid has not been strengthened for it. The audit behind `clocks`, `sdc`, `constrained` and `exceptions` ('tool:' rows of `signoff/pending`) was tried again in this run, at patience 3, and had not ended at the landing.
+The drop misses because the partitions' load reaches the top's grid only through two M7 stubs of each rail near the partition's centre line, where sign-off joins each partition's current. 55 to 60% of the drop lies in the partition's M6 straps between those stubs and the centre line, and most of the rest in the M8 and M9 mesh (runs/33). Wider M8 and M9 straps with the bump array moved 9.6 um east read 1.96% in trials on a copy of the layout, and one more M7 stub pair on the partitions' centre line read 1.45%. Neither has been built. The M8 and M9 straps stand 0.9 um apart where the technology LEF asks 1.0 um between shapes that wide, a rule that sign-off's DRC does not judge (pending row `upper_grid_spacing`, runs/33). The hold miss in `shift` is an input path whose minimum delay is referenced to a scan retiming flop's clock pin, which the second ECO round did not read as sign-off does (runs/32).
 
 ![ohp_top base-mend as routed: partitions as their M6 supply pins in grey, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
 
@@ -53,11 +56,11 @@ The drop misses because the new array has 34 bumps a rail where t25m's plan had 
 
 ### The project's own checks
 
-`make partition-skew` on `base-eco` misses, as above. Under `make signoff` the scripts started on `base-eco2`'s sign-off netlist and SPEF. By the landing the four-state reset check, the shift simulation of the partition and of the top at delay selects 10, 0 and 31 (20 chains, 8,290 flops, none failing) and the load, capture and unload simulation (4 patterns, 33,160 bits compared, no mismatch) had passed (build/checks). Flat timing misses setup in `func` at SS by 4.1 ps, from `host_in_valid` to `u_host_rx/ready_q`, where sign-off over the partition's Liberty views reads +6.6 ps (build/checks/flat-timing, pending row `flat_timing`). The flat skew of `clk_sys` over every sink reads 234.8 ps at SS and 170.8 ps at FF, against 100 ps, and 207.1 ps of it at SS lies inside a partition. The shift phases' skew and the rest had not ended. On t25m over r23 they passed except for the two skew checks (runs/28, runs/29), which left the SRAM clock pins out then.
+Under `make signoff` the scripts ran on `base-mend`'s sign-off netlist and SPEF and ended at 01:21 (build/checks, runs/32). The four-state reset check, the shift simulation of the partition and of the top at delay selects 10, 0 and 31, the load, capture and unload simulation, the shift phase spacing, the hold buffer and SLVT shares, BIST of the 80 memories on the netlists and the top's timing audit (`make timing-audit`) pass. Flat timing misses setup in `func` at SS by 4.1 ps, from `host_in_valid` to `u_host_rx/ready_q`, where sign-off over the partition's Liberty views reads +6.6 ps. Flat skew over every sink misses for every clock, `clk_sys` at 234.8 ps at SS and 170.8 ps at FF and the shift phases at 207.5 to 231.2 ps at SS. 207.1 ps of it at SS lies inside a partition.
 
 ### Targets
 
-Rows name their run. The new layout is commit e3fa1dd's flow with the top's ECO rounds of commit 0d8b638: `base-eco` for the partition, `base-eco2` for the top's sign-off figures, and `base-mend` for its routing. `make signoff` below is the run of runs/31 at 0d8b638.
+Rows name their run. The layout is commit e3fa1dd's flow with the top's ECO rounds of commit 0d8b638 and the routing mend of 91edcfa: `base-eco` for the partition and `base-mend` for the top. `make signoff` below is the run of runs/32 at e4fb5d9.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -65,19 +68,19 @@ Rows name their run. The new layout is commit e3fa1dd's flow with the top's ECO 
 | Latency less the skew absorbed | at most 11 cycles | 8 | same runs |
 | Bench at both levels | BENCH PASS | pass, with `psi_soft_reset` and `psi_bist_end` at the top | make signoff: ohp_top-func (15 of 15), ohp_port-func (12 of 12) |
 | Line and branch coverage | 90% each | partition: lines 99.8%, branches 99.7%; top: lines 99.6%, branches 99.4% | ohp_port-func; rtl-top-bench |
-| Mutants caught, partition | 85%, 70% in control logic | 100%, 100% in control | ohp_port-func |
-| Mutants caught, top | 85%, 70% in control logic | 93.3%, 95.0% in control | `.ci/run` on a clean clone of 0d9e691 (build/signoff/ci_mutants of that clone) |
-| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition 0.338% (func), 0.116% (shift); top 2.50% of VDD and 2.19% of VSS in func (miss), shift not reported at the landing | make signoff: ohp_port-func and -shift, ohp_top-func |
-| `ohp_port` setup and hold, both modes, SS, TT and FF | met | setup +6.2 ps at SS, hold +6.0 ps at FF | ohp_port-func |
+| Mutants caught, partition | 85%, 70% in control logic | 100%, 100% in control | make signoff: ohp_port-func |
+| Mutants caught, top | 85%, 70% in control logic | 93.3%, 95.0% in control | make signoff: ohp_top-func |
+| Static IR drop at the measured power | 0.4% in the partition, 2.0% at the top | partition 0.338% (func), 0.116% (shift); top 2.50% of VDD and 2.19% of VSS in func (miss), 1.61% and 1.41% in shift | make signoff: ohp_port-func and -shift, ohp_top-func and -shift |
+| `ohp_port` setup and hold, both modes, SS, TT and FF | met | setup +6.2 ps at SS, hold +6.0 ps at FF | make signoff: ohp_port-func |
 | `ohp_port` global and detailed routing | no overflow, no violation | none, none | `base` flow, `base-eco` ECO and sign-off |
 | `ohp_top` global routing | no overflow | 324, 162 on each of M3 and M5 | `base`, `make top-final` at e3fa1dd |
-| `ohp_top` detailed routing | no violation | `base-eco2`: 10 shorts and 4 cut-spacing errors on one net; `base-mend`: none | make signoff: ohp_top-func; `signoff run --only lvs,routing` on `base-mend` (build/signoff/base-mend-routing) |
-| `ohp_top` setup and hold, `func` and `shift` | met | setup +6.6 ps at SS; hold +6.4 ps at SS and +7.8 ps at FF in `func`, -0.35 ps at FF in `shift` (miss) | make signoff: ohp_top-func, `base-eco2` |
-| Flat skew, `clk_sys` and each shift phase, every sink | 100 ps | `clk_sys` 234.8 ps at SS and 170.8 ps at FF (miss), 207.1 ps of it inside a partition; shift phases not reported by the landing | make signoff: build/checks, `base-eco2` |
-| Skew inside the partition, every sink | 60 ps at SS | 205.9 ps | `base-eco`, `make partition-skew` |
-| Four-state reset, scan shift at three delay selects, scan capture | as in the requirements | pass | make signoff: build/checks/xprop, scan_port, scan_top, capture |
-| Flat timing, both netlists with every SPEF | met | setup -4.1 ps in `func` at SS (miss); `func` at FF and `shift` at SS and FF pass, hold at least +4.4 ps | make signoff: build/checks/flat-timing, `base-eco2` |
-| Hold buffers, SLVT cells, scan chains, phase spacing, BIST on the netlists | as in the requirements | not ended by the landing | make signoff |
+| `ohp_top` detailed routing, DRC and LVS | no violation | none | make signoff: ohp_top-func and -shift, `base-mend` |
+| `ohp_top` setup and hold, `func` and `shift` | met | setup +6.6 ps at SS; hold +6.4 ps at SS and +7.8 ps at FF in `func`, -0.35 ps at FF in `shift` (miss) | make signoff: ohp_top-func |
+| Flat skew, `clk_sys` and each shift phase, every sink | 100 ps | `clk_sys` 234.8 ps at SS and 170.8 ps at FF, phases 207.5 to 231.2 ps at SS and 148.1 to 193.9 ps at FF (miss) | make signoff: build/checks |
+| Skew inside the partition, every sink | 60 ps at SS | 205.9 ps (miss) | make signoff: build/checks/partition-skew |
+| Four-state reset, scan shift at three delay selects, scan capture | as in the requirements | pass | make signoff: build/checks |
+| Flat timing, both netlists with every SPEF | met | setup -4.1 ps in `func` at SS (miss); `func` at FF and `shift` at SS and FF pass | make signoff: build/checks/flat-timing |
+| Hold buffers, SLVT cells, phase spacing, BIST on the netlists | as in the requirements | partition 7.52% of cell area and 5.34% of cells, top 5.57% and 12.03%; phase spacing and BIST pass | make signoff: build/checks |
 
 The run records are in `runs/`. The figures of r23 and t25m, the layout of the RTL before the PSI mend, stand in runs/23 to runs/29.
 
