@@ -3,8 +3,8 @@ Sign-off of the mended top
 
 ``make signoff`` was run once at commit e4fb5d9 on the build folder of runs/31, from 22:20. It
 had not ended at the landing: the top's ``shift`` run, at ``-j 3``, ran its two port audits one
-after the other, and the second started at 03:02 with a 180-minute time-out. At that commit ``flow/top/eco.tcl`` holds its own copy of the C2 trunk's guides again, so
-the inputs of both ECO stamps equal those of the rounds that made ``base-eco`` and
+after the other, and the second started at 03:02 with a 180-minute time-out. At that commit
+``flow/top/eco.tcl`` holds its own copy of the C2 trunk's guides again, so the inputs of both ECO stamps equal those of the rounds that made ``base-eco`` and
 ``base-eco2`` in runs/31. The hashes were checked against build/top/stamps before the run, and
 make found every stage of both levels unchanged up to the routing mend. The run therefore
 consisted of:
@@ -96,9 +96,9 @@ Top
 Every figure of timing, IR, power and the function group equals ``base-eco2``'s in runs/31,
 since the mend changed only the wires of one net. The hold miss in ``shift`` is the input path
 from ``fec_p0_valid[2]`` into ``u_port0``, whose minimum input delay is referenced to a scan
-retiming flop's clock pin. The second ECO round read +7.8 ps there. It did not read the
-reference pin's latency as sign-off does, which is the likely source of the difference. This
-was not confirmed.
+retiming flop's clock pin. The second ECO round read +7.8 ps there. Whether the round reads
+that pin's latency as sign-off does was not checked, and is the likely source of the
+difference.
 
 The ``shift`` run reported every check but its audit by 03:02, with the figures below and the
 same results, except that its ``ir`` check failed:
@@ -109,7 +109,7 @@ same results, except that its ``ir`` check failed:
            fail pending/drop/*: nothing fails under the pending row ohp_top:ir:drop/*: remove the row
    PASS  drc          3 of 3 items passed, 10248 s
 
-Both runs fail only on rows of the pending list that no longer matched. Sign-off now
+Every failure of both runs so far lies on a row of the pending list that no longer matched. Sign-off now
 records the top's figures in ``runs/signoff.csv``, so nothing failed under the row
 ``ohp_top:record:*``, and the IR row's key covered the ``shift`` run, whose drop passes at 1.61%
 of VDD and 1.41% of VSS. The record row was removed and the IR row narrowed to
