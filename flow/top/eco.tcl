@@ -46,18 +46,51 @@ eco_read_spef
 # which this SDC, written for func's budgets, leaves out: in t25h hold from host_out_ready
 # missed by 8.6 ps at SS in shift once its registers were clocked later, unseen by the
 # repair. The repair reads the shift mode's minimum input delays beside func's. Each
-# at_mean_arrival updates all timing once a delay has changed, so the four references are
+# reference reading updates all timing once a delay has changed, so the four references are
 # read before any delay is set (t25i read five, one after another, in about 25 minutes).
-for {set phase 0} {$phase < 4} {incr phase} {
-  set phase_clock($phase) [at_mean_arrival scan_ph$phase]
+
+# Sign-off times the shift mode one corner at a time, each corner from the register nearest
+# its own mean. With both corners loaded, at_mean_arrival takes the register nearest both
+# means at once, and on base-mend that register stood 14.6 ps later at FF than sign-off's
+# phase 0 reference, so hold from fec_p0_valid[2] read +14.2 ps here and -0.35 ps in sign-off.
+# The phases' references are taken at the fast corner alone. The fast corner's late latency
+# of a phase carries the slow corner's delay up to its generator (68.6 against 26.3 ps for
+# phase 0), but that adds the same to every register of the phase and the reconvergence
+# credit takes it off again at the capture.
+proc fast_mean_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name fast]} continue
+    set off [expr {abs([dict get $rising $name fast] - [dict get $means fast])}]
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  return [list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
 }
-set_input_delay {*}$phase_clock(0) -min [expr {20 - $::env(ECO_SCAN_HOLD_EXTRA)}] \
+for {set phase 0} {$phase < 4} {incr phase} {
+  set phase_clock($phase) [fast_mean_reference scan_ph$phase]
+}
+# scan_in keeps the SDC's own reference, which OpenSTA can't replace safely
+set_input_delay {*}$::scan_clock -min [expr {20 - $::env(ECO_SCAN_HOLD_EXTRA)}] \
   [get_ports {scan_in[*]}]
 for {set port 0} {$port < 8} {incr port} {
   set_input_delay -add_delay {*}$phase_clock([expr {$port / 2}]) -min 20 \
     [get_ports "fec_p${port}_data[*] fec_p${port}_valid[*]"]
 }
 set_input_delay -add_delay {*}$phase_clock(0) -min 20 \
+  [get_ports {host_in_data[*] host_in_valid host_in_last host_out_ready}]
+
+# Flat timing takes clk_sys's reference from the mean over every register, the partitions'
+# included, which on base-mend arrived 9.9 ps later at SS than this SDC's reference (1034.5
+# against 1024.6 ps, late), and there the fec paths through the partition's netlist read a
+# further 12.6 to 13.5 ps less setup than its timing view: host_in_valid -4.1 ps flat and
+# +5.7 ps here, fec_p4_valid[3] -0.5 and +22.1 ps. The setup repair reads the host inputs
+# with ECO_FLAT_SETUP_EXTRA ps more input delay, and the fec inputs with ECO_FEC_VIEW_EXTRA
+# ps on top of that.
+set_input_delay -add_delay {*}$::sys_clock -max [expr {528 + $::env(ECO_FLAT_SETUP_EXTRA) + $::env(ECO_FEC_VIEW_EXTRA)}] \
+  [get_ports {fec_p*_data[*] fec_p*_valid[*]}]
+set_input_delay -add_delay {*}$::sys_clock -max [expr {488 + $::env(ECO_FLAT_SETUP_EXTRA)}] \
   [get_ports {host_in_data[*] host_in_valid host_in_last host_out_ready}]
 eco_report before
 
