@@ -47,9 +47,10 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch
 
 # M8 and M9 mesh
 # Each rail has a strap every 5 um on both layers, so that a 16 um bump pad lands on three
-# M9 straps of its rail wherever it sits.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 0.5 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 0.2 -extend_to_boundary
+# M9 straps of its rail wherever it sits. Straps 1.0 um wide or more need 1.0 um between
+# them over a long run (the technology LEF's spacing table), so they are 1.5 um wide.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.2 -extend_to_boundary
 
 # The default via arrays break the cut spacing: V6 cuts need a pitch of 78 nm and V8 cuts
 # one of 114 nm.
