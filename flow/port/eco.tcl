@@ -507,9 +507,9 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$hung && !$bypassed} break
 }
 # Early leaves
-# Leaves whose every pin is a port register more than 30 ps before the port mean get a delay
-# buffer ahead of them (the event and BIST status registers next to the root). That narrows
-# the port-register skew and raises the earliest pin of the view.
+# Leaves that drive a port register and whose every pin comes more than 25 ps before the port
+# mean get a delay buffer ahead of them (the event and BIST status registers next to the
+# root). That narrows the port-register skew and raises the earliest pin of the view.
 set leaves [dict create]
 dict for {iterm entry} $measured {
   dict lappend leaves [lindex [trim_path $iterm] 0] $iterm
@@ -527,11 +527,13 @@ set delayed 0
 dict for {leaf sinks} $leaves {
   if {![trim_is_buffer $leaf]} continue
   set early 1
+  set ports 0
   foreach sink $sinks {
     lassign [dict get $measured $sink] sink_slow sink_fast sink_port
-    if {!$sink_port || $sink_slow > $slow_port_mean - 30.0} { set early 0 }
+    incr ports $sink_port
+    if {$sink_slow > $slow_port_mean - 25.0} { set early 0 }
   }
-  if {!$early} continue
+  if {!$early || !$ports} continue
   set input [[$leaf findITerm A] getNet]
   lassign [trim_center $leaf] x y
   set delay [trim_new_buffer $block [$leaf getName]_delay BUFx4_ASAP7_75t_R $x [expr {$y + round(0.27 * $dbu)}]]
@@ -545,8 +547,8 @@ dict for {leaf sinks} $leaves {
     lassign [dict get $measured $sink] sink_slow sink_fast sink_port
     dict set measured $sink [list [expr {$sink_slow + $gain_slow}] [expr {$sink_fast + $gain_fast}] $sink_port]
   }
-  utl::info FLW 1118 [format "%s delayed by %.1f ps at SS and %.1f ps at FF (%d port registers)" \
-    [$leaf getName] $gain_slow $gain_fast [llength $sinks]]
+  utl::info FLW 1118 [format "%s delayed by %.1f ps at SS and %.1f ps at FF (%d pins, %d port registers)" \
+    [$leaf getName] $gain_slow $gain_fast [llength $sinks] $ports]
   incr delayed
 }
 utl::info FLW 1119 "$delayed early leaves delayed"
