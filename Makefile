@@ -35,6 +35,7 @@ model:
 
 include flow/port/port.mk
 include flow/port/views.mk
+include flow/port/mend.mk
 include flow/top/top.mk
 include scripts/checks.mk
 include scripts/capture.mk
@@ -76,16 +77,23 @@ SIGNOFF_OPTIONS = --record
 SIGNOFF_PORT = signoff run signoff/ohp_port.toml -j 3 -D variant=$(PORT_SIGNOFF_VARIANT) $(SIGNOFF_OPTIONS)
 
 # The partition that make signoff signs off and hands to the top is one ECO round on base,
-# with setup repaired by sizing at a 10 ps margin. Its tree balances the memories' clock pins
-# with the registers', which moved hold buffers onto the memories' inputs, and base missed
-# setup by 51 ps on a BIST write path through one of them and hold at FF on scan paths. The
-# settings stay out of port.mk, which is an input of the partition's route stamp.
-PORT_SIGNOFF_VARIANT = base-eco
-PORT_SIGNOFF_ECO = PORT_VARIANT=$(PORT_SIGNOFF_VARIANT) PORT_ECO_FROM=base PORT_ECO_SETUP_MARGIN=10
+# with the clock tree trimmed and setup repaired by sizing at a 10 ps margin (base-eco), then
+# its mend (base-mend). Its tree balances the memories' clock pins with the registers', which
+# moved hold buffers onto the memories' inputs, and base missed setup by 51 ps on a BIST
+# write path through one of them and hold at FF on scan paths. The round's hold repair times
+# the trimmed clock nets on estimates, and routed it missed hold at 4 endpoints and left 4
+# routing violations (runs/35), which the mend repairs on the routed parasitics. The settings
+# stay out of port.mk, which is an input of the partition's route stamp.
+PORT_SIGNOFF_VARIANT = base-mend
+# The mend runs alone, so its detailed routing takes 14 threads.
+PORT_MEND_CORES = 14
+PORT_SIGNOFF_ECO = PORT_VARIANT=base-eco PORT_ECO_FROM=base PORT_ECO_SETUP_MARGIN=10
 
 .PHONY: port-release
 port-release: port-final
 	$(MAKE) --no-print-directory port-eco $(PORT_SIGNOFF_ECO)
+	$(MAKE) --no-print-directory port-mend PORT_VARIANT=$(PORT_SIGNOFF_VARIANT) PORT_MEND_FROM=base-eco \
+	  PORT_CORES=$(PORT_MEND_CORES)
 	$(MAKE) --no-print-directory port-views PORT_VARIANT=$(PORT_SIGNOFF_VARIANT)
 
 signoff-port: macro-views port-release
