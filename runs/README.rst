@@ -739,7 +739,7 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 31
    * - ``ohp_top`` base-eco2, second ECO round, every hold cell kept
      - 0d8b638
-     - GDS; sign-off in make signoff, not ended at the landing
+     - GDS; signed off only as base-mend, after the routing mend
      - +6.6 ps at SS
      - 0
      - -0.35 ps at FF in shift (2 endpoints)
@@ -759,7 +759,7 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 31
    * - ``ohp_top`` base-mend, sign-off in make signoff
      - e4fb5d9
-     - sign-off, both modes
+     - sign-off; func ended, shift stopped in its audit without a verdict
      - +6.6 ps
      - 0
      - -0.35 ps at FF in shift (2 endpoints)
@@ -807,3 +807,43 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 
      - 
      - 34
+   * - ``ohp_port`` trim1, trunk moved and gated rows hung, on a copy of base-eco
+     - db835f8 before its last edit
+     - ECO round, views, sign-off's clocks, slack and parasitics
+     - +7.75 ps
+     - 
+     - +1.08 ps
+     - 
+     - 0
+     - 
+     - 35
+   * - ``ohp_port`` base, rebuilt from a clean checkout
+     - 2ad07e5
+     - GDS
+     - -51.0 ps
+     - -260.0 ps
+     - -28.6 ps at FF (44 endpoints)
+     - 0
+     - 0
+     - 
+     - 35
+   * - ``ohp_port`` base-eco, ECO round with the clock trim
+     - 2ad07e5
+     - GDS and views
+     - +4.0 ps
+     - 0
+     - -34.6 ps at SS, -25.9 ps at FF (4 endpoints)
+     - 
+     - 4
+     - 
+     - 35
+   * - ``ohp_port`` base-mend, hold repaired on the routed parasitics
+     - 073dfbb
+     - detailed routing, not ended at the landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35

@@ -4,36 +4,43 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 
 ![ohp_port as routed, cells coloured by unit](doc/images/ohp_port.png)
 
-`ohp_port` after detailed routing and its ECO round (variant `base-eco`, flow of commit e3fa1dd, runs/30): aligners in blue on the west, deskew register files in two rows with their pin channels, resize tracker in red north of the keep-out, tagger in brown at the east edge, PSI and GCC memories on the south edge. Drawn by `make port-picture PORT_PICTURE_ODB=build/port/results/asap7/ohp_port/base-eco/6_final.odb`.
+`ohp_port` after detailed routing and its ECO round with the clock trim (variant `base-eco`, flow of commit 2ad07e5, runs/35): aligners in blue on the west, deskew register files in two rows with their pin channels, resize tracker in red north of the keep-out, tagger in brown at the east edge, PSI and GCC memories on the south edge. Drawn by `make port-picture PORT_PICTURE_ODB=build/port/results/asap7/ohp_port/base-eco/6_final.odb`.
 
 ## Status
 
-The design is **not signed off**. The RTL answers a PSI read taken as a soft reset ends, the top's bumps stand on one 50 um array shared by both rails, and the clock skew counts every sink, SRAM clock pins included. Both levels were laid out again for these changes (runs/30), and `make signoff` of that layout ran at commit e4fb5d9 (runs/32). Every part of it has ended except the top's `shift` run, whose last step, sign-off's port audit in `shift`, started at 03:02 and runs to its 180-minute time-out, after this landing. The partition `base-eco` is OPEN in both modes, with only its port-register skew failing. The top `base-mend` is FAIL in `func` only on a pending row that no longer matched, and its `shift` run has so far failed only on another such row. Both rows were mended after the checks had run (runs/32). It misses its IR share in `func` on the new array and hold in `shift` at FF by 0.35 ps, and the project's flat timing misses setup by 4.1 ps. Clock skew misses at both levels: 205.9 ps inside the partition against its 60 ps budget, and 234.8 ps flat for `clk_sys` at SS against 100. Every miss stands in `signoff/pending` with its figure and run, so no release is declared.
+The design is **not signed off**. The figures below come from two layouts, and each row says which:
+
+* The last layout that was signed off is the partition `base-eco` under the top `base-mend`, made by the flow of commit e3fa1dd with the top's ECO rounds of commit 0d8b638 and routing mend of 91edcfa, and signed off by `make signoff` at commit e4fb5d9 (runs/32). Its top `func` run ended FAIL only on a pending row that was mended after the run. Its `shift` run was stopped in its last audit and has no verdict. Every figure of the top and of the project's own checks below is of this layout.
+* The flow on main has changed since. The partition's ECO round trims the clock tree on routed parasitics (commits db835f8 and 2ad07e5), and a mend after it repairs hold on the routed parasitics (commit 073dfbb). The top's ECO rounds take the shift phases' input references at FF and read the host and fec inputs with the later references of the project's flat timing (commit 867fe5e). The top's M8 and M9 straps are 1.5 um wide and 1.0 um apart (commit 46383fb). The partition was built again from a clean checkout at 2ad07e5 (runs/35). Its ECO round, `base-eco`, meets r23's clock-pin spread in its Liberty views, but routed it misses hold by 34.6 ps at SS and 25.9 ps at FF and left 4 routing violations. Its mend, `base-mend`, is the variant that `make signoff` now signs off, and it had not ended at this landing. The top's ECO and grid scripts have not been laid out, and no top has been built over the rebuilt partition.
+
+Misses of the signed-off layout: the partition's port-register skew (68.9 ps against 48.4 ps), the top's hold in `shift` at FF (-0.35 ps), its IR share in `func` (2.50% of VDD, 2.19% of VSS), setup in the project's flat timing (-4.1 ps), and clock skew at both levels (205.9 ps inside the partition against its 60 ps, 234.8 ps flat for `clk_sys` at SS against 100 ps). Each stands in `signoff/pending` with its figure and run, so no release is declared.
 
 ### `ohp_port`
 
-`make signoff` (`signoff run --record` on `base-eco` in both modes, build/signoff/ohp_port-func and ohp_port-shift, runs/32): **SIGNOFF OPEN** in both modes, 27 checks passed, `clocks` open on the port skew. The figures equal runs/30's, and `runs/signoff.csv` holds them.
+`make signoff` (`signoff run --record` on the earlier `base-eco` in both modes, runs/32): **SIGNOFF OPEN** in both modes, 27 checks passed, `clocks` open on the port skew; `runs/signoff.csv` holds its figures. The rebuilt `base-eco` (runs/35) has flow and view figures only.
 
-| Partition item | Limit | `base-eco` | r23 (RTL before the PSI mend, SRAM clock pins not balanced) |
-|---|---|---|---|
-| setup at SS | met | +6.2 ps | +20.9 ps |
-| hold at FF | met | +6.0 ps | +1.9 ps |
-| port-register skew (`clocks`) | 48.4 ps | 68.9 ps at SS, 55 of 1,350 port registers over (miss) | met |
-| data slew, clock slew | sign-off limits | met | met |
-| IR drop, func / shift | 0.4% | 0.338% / 0.116% | 0.367% / 0.116% |
-| power, func / shift | | 37.5 mW / 24.1 mW | 36.3 mW / 23.4 mW |
-| mutants, lines, branches | 85%, 90%, 90% | 100%, 99.8%, 99.7% | 29 of 30, 99.8%, 99.7% |
-| clock skew inside the partition, every sink (`make partition-skew`) | 60 ps at SS | 205.9 ps (miss) | 103.8 ps, SRAMs left out |
-| utilization, routed (sign-off's figure) | reported | 58.8% | 57.8% |
-| DRC, LVS, routing, antennas, equivalence, crossings, gatesim, bench, every other check | pass | pass | pass |
+| Partition item | Limit | `base-eco` of runs/32, sign-off | `base-eco` at 2ad07e5, flow (runs/35) | r23 (RTL before the PSI mend, SRAM clock pins not balanced) |
+|---|---|---|---|---|
+| setup at SS | met | +6.2 ps | +4.0 ps | +20.9 ps |
+| hold at SS, at FF | met | met, +6.0 ps at FF | -34.6 ps, -25.9 ps at 4 endpoints (miss) | met, +1.9 ps at FF |
+| routing violations | none | none | 4 on M3 at the keep-out's east corners (miss) | none |
+| clock pins of the Liberty view, earliest to latest, SS / FF | r23's 174.3 ps / 108.6 ps | 212.4 ps / 148.3 ps (miss) | 148.5 ps / 102.3 ps | 174.3 ps / 108.6 ps |
+| port-register skew (`clocks`) | 48.4 ps | 68.9 ps at SS, 55 of 1,350 port registers over (miss) | not measured | met |
+| data slew, clock slew | sign-off limits | met | no slew or capacitance violation in the ECO's report | met |
+| IR drop, func / shift | 0.4% | 0.338% / 0.116% | not measured | 0.367% / 0.116% |
+| power, func / shift | | 37.5 mW / 24.1 mW | not measured | 36.3 mW / 23.4 mW |
+| mutants, lines, branches | 85%, 90%, 90% | 100%, 99.8%, 99.7% | the RTL is unchanged | 29 of 30, 99.8%, 99.7% |
+| clock skew inside the partition, every sink (`make partition-skew`) | 60 ps at SS | 205.9 ps (miss) | not measured | 103.8 ps, SRAMs left out |
+| utilization, routed (sign-off's figure) | reported | 58.8% | not measured | 57.8% |
+| DRC, LVS, antennas, equivalence, crossings, gatesim, bench, every other check | pass | pass | not run | pass |
 
-Both skew misses come from clock nets that route round the keep-out and the SRAMs. The resize tracker's 80 row roots and a few trunk nets route at 2 to 3 times their half-perimeter, so the spread over every clock pin is 82.8 ps after the tree stage, 164.7 ps at global route and 205.9 ps routed (runs/31). Three trial trees with side roots for the rows and buffers moved off the keep-out (runs/34) reached 62.0 ps at the tree stage but 119.0 ps at global route, and global routing overflowed in each, so the flow was not changed.
+The rebuilt `base-eco`'s setup and hold are the mend's first reading of its final database, on the flow's SDC with extracted parasitics (FLW-1131 in build/port/logs/asap7/ohp_port/base-mend/5_6_mend.log, runs/35). Its clock-pin figures are from its Liberty views (`make port-views`). The spread came from clock nets that route round the keep-out and the SRAMs after the tree was balanced on placement parasitics (runs/31). The ECO round now moves the trunk of the registers east of the south memories to a feed north of them, shortens late gated rows of the resize tracker, and delays early leaves of port registers. Its hold repair timed the trimmed nets on estimates, which the mend redoes on the routed parasitics.
 
 ### `ohp_top`
 
 `make signoff` signed off `base-mend`: the top `base` (runs/30), two ECO rounds (`base-eco`, `base-eco2`, runs/31) and the routing mend, which routes one placement buffer's net across `u_port4` again along an M7 column (runs/31, runs/32).
 
-`make signoff` (`signoff run --record` on `base-mend` in both modes, build/signoff/ohp_top-func and ohp_top-shift, runs/32): **SIGNOFF FAIL** in `func`, and `shift` not ended at the landing. The func run failed only its `record` check, because nothing failed any more under the pending row for the top's missing record. The shift run failed `ir`, because the IR row's key covered the shift run, whose drop passes. After these checks the record row was removed and the IR row narrowed to `ohp_top-func`. Neither check was run again. Every other failing item is on the pending list: IR in func, hold in shift at FF, and the four checks behind sign-off's port audit, which stopped at its 180-minute time-out in the func run ('tool:' rows, with `make timing-audit` standing in and passing).
+`make signoff` (`signoff run --record` on `base-mend` in both modes, build/signoff/ohp_top-func and ohp_top-shift, runs/32): **SIGNOFF FAIL** in `func`; the `shift` run was stopped in its last audit and has no verdict. The func run failed only its `record` check, because nothing failed any more under the pending row for the top's missing record. The shift run failed `ir`, because the IR row's key covered the shift run, whose drop passes. After these checks the record row was removed and the IR row narrowed to `ohp_top-func`. Neither check was run again. Every other failing item is on the pending list: IR in func, hold in shift at FF, and the four checks behind sign-off's port audit, which stopped at its 180-minute time-out in the func run ('tool:' rows, with `make timing-audit` standing in and passing).
 
 | Top item | Limit | `base-mend` over `base-eco` (sign-off, runs/32) | t25m over r23 (sign-off, RTL before the PSI mend) |
 |---|---|---|---|
@@ -48,7 +55,7 @@ Both skew misses come from clock nets that route round the keep-out and the SRAM
 | audit behind `clocks`, `sdc`, `constrained`, `exceptions` | pass | stopped at the 180-minute time-out ('tool:' rows); `make timing-audit` passes | not run |
 | bumps | one 50 um array | 34 VDD and 34 VSS bumps | 64 and 51 on two offset grids |
 
-The drop misses because the partitions' load reaches the top's grid only through two M7 stubs of each rail near the partition's centre line, where sign-off joins each partition's current. 55 to 60% of the drop lies in the partition's M6 straps between those stubs and the centre line, and most of the rest in the M8 and M9 mesh (runs/33). Wider M8 and M9 straps with the bump array moved 9.6 um east read 1.96% in trials on a copy of the layout, and one more M7 stub pair on the partitions' centre line read 1.45%. Neither has been built. The M8 and M9 straps stand 0.9 um apart where the technology LEF asks 1.0 um between shapes that wide, a rule that sign-off's DRC does not judge (pending row `upper_grid_spacing`, runs/33). The hold miss in `shift` is an input path whose minimum delay is referenced to a scan retiming flop's clock pin, which the second ECO round did not read as sign-off does (runs/32).
+The drop misses because the partitions' load reaches the top's grid only through two M7 stubs of each rail near the partition's centre line, where sign-off joins each partition's current. 55 to 60% of the drop lies in the partition's M6 straps between those stubs and the centre line, and most of the rest in the M8 and M9 mesh (runs/33). Wider M8 and M9 straps with the bump array moved 9.6 um east read 1.96% in trials on a copy of the layout, and one more M7 stub pair on the partitions' centre line read 1.45%. Neither has been built. In this layout the M8 and M9 straps stand 0.9 um apart where the technology LEF asks 1.0 um between shapes that wide, a rule that sign-off's DRC does not judge (pending row `upper_grid_spacing`, runs/33); main's grid sets them 1.0 um apart, which has not been built. The hold miss in `shift` is an input path whose minimum delay is referenced to a scan retiming flop's clock pin: the second ECO round took the phase's reference at both corners at once, a register 14.6 ps later at FF than sign-off's, and main's ECO takes it at FF (runs/35), which has not been built.
 
 ![ohp_top base-mend as routed: partitions as their M6 supply pins in grey, M7 stubs and routes in orange, M7 blockages over the keep-outs and the monitor band in red](doc/images/ohp_top.png)
 
@@ -96,7 +103,8 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make check-floorplan` | the placed partition against its floorplan and scan targets |
 | `make top-eco TOP_VARIANT=NEW TOP_ECO_FROM=ROUTED` | the top's timing ECO on a routed variant, written as a variant of its own: spare hold cells and buffers that drive nothing out, earlier rounds' later host output leaves out, buffers ahead of each segment's partition clock driver for the fec inputs, high-fanout nets on `host_out_ready`'s setup paths split by position, far clock leaves copied, slew, setup and hold repair, the C2 trunk's guides, every net routed again; `make signoff` runs it twice after `top-final` (runs/25 to runs/27) |
 | `make top-mend TOP_VARIANT=NEW TOP_MEND_FROM=ROUTED` | each net of `TOP_MEND_GUIDES` that crosses a partition routed again along an M7 column, every other net kept as routed, written as a variant of its own; `make signoff` runs it after the second ECO round |
-| `make port-eco PORT_VARIANT=NEW PORT_ECO_FROM=ROUTED` | a timing ECO on a routed partition variant, written as a variant of its own: slew repair, setup repair by sizing where `PORT_ECO_SETUP_MARGIN` is given, hold repair, and the changed nets routed again; `make port-release` runs it on `base` as `make signoff` does |
+| `make port-eco PORT_VARIANT=NEW PORT_ECO_FROM=ROUTED` | a timing ECO on a routed partition variant, written as a variant of its own: the clock tree trimmed on the routed parasitics, slew repair, setup repair by sizing where `PORT_ECO_SETUP_MARGIN` is given, hold repair, and every net routed again; `make port-release` runs it on `base` as `make signoff` does |
+| `make port-mend PORT_VARIANT=NEW PORT_MEND_FROM=ECO` | hold repaired on an ECO variant's routed parasitics, new guides for the nets that its routing left with a violation, and every net routed again, written as a variant of its own; `make port-release` runs it on `base-eco` as `make signoff` does |
 | `signoff run signoff/ohp_port.toml -D variant=V`, `signoff run signoff/ohp_top.toml -D variant=T -D port_variant=V -D port_views=DIR -D port_signoff=NAME` | sign-off of a flow variant; the defaults name `base`, `build/port/views` and the partition's run in `build/signoff/ohp_port-func` and `-shift` |
 | `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation at the typical delay select and both extremes, load, capture and unload simulation (both from a phase plan of the variant's own chains, `make checks-plan`), flat timing, flat clock skew in its parts, the partition's own skew, the shift phase spacing, cell mix, BIST on all memories in a gate-level run, and the top's timing audit (`make timing-audit`), which stands in for sign-off's `clocks`, `sdc`, `constrained` and `exceptions` at the top where their audit does not end |
 | `make own-checks-bad` | each of those scripts on a bad input, where it must fail |
@@ -104,7 +112,7 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make scan-handoff` | writes the chain order of both levels and the shift phase plan into `doc/handoff/` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) in `build/handoff/`, listed in `doc/handoff/views.rst` |
 | `make model` | regenerates the reference model's cases in `tests/cases/` and shows them unchanged |
-| `make signoff` | every level from a clean checkout to GDS, the partition through one round of its ECO (variant `base-eco`, setup repaired by sizing), the top over that round's views and through two rounds of its ECO on 12 threads (`base-eco`, `base-eco2`, the second keeping every hold cell and repairing slew at a 20% margin) and the routing mend (`base-mend`), then `signoff run --record` in both modes and the project's scripts. The partition's two runs go side by side beside the top's layout, the top's runs start once the partition's have ended, the top's shift run once its func run has passed the routing check, and the scripts once both func runs have written their parasitics. The parts' logs are in `build/signoff-logs` |
+| `make signoff` | every level from a clean checkout to GDS, the partition through one round of its ECO (variant `base-eco`, clock tree trimmed, setup repaired by sizing) and its mend (`base-mend`), the top over the mend's views and through two rounds of its ECO on 12 threads (`base-eco`, `base-eco2`, the second keeping every hold cell and repairing slew at a 20% margin) and the routing mend (`base-mend`), then `signoff run --record` in both modes and the project's scripts. The partition's two runs go side by side beside the top's layout, the top's runs start once the partition's have ended, the top's shift run once its func run has passed the routing check, and the scripts once both func runs have written their parasitics. The parts' logs are in `build/signoff-logs` |
 
 `build/` holds every result and is not committed.
 
