@@ -201,10 +201,10 @@ The insertion delay of ``clk_sys`` is given below, over every clock sink, SRAM c
      - 309.3 to 521.7 ps
      - 223.7 to 396.7 ps
      - 174.0 to 322.3 ps
-   * - partition pin ``clk``, its clock pins (Liberty view of ``base-eco`` at commit 2ad07e5, clock tree trimmed, not signed off, runs/35)
-     - 311.8 to 460.3 ps
-     - 228.3 to 345.2 ps
-     - 179.0 to 281.3 ps
+   * - partition pin ``clk``, its clock pins (Liberty view of ``base-mend`` at commit 073dfbb, clock tree trimmed, not yet signed off, runs/35)
+     - 309.4 to 463.7 ps
+     - 225.4 to 344.0 ps
+     - 176.8 to 280.1 ps
 
 At SS the latest partition pins are those of S1 (``u_port2``, 582.5 ps) and the earliest those of S3 (``u_port7``, 565.8 ps). In ``shift`` the top pin ``scan_clk`` reaches the registers of phase 0 at 874.6 to 979.2 ps at SS and of phase 3 at 4,567.6 to 4,684.3 ps, in the same run.
 

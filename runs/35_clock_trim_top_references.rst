@@ -192,14 +192,30 @@ the 37 nets of the repair's 16 hold buffers and of the violations; the router's 
 counted 799,414 violations at 50%, as r17g's had (runs/18), and it was stopped. Its own
 reading before the repair was setup +4.0 ps at SS, hold -34.6 ps at SS and -25.9 ps at FF,
 and the repair found 16 endpoints. The committed version removes every wire, as the ECO
-round does, gives the 5 nets of the violations new guides and routes on 14 threads; it
-started at 04:56.
+round does, gives the 5 nets of the violations new guides and routes on 14 threads. It started
+at 04:56 and wrote its routed database at 05:55 (build/port/logs/asap7/ohp_port/base-mend/5_6_mend.log):
+
+.. code-block:: text
+
+   FLW-1131 before: setup at slow 4.0 ps, hold at slow -34.6 ps, at fast -25.9 ps (4 endpoints)
+   RSZ-0032 Inserted 16 hold buffers.
+   DRT-0199 Number of violations = 0.
+   FLW-1137 mend: 0 routing violations left
+   FLW-1131 after: setup at slow 3.5 ps, hold at slow 12.5 ps, at fast 6.9 ps (0 endpoints)
+
+Detailed routing had 21,707 violations after its first pass, 2 from the 23rd pass and none
+after the 28th. The views of ``base-mend`` (``make port-views`` under ``make signoff``) give
+its clock pins at 309.4 to 463.7 ps at SS (154.3 ps), 225.4 to 344.0 ps at TT (118.6 ps) and
+176.8 to 280.1 ps at FF (103.4 ps), within r23's 174.3 and 108.6 ps.
+
+``make signoff`` started at 06:03 on this build folder; every partition stage up to the mend
+was found unchanged by its stamp, and the views were written again from ``base-mend``.
 
 Not run or open
 ---------------
 
-* The mend's result, the views of ``base-mend`` and the partition's sign-off: the mend had not
-  ended at this landing, and ``make signoff`` was not started.
+* The partition's sign-off of ``base-mend`` and the top over it: ``make signoff`` had not
+  ended at this landing.
 * No top has been built over the rebuilt partition, so the top's ECO references, its setup
   extras and its new grid have not run in a round or been signed off. The top's routing mend
   names one net of the earlier top (``TOP_MEND_GUIDES``); on a new top the net may not exist

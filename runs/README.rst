@@ -839,11 +839,11 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 35
    * - ``ohp_port`` base-mend, hold repaired on the routed parasitics
      - 073dfbb
-     - detailed routing, not ended at the landing
+     - GDS and views; sign-off not ended at the landing
+     - +3.5 ps
+     - 0
+     - +6.9 ps at FF, +12.5 ps at SS
      - 
-     - 
-     - 
-     - 
-     - 
+     - 0
      - 
      - 35
