@@ -158,8 +158,8 @@ Not run or not ended
 --------------------
 
 * The ``shift`` run's audit in ``shift`` never ended: it was stopped with every other run on
-  the machine, so the ``shift`` run has no verdict. Its build folder was later lost with the machine
-  (runs/35).
+  the machine, so the ``shift`` run has no verdict. Its build folder was later lost with the
+  machine (runs/35).
 * ``record`` and ``ir`` were not run again after the pending list was mended, so no verdict of
   the top with the mended list exists.
 * None of the misses was repaired. The grid trials of runs/33 and the tree trials of runs/34

@@ -192,8 +192,12 @@ the 37 nets of the repair's 16 hold buffers and of the violations; the router's 
 counted 799,414 violations at 50%, as r17g's had (runs/18), and it was stopped. Its own
 reading before the repair was setup +4.0 ps at SS, hold -34.6 ps at SS and -25.9 ps at FF,
 and the repair found 16 endpoints. The committed version removes every wire, as the ECO
-round does, gives the 5 nets of the violations new guides and routes on 14 threads. It started
-at 04:56 and wrote its routed database at 05:55 (build/port/logs/asap7/ohp_port/base-mend/5_6_mend.log):
+round does, takes the drivers of the 5 nets of the violations off and puts them back so that
+the incremental global route may give them new guides, and routes on 14 threads. Whether their
+guides changed was not read: the count of nets with new guides (48) is that of the first
+try, which did not take them off. It started
+at 04:56 and wrote its routed database at 05:55
+(build/port/logs/asap7/ohp_port/base-mend/5_6_mend.log):
 
 .. code-block:: text
 
@@ -225,3 +229,7 @@ Not run or open
 * ``flow/port/eco_mend.tcl`` repeats the ECO round's preamble and held-net lines and the
   routing report's parsing of ``flow/port/route_repair.tcl``. Moving them to a shared file
   changes the inputs of the ECO round's stamp, so it waits for the next change of that round.
+* ``flow/port/eco_mend.tcl`` says it runs through ``flow/port/port.mk``, where its target is in
+  ``flow/port/mend.mk``; its third line is over-long and one line of its report parsing is
+  indented too far. The script is an input of the mend's stamp, so these wait for the mend's
+  next change rather than send ``base-mend`` and the top over it round again.

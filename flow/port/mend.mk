@@ -1,6 +1,7 @@
 # Mend of an ECO variant of ohp_port (flow/port/eco_mend.tcl): hold repaired on the routed
-# parasitics, new guides for the nets of the repair's cells and for those that detailed
-# routing left with a violation, and every net routed again. Written as a variant of its own.
+# parasitics, new guides for the nets of the repair's cells, the drivers of the nets that
+# detailed routing left with a violation taken off and put back for the incremental global
+# route, and every net routed again. Written as a variant of its own.
 # Kept out of port.mk, which is an input of the partition's route stamp.
 PORT_MEND_FROM ?= base-eco
 PORT_MEND_SOURCE = $(PORT_WORK)/results/asap7/ohp_port/$(PORT_MEND_FROM)

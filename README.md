@@ -104,7 +104,7 @@ The checks need these installed tools: the `signoff` command (the project's sign
 | `make top-eco TOP_VARIANT=NEW TOP_ECO_FROM=ROUTED` | the top's timing ECO on a routed variant, written as a variant of its own: spare hold cells and buffers that drive nothing out, earlier rounds' later host output leaves out, buffers ahead of each segment's partition clock driver for the fec inputs, high-fanout nets on `host_out_ready`'s setup paths split by position, far clock leaves copied, slew, setup and hold repair, the C2 trunk's guides, every net routed again; `make signoff` runs it twice after `top-final` (runs/25 to runs/27) |
 | `make top-mend TOP_VARIANT=NEW TOP_MEND_FROM=ROUTED` | each net of `TOP_MEND_GUIDES` that crosses a partition routed again along an M7 column, every other net kept as routed, written as a variant of its own; `make signoff` runs it after the second ECO round |
 | `make port-eco PORT_VARIANT=NEW PORT_ECO_FROM=ROUTED` | a timing ECO on a routed partition variant, written as a variant of its own: the clock tree trimmed on the routed parasitics, slew repair, setup repair by sizing where `PORT_ECO_SETUP_MARGIN` is given, hold repair, and every net routed again; `make port-release` runs it on `base` as `make signoff` does |
-| `make port-mend PORT_VARIANT=NEW PORT_MEND_FROM=ECO` | hold repaired on an ECO variant's routed parasitics, new guides for the nets that its routing left with a violation, and every net routed again, written as a variant of its own; `make port-release` runs it on `base-eco` as `make signoff` does |
+| `make port-mend PORT_VARIANT=NEW PORT_MEND_FROM=ECO` | hold repaired on an ECO variant's routed parasitics, the drivers of the nets that its routing left with a violation taken off and put back for the incremental global route, and every net routed again, written as a variant of its own; `make port-release` runs it on `base-eco` as `make signoff` does |
 | `signoff run signoff/ohp_port.toml -D variant=V`, `signoff run signoff/ohp_top.toml -D variant=T -D port_variant=V -D port_views=DIR -D port_signoff=NAME` | sign-off of a flow variant; the defaults name `base`, `build/port/views` and the partition's run in `build/signoff/ohp_port-func` and `-shift` |
 | `make own-checks` | the project's own scripts: four-state reset check, scan shift simulation at the typical delay select and both extremes, load, capture and unload simulation (both from a phase plan of the variant's own chains, `make checks-plan`), flat timing, flat clock skew in its parts, the partition's own skew, the shift phase spacing, cell mix, BIST on all memories in a gate-level run, and the top's timing audit (`make timing-audit`), which stands in for sign-off's `clocks`, `sdc`, `constrained` and `exceptions` at the top where their audit does not end |
 | `make own-checks-bad` | each of those scripts on a bad input, where it must fail |
