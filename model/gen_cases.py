@@ -112,7 +112,8 @@ def case_align():
         for s in range(4):
             config.slices[s].offset = (4 * p + s) % 16
     ports = case.ports
-    for frame in range(5, 9):
+    # four missing FAS, one found and four more missing keep frame
+    for frame in (5, 6, 7, 8, 10, 11, 12, 13):
         ports[0].fas_bad[frame] = 0x2
     for frame in range(5, 10):
         ports[1].fas_bad[frame] = 0x4
