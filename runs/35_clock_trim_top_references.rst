@@ -219,7 +219,8 @@ Not run or open
 ---------------
 
 * The partition's sign-off of ``base-mend`` and the top over it: ``make signoff`` had not
-  ended at this landing.
+  ended at this landing. The machine and its build folder were replaced before it ended, and
+  nothing it wrote was kept.
 * No top has been built over the rebuilt partition, so the top's ECO references, its setup
   extras and its new grid have not run in a round or been signed off. The top's routing mend
   names one net of the earlier top (``TOP_MEND_GUIDES``); on a new top the net may not exist

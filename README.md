@@ -11,7 +11,7 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 The design is **not signed off**. The figures below come from two layouts, and each row says which:
 
 * The last layout that was signed off is the partition `base-eco` under the top `base-mend`, made by the flow of commit e3fa1dd with the top's ECO rounds of commit 0d8b638 and routing mend of 91edcfa, and signed off by `make signoff` at commit e4fb5d9 (runs/32). Its top `func` run ended FAIL only on a pending row that was mended after the run. Its `shift` run was stopped in its last audit and has no verdict. Every figure of the top and of the project's own checks below is of this layout.
-* The flow on main has changed since. The partition's ECO round trims the clock tree on routed parasitics (commits db835f8 and 2ad07e5), and a mend after it repairs hold on the routed parasitics (commit 073dfbb). The top's ECO rounds take the shift phases' input references at FF and read the host and fec inputs with the later references of the project's flat timing (commit 867fe5e). The top's M8 and M9 straps are 1.5 um wide and 1.0 um apart (commit 46383fb). The partition was built again from a clean checkout at 2ad07e5 (runs/35). Its ECO round, `base-eco`, meets r23's clock-pin spread in its Liberty views, but routed it misses hold by 34.6 ps at SS and 25.9 ps at FF and left 4 routing violations. Its mend, `base-mend` (commit 073dfbb), meets setup and hold with no routing violation and keeps the spread within r23's. `base-mend` is the variant that `make signoff` signs off; `make signoff` on it started at 06:03, and its sign-off had not ended at this landing. The top's ECO and grid scripts have not been laid out, and no top has been built over the rebuilt partition.
+* The flow on main has changed since. The partition's ECO round trims the clock tree on routed parasitics (commits db835f8 and 2ad07e5), and a mend after it repairs hold on the routed parasitics (commit 073dfbb). The top's ECO rounds take the shift phases' input references at FF and read the host and fec inputs with the later references of the project's flat timing (commit 867fe5e). The top's M8 and M9 straps are 1.5 um wide and 1.0 um apart (commit 46383fb). The partition was built again from a clean checkout at 2ad07e5 (runs/35). Its ECO round, `base-eco`, meets r23's clock-pin spread in its Liberty views, but routed it misses hold by 34.6 ps at SS and 25.9 ps at FF and left 4 routing violations. Its mend, `base-mend` (commit 073dfbb), meets setup and hold with no routing violation and keeps the spread within r23's. `base-mend` is the variant that `make signoff` signs off; `make signoff` on it started at 06:03 in runs/35, and the machine and build folder it ran on were replaced before it ended, so it left no sign-off figures. The top's ECO and grid scripts have not been laid out, and no top has been built over the rebuilt partition.
 
 Misses of the signed-off layout: the partition's port-register skew (68.9 ps against 48.4 ps), the top's hold in `shift` at FF (-0.35 ps), its IR share in `func` (2.50% of VDD, 2.19% of VSS), setup in the project's flat timing (-4.1 ps), and clock skew at both levels (205.9 ps inside the partition against its 60 ps, 234.8 ps flat for `clk_sys` at SS against 100 ps). Each stands in `signoff/pending` with its figure and run, so no release is declared.
 
