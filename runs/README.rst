@@ -839,7 +839,7 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 35
    * - ``ohp_port`` base-mend, hold repaired on the routed parasitics
      - 073dfbb
-     - GDS and views; sign-off not ended at the landing
+     - GDS and views; sign-off stopped unended when its machine was replaced
      - +3.5 ps
      - 0
      - +6.9 ps at FF, +12.5 ps at SS
@@ -847,3 +847,13 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 0
      - 
      - 35
+   * - ``ohp_top`` and ``ohp_port`` bench, align case with two runs of missing FAS
+     - c4a74d8
+     - sources
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 36
