@@ -85,9 +85,9 @@ SIGNOFF_PORT = signoff run signoff/ohp_port.toml -j 3 -D variant=$(PORT_SIGNOFF_
 # routing violations (runs/35), which the mend repairs on the routed parasitics. The settings
 # stay out of port.mk, which is an input of the partition's route stamp.
 PORT_SIGNOFF_VARIANT = base-mend
-# The mend runs alone, so its detailed routing takes 14 threads.
+# The ECO round and the mend run alone, so their detailed routing takes 14 threads.
 PORT_MEND_CORES = 14
-PORT_SIGNOFF_ECO = PORT_VARIANT=base-eco PORT_ECO_FROM=base PORT_ECO_SETUP_MARGIN=10
+PORT_SIGNOFF_ECO = PORT_VARIANT=base-eco PORT_ECO_FROM=base PORT_ECO_SETUP_MARGIN=10 PORT_CORES=$(PORT_MEND_CORES)
 
 .PHONY: port-release
 port-release: port-final
