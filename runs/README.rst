@@ -857,3 +857,13 @@ uncertainty; overflow is global routing's. A record of each run is beside this t
      - 
      - 
      - 36
+   * - ``ohp_port`` base, base-eco and base-mend built again, ECO round on 14 threads
+     - dccf629
+     - GDS and views; sign-off unended at the landing, every reported group passed
+     - +3.5 ps
+     - 0
+     - +6.9 ps at FF, +12.5 ps at SS
+     - 
+     - 0
+     - 
+     - 37

@@ -11,13 +11,13 @@ Bronzite-OHP is the receive overhead processor for the eight OTUC4 line ports of
 The design is **not signed off**. The figures below come from two layouts, and each row says which:
 
 * The last layout that was signed off is the partition `base-eco` under the top `base-mend`, made by the flow of commit e3fa1dd with the top's ECO rounds of commit 0d8b638 and routing mend of 91edcfa, and signed off by `make signoff` at commit e4fb5d9 (runs/32). Its top `func` run ended FAIL only on a pending row that was mended after the run. Its `shift` run was stopped in its last audit and has no verdict. Every figure of the top and of the project's own checks below is of this layout.
-* The flow on main has changed since. The partition's ECO round trims the clock tree on routed parasitics (commits db835f8 and 2ad07e5), and a mend after it repairs hold on the routed parasitics (commit 073dfbb). The top's ECO rounds take the shift phases' input references at FF and read the host and fec inputs with the later references of the project's flat timing (commit 867fe5e). The top's M8 and M9 straps are 1.5 um wide and 1.0 um apart (commit 46383fb). The partition was built again from a clean checkout at 2ad07e5 (runs/35). Its ECO round, `base-eco`, meets r23's clock-pin spread in its Liberty views, but routed it misses hold by 34.6 ps at SS and 25.9 ps at FF and left 4 routing violations. Its mend, `base-mend` (commit 073dfbb), meets setup and hold with no routing violation and keeps the spread within r23's. `base-mend` is the variant that `make signoff` signs off; `make signoff` on it started at 06:03 in runs/35, and the machine and build folder it ran on were replaced before it ended, so it left no sign-off figures. The top's ECO and grid scripts have not been laid out, and no top has been built over the rebuilt partition.
+* The flow on main has changed since. The partition's ECO round trims the clock tree on routed parasitics (commits db835f8 and 2ad07e5), and a mend after it repairs hold on the routed parasitics (commit 073dfbb). The top's ECO rounds take the shift phases' input references at FF and read the host and fec inputs with the later references of the project's flat timing (commit 867fe5e). The top's M8 and M9 straps are 1.5 um wide and 1.0 um apart (commit 46383fb). The partition was built again from a clean checkout at 2ad07e5 (runs/35). Its ECO round, `base-eco`, meets r23's clock-pin spread in its Liberty views, but routed it misses hold by 34.6 ps at SS and 25.9 ps at FF and left 4 routing violations. Its mend, `base-mend` (commit 073dfbb), meets setup and hold with no routing violation and keeps the spread within r23's. `base-mend` is the variant that `make signoff` signs off. The partition was built once more from an empty build folder at commit dccf629 (runs/37), and `base`, `base-eco` and `base-mend` gave the figures of runs/35 again. Its sign-off in both modes had passed every group that had reported when this status was written, and `clocks`, which holds the port-register skew, had not reported, so it has no verdict. The top's ECO and grid scripts have not been laid out, and no top has been built over the rebuilt partition.
 
 Misses of the signed-off layout: the partition's port-register skew (68.9 ps against 48.4 ps), the top's hold in `shift` at FF (-0.35 ps), its IR share in `func` (2.50% of VDD, 2.19% of VSS), setup in the project's flat timing (-4.1 ps), and clock skew at both levels (205.9 ps inside the partition against its 60 ps, 234.8 ps flat for `clk_sys` at SS against 100 ps). Each stands in `signoff/pending` with its figure and run, so no release is declared.
 
 ### `ohp_port`
 
-`make signoff` (`signoff run --record` on the earlier `base-eco` in both modes, runs/32): **SIGNOFF OPEN** in both modes, 27 checks passed, `clocks` open on the port skew; `runs/signoff.csv` holds its figures. The rebuilt partition (runs/35) has flow and view figures only.
+`make signoff` (`signoff run --record` on the earlier `base-eco` in both modes, runs/32): **SIGNOFF OPEN** in both modes, 27 checks passed, `clocks` open on the port skew; `runs/signoff.csv` holds its figures. The rebuilt partition has flow and view figures (runs/35, built again with the same figures in runs/37) and the groups of an unended sign-off (runs/37).
 
 | Partition item | Limit | `base-eco` of runs/32, sign-off | `base-mend` at 073dfbb, flow (runs/35) | r23 (RTL before the PSI mend, SRAM clock pins not balanced) |
 |---|---|---|---|---|
@@ -26,13 +26,13 @@ Misses of the signed-off layout: the partition's port-register skew (68.9 ps aga
 | routing violations | none | none | none | none |
 | clock pins of the Liberty view, earliest to latest, SS / FF | r23's 174.3 ps / 108.6 ps | 212.4 ps / 148.3 ps (miss) | 154.3 ps / 103.4 ps | 174.3 ps / 108.6 ps |
 | port-register skew (`clocks`) | 48.4 ps | 68.9 ps at SS, 55 of 1,350 port registers over (miss) | not measured | met |
-| data slew, clock slew | sign-off limits | met | not measured after the mend | met |
+| data slew, clock slew | sign-off limits | met | met (`electrical`, both modes, unended sign-off of runs/37) | met |
 | IR drop, func / shift | 0.4% | 0.338% / 0.116% | not measured | 0.367% / 0.116% |
 | power, func / shift | | 37.5 mW / 24.1 mW | not measured | 36.3 mW / 23.4 mW |
 | mutants, lines, branches | 85%, 90%, 90% | 100%, 99.8%, 99.7% | the RTL is unchanged | 29 of 30, 99.8%, 99.7% |
 | clock skew inside the partition, every sink (`make partition-skew`) | 60 ps at SS | 205.9 ps (miss) | not measured | 103.8 ps, SRAMs left out |
 | utilization, routed (sign-off's figure) | reported | 58.8% | not measured | 57.8% |
-| DRC, LVS, antennas, equivalence, crossings, gatesim, bench, every other check | pass | pass | not run | pass |
+| DRC, LVS, antennas, equivalence, crossings, gatesim, bench, every other check | pass | pass | LVS, equivalence, crossings, bench, routing, slack, corners, parasitics, power, coverage, macros and the structural groups pass (runs/37); DRC, antennas, gatesim, mutants and `clocks` had not reported | pass |
 
 `base-mend`'s setup and hold are the mend's own reading of its routed database, on the flow's SDC with extracted parasitics (FLW-1131 in build/port/logs/asap7/ohp_port/base-mend/5_6_mend.log), and its clock-pin figures are from its Liberty views (`make port-views`, build/port/views), runs/35. The spread came from clock nets that route round the keep-out and the SRAMs after the tree was balanced on placement parasitics (runs/31). The ECO round now moves the trunk of the registers east of the south memories to a feed north of them, shortens late gated rows of the resize tracker, and delays early leaves of port registers. Its hold repair timed the trimmed nets on estimates, which the mend redoes on the routed parasitics.
 
