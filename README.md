@@ -32,7 +32,7 @@ Misses of the signed-off layout: the partition's port-register skew (68.9 ps aga
 | mutants, lines, branches | 85%, 90%, 90% | 100%, 99.8%, 99.7% | the RTL is unchanged | 29 of 30, 99.8%, 99.7% |
 | clock skew inside the partition, every sink (`make partition-skew`) | 60 ps at SS | 205.9 ps (miss) | not measured | 103.8 ps, SRAMs left out |
 | utilization, routed (sign-off's figure) | reported | 58.8% | not measured | 57.8% |
-| DRC, LVS, antennas, equivalence, crossings, gatesim, bench, every other check | pass | pass | LVS, equivalence, crossings, bench, routing, slack, corners, parasitics, power, coverage, macros and the structural groups pass (runs/37); DRC, antennas, gatesim, mutants and `clocks` had not reported | pass |
+| DRC, LVS, antennas, equivalence, crossings, gatesim, bench, every other check | pass | pass | in both modes LVS, equivalence, crossings, bench, routing, slack, corners, parasitics, electrical, lock, placement, size, grid, structure and design pass, coverage and power in func, macros in shift (unended sign-off of runs/37); DRC, antennas, gatesim, mutants and `clocks` had not reported | pass |
 
 `base-mend`'s setup and hold are the mend's own reading of its routed database, on the flow's SDC with extracted parasitics (FLW-1131 in build/port/logs/asap7/ohp_port/base-mend/5_6_mend.log), and its clock-pin figures are from its Liberty views (`make port-views`, build/port/views), runs/35. The spread came from clock nets that route round the keep-out and the SRAMs after the tree was balanced on placement parasitics (runs/31). The ECO round now moves the trunk of the registers east of the south memories to a feed north of them, shortens late gated rows of the resize tracker, and delays early leaves of port registers. Its hold repair timed the trimmed nets on estimates, which the mend redoes on the routed parasitics.
 
